@@ -1,0 +1,22 @@
+{
+  "top": "dbf",
+  "files": [],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 7.52, "target_ns": 7.52}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "dbf_tb",
+    "files": ["tb/dbf_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dbf_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dbf_func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_cell", "claimed": 64},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,440 @@
+Kedougou-DBF specification
+==========================
+
+Kedougou-DBF is the digital beamformer of an automotive imaging radar. It
+forms 32 receive beams for every range-Doppler cell of a frame. Four
+transmitters in time slots against four receivers give 16 virtual channels of
+complex 12-bit samples per cell. Each sample is rotated to remove the phase
+that target motion adds between transmit slots, multiplied by its channel's
+calibration coefficient, and then multiplied by a 32 x 16 complex steering
+matrix. The block is hardened flat on IHP SG13G2 with one functional clock
+`clk` of 133 MHz (7.52 ns). The level and top module are named `dbf`.
+
+Ports
+-----
+
+========================  ====  ======  ==============================================
+port                      dir   width   function
+========================  ====  ======  ==============================================
+``clk``                   in    1       functional clock, 7.52 ns; 40 ns in scan shift
+``rst_n``                 in    1       reset, active low, asserted asynchronously
+``s_axis_tdata``          in    48      input beat
+``s_axis_tuser``          in    2       bit 0 configuration beat, bit 1 start of frame
+``s_axis_tlast``          in    1       last beat of a range bin or configuration packet
+``s_axis_tvalid``         in    1       input beat valid
+``s_axis_tready``         out   1       input beat accepted
+``m_axis_tdata``          out   32      one beam result, I in 15:0, Q in 31:16
+``m_axis_tuser``          out   1       first beat of a frame
+``m_axis_tlast``          out   1       beam 31 of a cell
+``m_axis_tvalid``         out   1       output beat valid
+``m_axis_tready``         in    1       output beat accepted
+``scan_en``               in    1       scan shift enable, also the clock gates' test enable
+``test_mode``             in    1       bypasses the reset synchronizer
+``scan_in``               in    8       scan chain inputs
+``scan_out``              out   8       scan chain outputs, tied low in the RTL
+========================  ====  ======  ==============================================
+
+Both streams follow AXI4-Stream. A beat transfers on a rising edge of `clk`
+where TVALID and TREADY are both high. Once `m_axis_tvalid` is high it stays
+high, with the beat unchanged, until the beat transfers. The scan ports exist
+in the RTL with no function. The chains are stitched by the flow after
+placement.
+
+Parameter
+---------
+
+``LANES`` is the number of beam lanes, 8 (the default) or 4. It must divide
+the 32 beams, and the four matrices must fill the two coefficient macros
+exactly, so only these two values are legal. With G = 32 / ``LANES`` beam
+groups a cell takes 16 G cycles: 64 at 8 lanes and 128 at 4.
+
+Stream formats
+--------------
+
+Input data beat
+~~~~~~~~~~~~~~~
+
+A range bin is 512 data beats in channel-major order: channel 0 Doppler bins
+0 to 63, then channel 1, and so on to channel 15. Beat p of channel c (p from 0
+to 31) is beat number 32 c + p of the bin and holds two samples:
+
+=========  ====================================
+bits       content
+=========  ====================================
+11:0       I of Doppler bin 2p
+23:12      Q of Doppler bin 2p
+35:24      I of Doppler bin 2p + 1
+47:36      Q of Doppler bin 2p + 1
+=========  ====================================
+
+Samples are two's complement. Virtual channel c belongs to transmit slot
+c[3:2] and receiver c[1:0]. A frame is 256 range bins of 64 Doppler cells.
+`s_axis_tuser[1]` marks the first data beat of a frame and `s_axis_tlast` the
+last beat of a range bin. `s_axis_tuser[0]` is low on data beats.
+
+Output beat
+~~~~~~~~~~~
+
+Each cell gives one output packet of 32 beats, one for each beam in beam order,
+with `m_axis_tlast` on beam 31. A beat holds the beam's I in bits 15:0 and Q in
+bits 31:16, two's complement. `m_axis_tuser` is high on the first beat of the
+first cell of a frame and low elsewhere. Cells leave in the order range bin,
+then Doppler bin 0 to 63. Every range bin, complete or not, gives 64 cells.
+
+Processing
+----------
+
+Corner turn
+~~~~~~~~~~~
+
+Four 256 x 48 banks hold two range bins. Banks CT0 and CT1 form pair 0 and CT2
+and CT3 pair 1. The first bin after reset is written to pair 0, and bins then
+alternate between the pairs. Within a pair, channels 0 to 7 go to the first
+bank and channels 8 to 15 to the second, at address {c[2:0], p}. The write side
+fills one pair while the read side works through the other. A pair is handed to
+the read side when its bin ends and is returned to the write side once the
+data of its last read has been registered. When a bin starts and the next pair
+has not been returned, the input waits with `s_axis_tready` low.
+
+Each pair carries the tags of its bin: the number of stored beats n (1 to 512),
+the frame's matrix select and output shift, and whether the bin is the first
+of a frame.
+
+Read order
+~~~~~~~~~~
+
+The read side issues one read per cycle in this order: for each cell d from 0
+to 63, for each beam group k from 0 to G - 1, for each channel c from 0 to 15,
+the word (c, d >> 1), of which the half d[0] is used. A sample whose beat
+number 32 c + (d >> 1) is n or more is replaced by zero, so a short bin reads
+as if it had been completed with zero samples.
+
+Motion compensation
+~~~~~~~~~~~~~~~~~~~
+
+The rotation angle of a sample is a 12-bit binary angle (4096 is one turn):
+
+    a = (phase_step[s] * e) mod 4096
+
+where s = c[3:2] is the sample's transmit slot and e is the signed Doppler
+index (d for d below 32, d - 64 otherwise). The sample (I, Q) is rotated by a
+through an exact quadrant step and 12 CORDIC iterations in rotation mode, as
+described in "Hybrid CORDIC Algorithms" (Wang, Piuri and Swartzlander),
+Section 1. All directions come from the residual angle register, one iteration
+after another. The steps are exactly these, with >>> an arithmetic shift right
+(truncation towards minus infinity):
+
+1. q = ((a + 512) >> 10) mod 4 and r = ((a + 512) mod 1024) - 512, so r lies
+   from -512 to 511.
+2. (x, y) is (I, Q) for q = 0, (-Q, I) for q = 1, (-I, -Q) for q = 2 and
+   (Q, -I) for q = 3, in 13 bits.
+3. X0 = 8 x, Y0 = 8 y (17 bits, three fraction bits) and Z0 = 16 r (16 bits,
+   units of one 65536th of a turn).
+4. For i from 0 to 11: if Z is 0 or more, X' = X - (Y >>> i),
+   Y' = Y + (X >>> i) and Z' = Z - T[i]. Otherwise X' = X + (Y >>> i),
+   Y' = Y - (X >>> i) and Z' = Z + T[i].
+5. The result is (X12 >>> 3, Y12 >>> 3), 14 bits each.
+
+The angle table is T[i] = round(65536 atan(2^-i) / (2 pi)):
+
+=====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+8192   4836  2555  1297  651  326  163  81  41  20  10  5
+=====  ====  ====  ====  ===  ===  ===  ==  ==  ==  ==  ==
+
+The gain K of the 12 iterations is 1.6467602 and is not corrected, because the
+calibration coefficients absorb it. No register overflows. With a complex input
+of magnitude at most 2048 sqrt 2 the result stays below 4771 in magnitude, and
+each component lies within 4 LSB of K times the exact rotation of (I, Q) by
+2 pi a / 4096. The model's own check holds the model to this bound over all
+4096 angles.
+
+Calibration
+~~~~~~~~~~~
+
+Each channel c has a complex coefficient (CI, CQ) of 16 bits each, a signed
+value with 14 fraction bits. With (X, Y) the CORDIC result:
+
+    PI = X CI - Y CQ and PQ = X CQ + Y CI
+
+and the broadcast sample is (sat12((PI + 8192) >>> 14), sat12((PQ + 8192) >>> 14)),
+where sat12 limits to -2048 and 2047. This rounds half up.
+
+Beam lanes
+~~~~~~~~~~
+
+The broadcast sample goes to all lanes in the same cycle. Lane l of group k
+multiplies it by the steering coefficient (AI, AQ) of beam b = k ``LANES`` + l
+and channel c of the selected matrix m:
+
+    product = (SI AI - SQ AQ, SI AQ + SQ AI)
+
+which is 21 bits per component. The lane adds the products of channels 0 to
+15 into a 25-bit accumulator that channel 0 clears, and after channel 15 hands
+the sum to the output stage. The lanes therefore finish ``LANES`` beams
+together every 16 cycles.
+
+Output
+~~~~~~
+
+With output shift h (0 to 15), each 25-bit component A becomes
+
+    sat16((A + R) >>> h), with R = 2^(h-1) for h above 0 and R = 0 for h = 0
+
+which rounds half up and limits to -32768 and 32767. Two results are packed
+into one 64-bit word, the even beam in bits 31:0, and written to the 64 x 64
+output FIFO. The FIFO's read side feeds the `m_axis` registers, low half first.
+
+Steering store
+~~~~~~~~~~~~~~
+
+Two 256 x 64 macros, COEF0 and COEF1, hold four matrices of 32 beams by 16
+channels. A coefficient is 16 bits in a word, AI in the low byte and AQ in the
+high byte, and each word holds four 16-bit fields. Coefficient (m, b, c) lies at:
+
+======  ===================  ========================  =================  =======
+LANES   lane l, group k      macro                     address            field
+======  ===================  ========================  =================  =======
+8       b mod 8, b div 8     COEF0 for l < 4, else 1    64 m + 16 k + c    l mod 4
+4       b mod 4, b div 4     COEF0 for m < 2, else 1    128 (m mod 2) +    l
+                                                        16 k + c
+======  ===================  ========================  =================  =======
+
+The field f is bits 16 f + 15 to 16 f. The store is read once per cycle in step
+with the broadcast sample: at 8 lanes both macros, at 4 lanes the one that
+holds matrix m.
+
+Configuration
+-------------
+
+Packets
+~~~~~~~
+
+A configuration packet is a header beat and data beats, all with
+`s_axis_tuser[0]` high, ending at `s_axis_tlast`. The header is the first beat
+with `s_axis_tuser[0]` high after a data beat, a completed packet or reset.
+
+=========  ===================================================
+bits       header field
+=========  ===================================================
+3:0        target
+14:4       start index
+26:16      length, the number of data beats
+others     ignored
+=========  ===================================================
+
+Each data beat writes the target's entry at the current index, starting at the
+start index and counting up by one for each entry:
+
+======  =========================  =========  ===========  ==============================  ====================
+target  registers                  entries    per beat     data bits                       reset value
+======  =========================  =========  ===========  ==============================  ====================
+0       calibration coefficients   16         1            CI 15:0, CQ 31:16               CI 9949, CQ 0
+1       phase steps                4          1            11:0                            0
+2       output shift               1          1            3:0                             0
+3       matrix select              1          1            1:0                             0
+4       steering coefficients      2048       3            15:0, 31:16, 47:32              not reset
+======  =========================  =========  ===========  ==============================  ====================
+
+A calibration coefficient of 9949 is 1/K, so a channel after reset passes its
+sample with unit gain. The index of steering coefficient (m, b, c) is
+512 m + 16 b + c. A steering beat writes entries i, i + 1 and i + 2 from its
+three fields in that order, taking three cycles, one macro write each with the
+bit mask of the entry's field, so no other coefficient changes. The steering
+macros keep their contents through reset.
+
+Order with the data
+~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is applied in stream order. Before its header is
+accepted, the input ends the current bin and holds `s_axis_tready` low until
+every earlier result has been written to the output FIFO. Every bin before
+the packet is therefore processed with the old values and every bin after it
+with the new ones, and no configuration write meets a read of the same
+register or macro. The matrix select and the output shift are sampled with the
+first data beat of a frame and travel with that frame's bank pairs, so a change
+takes effect from the next frame on. Calibration coefficients, phase steps and
+steering coefficients take effect from the next bin.
+
+Malformed packets
+~~~~~~~~~~~~~~~~~
+
+======================================================  ==============================================
+case                                                    outcome
+======================================================  ==============================================
+data beats beyond the header's length                   dropped up to `s_axis_tlast`
+`s_axis_tlast` before the header's length is reached    the packet ends; beats already written stay
+an entry index past the target's last entry             that entry is not written; the index goes on
+a target above 4                                        every beat of the packet is dropped
+a beat with `s_axis_tuser[0]` low before the last beat  the packet ends, and the beat is a data beat
+header with `s_axis_tlast` high                         a packet with no data beats
+======================================================  ==============================================
+
+Range bins and frames
+---------------------
+
+A data beat is stored in the current bin unless a rule below drops it. A bin
+ends, and its pair is handed to the read side with n set to its stored beats,
+at the first of these events:
+
+==========================================  ======================================  ============================
+event                                       the beat that causes it                 afterwards
+==========================================  ======================================  ============================
+data beat with `s_axis_tlast`               stored as the bin's last beat           next data beat starts a bin
+512th stored beat without `s_axis_tlast`    stored                                  data beats dropped
+configuration header                        not stored (it starts the packet)       next data beat starts a bin
+data beat with `s_axis_tuser[1]`            stored as beat 0 of a new bin           the new bin goes on
+==========================================  ======================================  ============================
+
+Dropping after the 512th beat stops at the first beat with `s_axis_tlast`
+(which is dropped too), at a configuration header or at a data beat with
+`s_axis_tuser[1]` (which is stored). After reset, data beats are dropped until
+one with `s_axis_tuser[1]` arrives. Dropped beats are accepted
+(`s_axis_tready` high) and counted nowhere. An event that would end an empty
+bin ends nothing. Every bin that ends gives 64 cells, however short it was.
+
+A data beat with `s_axis_tuser[1]` starts a frame: the matrix select and the
+output shift are sampled, and its bin is tagged as the first of a frame. Its
+first cell's first beat leaves with `m_axis_tuser` high. Later bins take the
+same frame values. The block counts no range bins, so a frame ends only where
+the next one starts.
+
+Stall and clock gating
+----------------------
+
+Stall
+~~~~~
+
+The stall stops the whole pipeline, from the corner-turn read address to the
+output stage's FIFO write, in the same cycle. It is a function of registers
+only: it is asserted when the output FIFO's registered occupancy is at least 60
+words, or at least 56 words while `m_axis_tready` was low in the previous
+cycle. The output stage writes at most one word a cycle, so the 4 words of
+margin above 60 cover the cycle in which the stall is decided.
+
+The stall also drives the read enables of the corner-turn and coefficient
+macros low:
+
+    A_REN = read and not stall, A_MEN = write or (read and not stall)
+
+A macro's output register is a pipeline stage of its own, so a repeated read
+would overwrite the word still in flight behind the frozen DOUT register. With
+the read enables low the macro holds its output. Writes go on during a stall:
+the input keeps filling the other pair, and a configuration packet can write
+the coefficient macros.
+
+The FIFO's read side runs on the output handshake alone and never sees the
+stall, since only its reads can end one. The FIFO is a single-port macro, so a
+read and a write cannot share a cycle. The read has priority, and the output
+stage holds its words until a cycle without a read.
+
+Clock gates
+~~~~~~~~~~~
+
+The pipeline registers are grouped by stage, and each group sits behind a
+`dbf_clock_gate`. The gate of stage s is enabled when stage s - 1 or stage s
+holds valid data and there is no stall. The valid bits themselves are not
+gated: the valid of stage s loads the valid of stage s - 1 when there is no
+stall and holds otherwise. With no data in flight every pipeline gate is
+closed, and the only registers still clocked are the input skid buffer, the
+control state, the valid bits and the gates' latches. The configuration
+registers are gated by their write enables and the output registers by the
+output handshake.
+
+Reset
+-----
+
+`rst_n` enters through `dbf_reset_sync`, two flops that assert asynchronously
+and release on the second rising edge of `clk` after `rst_n` rises. In
+`test_mode` the synchronizer is bypassed. The block has one clock domain, so
+this reset is the only one.
+
+While the synchronized reset is asserted, `s_axis_tready` and `m_axis_tvalid`
+are low, so no port accepts or offers a transfer. Reset returns every register
+to its reset value: configuration registers as given above, both pairs free,
+the FIFO empty, the pipeline empty and the input dropping data beats until a
+start of frame. Results in flight are lost, and a packet cut off by reset is
+not completed. The macros keep their contents. A transfer in the first cycle
+after release is accepted normally.
+
+Timing structures
+-----------------
+
+The macros' read data arrives 5.15 to 5.3 ns after the clock at the slow corner
+(5.4 to 5.55 ns with the 5% derate). Each DOUT bit therefore goes straight into
+a register at the macro's pin edge with no logic between, and address, enable
+and write data come straight from registers. The macros' clock pins are
+clocked early, at least 0.8 ns ahead of the registers around them at the slow
+corner and 0.4 ns at the fast one, which covers the macros' input hold (1.06 to
+1.09 ns on DIN and 0.89 to 0.97 ns on ADDR at the slow corner at the slews
+expected here, 0.41 ns on DIN at the fast one) and gives the DOUT path that
+time. The flow builds this lead after clock tree synthesis.
+
+The stall reaches some 4,000 pipeline registers through a few dozen clock gate
+enables and the macro read enables. REN and MEN setup is at most 0.65 ns, so
+that path has about 5.8 ns after the register that drives it.
+
+The raw `m_axis_tready` drives only the enables of the output registers beside
+the east pins, because the AXI handshake needs it in the same cycle. Every
+other input is registered at the port, and every output comes from a register.
+
+The lane accumulator is a 25-bit complex add with its clear mux, fed from the
+product register, and closes in one cycle. The multipliers and the CORDIC are
+pipelined as deep as the clock needs. The broadcast sample and the coefficient
+buses are registered at their source and again at each lane, so their wires
+across the die have a whole cycle. Synthesis keeps each lane's copy of these
+registers.
+
+Performance
+-----------
+
+A cell takes 16 G cycles, 64 at 8 lanes, so a 256 x 64 frame takes
+256 x 64 x 64 cycles of 7.52 ns, or 7.9 ms, against the 20 ms limit (15.8 ms at
+4 lanes). The input then needs one beat in eight cycles on average and the
+output one beat in two. The testbench's sustained workload prints the measured
+figure as ``FIGURE cycles_per_cell N``.
+
+Test
+----
+
+Every flop is replaced by a scan flop after synthesis and stitched into eight
+chains after placement. `scan_en` is the shift enable of every chain and the
+test enable of every clock gate. In scan shift (`shift` mode, 40 ns) `scan_en`,
+`test_mode` and `rst_n` are held at 1. In functional mode (`func`, 7.52 ns)
+`scan_en` and `test_mode` are held at 0.
+
+Floorplan
+---------
+
+The seven macros take 0.520 mm2:
+
+========  ====================================  ======  ==================  ===========
+name      macro                                 count   size (um)           area (um2)
+========  ====================================  ======  ==================  ===========
+CT0-CT3   RM_IHPSG13_1P_256x48_c2_bm_bist        4      596.48 x 118.78      70,850
+COEF0-1   RM_IHPSG13_1P_256x64_c2_bm_bist        2      784.48 x 118.78      93,181
+OBUF      RM_IHPSG13_1P_64x64_c2_bm_bist         1      784.48 x 64.36       50,489
+========  ====================================  ======  ==================  ===========
+
+With 0.55 to 0.65 mm2 of placed standard cells, a utilization of 53% (cells and
+macros over the core) gives a core near 2.1 mm2, and an outline 1.5 times as
+wide as tall gives a die near 1,780 x 1,190 um. The outline is fixed at RTL
+freeze from the trial placement.
+
+The corner-turn banks stand in a column on the west side, CT0 at the bottom,
+each facing its pins to its pair's channel: pair 0 (CT0, CT1) faces the channel
+between them and pair 1 (CT2, CT3) likewise. CORDIC, calibration and control
+sit east of the column, at the mouths of the two channels, where the read data
+comes out and the broadcast spine starts. The coefficient macros lie along the
+north edge with their pins facing south to the lanes, lanes 0 to 3 under COEF0
+and lanes 4 to 7 under COEF1. The output FIFO lies along the south edge in
+the east half, facing north to the output stage. With 80 um pair channels the
+column is about 635 um tall.
+
+Input pins sit on the west edge above the corner-turn column, output pins on
+the east edge above the FIFO, and `clk`, `rst_n` and the test ports on the
+south edge between the two. No bus crosses a macro.
+
+The grid has Metal1 rails and TopMetal1 stripes, which are the block's supply
+pins. Metal5 stripes cross every macro and join its Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) to TopMetal1. Signals use Metal1 to Metal5, and TopMetal2
+is left to the SoC. The static drop is at most 3% of the supply on each rail.
