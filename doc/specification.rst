@@ -144,7 +144,7 @@ The angle table is T[i] = round(65536 atan(2^-i) / (2 pi)):
 The gain K of the 12 iterations is 1.6467602 and is not corrected, because the
 calibration coefficients absorb it. No register overflows. With a complex input
 of magnitude at most 2048 sqrt 2 the result stays below 4771 in magnitude, and
-each component lies within 4 LSB of K times the exact rotation of (I, Q) by
+each component lies within 5 LSB of K times the exact rotation of (I, Q) by
 2 pi a / 4096. The model's own check holds the model to this bound over all
 4096 angles.
 
@@ -218,12 +218,13 @@ bits       header field
 =========  ===================================================
 3:0        target
 14:4       start index
-26:16      length, the number of data beats
+27:16      length, the number of entries to write
 others     ignored
 =========  ===================================================
 
-Each data beat writes the target's entry at the current index, starting at the
-start index and counting up by one for each entry:
+Each data beat writes the target's entries at the current index, starting at
+the start index and counting up by one for each entry, until the header's
+length of entries has been written:
 
 ======  =========================  =========  ===========  ==============================  ====================
 target  registers                  entries    per beat     data bits                       reset value
@@ -238,8 +239,10 @@ target  registers                  entries    per beat     data bits            
 A calibration coefficient of 9949 is 1/K, so a channel after reset passes its
 sample with unit gain. The index of steering coefficient (m, b, c) is
 512 m + 16 b + c. A steering beat writes entries i, i + 1 and i + 2 from its
-three fields in that order, taking three cycles, one macro write each with the
-bit mask of the entry's field, so no other coefficient changes. The steering
+three fields in that order, taking one cycle and one macro write for each
+entry, with the bit mask of the entry's field, so no other coefficient
+changes. The last beat of a packet writes only the entries that remain of the
+length, so a single coefficient can be written alone. The steering
 macros keep their contents through reset.
 
 Order with the data
@@ -261,7 +264,7 @@ Malformed packets
 ======================================================  ==============================================
 case                                                    outcome
 ======================================================  ==============================================
-data beats beyond the header's length                   dropped up to `s_axis_tlast`
+data beats after the last entry of the length          dropped up to `s_axis_tlast`
 `s_axis_tlast` before the header's length is reached    the packet ends; beats already written stay
 an entry index past the target's last entry             that entry is not written; the index goes on
 a target above 4                                        every beat of the packet is dropped
