@@ -10,7 +10,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+case=workload",
+      "+case=stall +ready=random +gaps=random +seed=1",
+      "+case=stall +ready=holds",
+      "+case=frame_change +ready=frame",
+      "+case=bin_rules",
+      "+case=bin_rules +ready=random +gaps=random +seed=2",
+      "+case=reset",
+      "+case=reset +ready=random +seed=3",
+      "+case=rewrite",
+      "+case=extremes",
+      "+case=malformed",
+      "+case=reload_stall +ready=fill"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dbf_model.py",

@@ -180,6 +180,7 @@ def stall():
     stream.calibration(random_calibration(generator))
     stream.phase_steps(random_phase_steps(generator))
     stream.data(bin_words(random_samples(generator)), gaps=0.05)
+    stream.data(bin_words(varied_samples(generator)), gaps=0.05)
     return stream.beats
 
 

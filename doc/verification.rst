@@ -1,0 +1,231 @@
+Verification
+============
+
+The design is checked at its ports by the self-checking testbench ``dbf_tb``
+(``tb/dbf_tb.sv``), which is written from the Kedougou-DBF specification. It
+instantiates ``dbf`` once as ``dut`` with the default ``LANES``, drives
+``s_axis`` from the input vectors of a case and compares every ``m_axis`` beat
+with the expected vectors. The bit-exact model (``model/gen_cases.py``) writes
+both. The bench does not reach inside the design, override its parameters or
+write files. It holds ``scan_en``, ``test_mode`` and ``scan_in`` at 0.
+
+Verilator builds the bench with ``--binary --timing``. Each entry of the
+bench's ``plusargs`` in ``design.json`` is one run, started from the project
+root. ``+period_ns=7.52`` is added last and sets the clock period.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - plusargs
+     - what the run covers
+     - design review
+   * - ``+case=workload``
+     - Four bins of sustained load, an idle gap of 12,000 cycles and a new
+       frame of two bins, with the output always ready. The first cell after
+       the gap is compared like every other. Prints the throughput and the
+       power windows.
+     - R2
+   * - ``+case=stall +ready=random +gaps=random +seed=1``
+     - Three bins under random backpressure and random input gaps, some long
+       enough to empty the pipeline.
+     - R1, R2, R6
+   * - ``+case=stall +ready=holds``
+     - Holds of 1, 2 and 300 cycles at offsets 1 to 64 after the output has
+       been backed up.
+     - R1, R6
+   * - ``+case=frame_change +ready=frame``
+     - Output shift and matrix select changed between frames while the output
+       is throttled and then held low across the change.
+     - R3
+   * - ``+case=bin_rules``
+     - Short, long and unterminated bins, a configuration packet and a start
+       of frame inside a bin, and data before the first start of frame.
+     - R4
+   * - ``+case=bin_rules +ready=random +gaps=random +seed=2``
+     - The same stream under random backpressure and input gaps.
+     - R1, R4
+   * - ``+case=reset``
+     - A reset in the middle of a bin with a transfer offered from the release
+       of ``rst_n``, a second reset while results are leaving, and
+       configuration after reset.
+     - R4
+   * - ``+case=reset +ready=random +seed=3``
+     - The same resets with the output backed up when they arrive.
+     - R4
+   * - ``+case=rewrite``
+     - One beam and then one coefficient rewritten between frames, with the
+       other fields of the macro words unchanged.
+     - R7
+   * - ``+case=extremes``
+     - Most negative samples and coefficients, saturation both ways, rounding
+       ties, CORDIC angles at quadrant boundaries and wrap, output shifts 0
+       and 15.
+     -
+   * - ``+case=malformed``
+     - Every malformed packet of the specification's table.
+     -
+   * - ``+case=reload_stall +ready=fill``
+     - The last cell of a frame fills the FIFO, and the steering packet is
+       taken with the stall on. The next pair's data then arrives while the
+       output is still held.
+     - R1, R3
+
+The options are read as follows.
+
+==============  ========================================================  ==========
+plusarg         meaning                                                   default
+==============  ========================================================  ==========
+``+case``       folder under ``tests/cases``                              required
+``+ready``      ``always``, ``random``, ``holds``, ``frame`` or ``fill``  ``always``
+``+gaps``       ``file``, or ``random`` to add random gaps                 ``file``
+``+seed``       seed of the bench's own random sequences                  1
+``+period_ns``  clock period                                              7.52
+==============  ========================================================  ==========
+
+Vectors
+-------
+
+A case is a folder ``tests/cases/NAME`` with ``in.hex`` and ``out.hex``, read
+by ``$readmemh``. Line 0 of each holds the number of beats that follow, in hex.
+An input beat is 21 hex digits and an output beat 9.
+
+=========  ====================================  =========  ==================================
+in.hex     field                                 out.hex    field
+=========  ====================================  =========  ==================================
+47:0       ``s_axis_tdata``                      31:0       ``m_axis_tdata``
+48         ``s_axis_tlast``                      32         ``m_axis_tlast``
+50:49      ``s_axis_tuser``                      33         ``m_axis_tuser``
+79:64      gap in cycles before the beat         34         segment start
+80         reset flag                            35         zero
+others     zero
+=========  ====================================  =========  ==================================
+
+The gap is the number of cycles for which ``s_axis_tvalid`` stays low before
+the beat is offered. With the reset flag set, the bench first waits until every
+earlier beat has been taken, holds ``rst_n`` low for gap cycles (at least 2)
+and offers the beat from the release onwards.
+
+The expected stream is cut into segments at beats with the segment start bit.
+Beats before a reset must match their segment in order, but a reset may cut
+the segment short. From the reset on, checking resumes at the next segment
+start. The expected output depends on neither backpressure nor input gaps, and
+it is the same at 4 and 8 lanes.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - check
+     - rule
+     - report
+   * - data
+     - Every transfer matches the next expected beat in ``tdata``, ``tlast``
+       and ``tuser``.
+     - ``MISMATCH`` with case, out.hex beat, beam, cycle, expected and got
+   * - extra beats
+     - No transfer past the end of a segment, nor in the 2,000 cycles of
+       ready output after the last expected beat.
+     - ``EXTRA``
+   * - missing beats
+     - The last segment arrives in full before 40,000 cycles pass without a
+       transfer.
+     - ``MISSING``
+   * - reset
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is low
+       and at the first two rising edges after it rises.
+     - assertion
+   * - output hold
+     - Once ``m_axis_tvalid`` is high it stays high, with ``tdata``, ``tlast``
+       and ``tuser`` unchanged, until the beat transfers.
+     - assertion
+   * - input hold
+     - The same rule for the bench's own ``s_axis`` driver.
+     - assertion
+   * - configuration order
+     - A configuration header is taken with at most 136 beats of earlier
+       results still due at the port. These are the 64-word FIFO and up to
+       four words of output registers.
+     - ``ORDER``
+   * - bin count
+     - The bins ended in the last segment, counted by the specification's bin
+       rules, times 2,048 equal the length of that segment in out.hex.
+     - ``bench error``
+   * - dead-lock
+     - ``s_axis_tready`` returns within 100,000 cycles of a beat being offered.
+     - ``dead-lock``
+   * - progress
+     - Some beat transfers within 40,000 cycles while input remains, apart from
+       gaps and reset holds.
+     - ``time-out``
+   * - watchdog
+     - The run ends within 4,000,000 cycles.
+     - ``watchdog``
+
+The first ten mismatches and extra beats are printed. A failed assertion stops
+the run at once. Otherwise the run ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the counts.
+
+Nothing is judged until ``rst_n`` has been low at two rising edges, because
+gate-level simulation starts from random states. Every bench input changes on
+the falling edge of ``clk``. Verilator resumes a waiting process only after
+the design's registers have taken the rising edge, so sampling there would
+read the new values.
+
+Output readiness
+----------------
+
+``random`` runs spells of 1 to 300 cycles, each with its own share of ready
+cycles (0, 10, 30, 50, 70, 90 or 100%).
+
+``holds`` places 192 trials, which cover every offset from 1 to 64 with holds
+of 1, 2 and 300 cycles. A trial first holds the output low until the FIFO has
+filled and the pipeline has stopped. It then releases the output for exactly
+offset cycles and applies the hold. A hold stalls the pipeline only while the
+FIFO holds 56 words or more. Each ready cycle drains half a word while the
+pipeline adds a quarter, so the FIFO falls below that level a few cycles after
+the release. From there, a hold of 1 or 2 cycles passes without a stall, and a
+300-cycle hold stalls at the next FIFO write. Under the stall rule of the
+specification, a stall can therefore start only in the few cycles after an
+output write. That position is fixed in the channel order by the pipeline
+latency. A probe of the corner-turn macros' read enables, in a build outside
+the bench, showed stalls starting in the reads of channels 2 to 7 and 9 in
+every run with backpressure. The run fails unless all 192 trials fall while
+more than 160 beats are still to come. That takes about 6,800 output beats,
+so the case needs four bins.
+
+``frame`` lets out one beat in 16 cycles from 192 beats before each frame
+change to 64 beats after it, so the stall is on almost all the time. Once the
+old frame has left, it holds the output low for 400 cycles.
+
+``fill`` holds the output low once 128 beats of the old frame remain, so the
+FIFO fills and the stall comes on with the configuration header waiting. It
+then lets out one beat in 32 cycles until the header is taken, and keeps the
+output low until the input has been refused for 256 cycles.
+
+Figures
+-------
+
+The workload run, with the output always ready and the gaps of the file,
+prints these lines. The sustained part is every expected beat before the
+second frame, which starts after the idle gap.
+
+============================  ==========================================================
+line                          value
+============================  ==========================================================
+``FIGURE cycles_per_cell``    cycles from the first beat of the first cell to the last
+                              beat of the sustained part, divided by its cells, rounded
+``FIGURE load_start_ns``      time of the first output beat
+``FIGURE load_end_ns``        time of the last beat of the sustained part
+``FIGURE idle_start_ns``      the same time, from which the block holds no data
+``FIGURE idle_end_ns``        time at which the beat after the idle gap is offered
+============================  ==========================================================
+
+The run fails if the idle window is shorter than 1,000 cycles. The
+specification expects 64 cycles per cell at 8 lanes.
