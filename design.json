@@ -1,6 +1,22 @@
 {
   "top": "dbf",
-  "files": [],
+  "files": [
+    "rtl/dbf_clock_gate.v",
+    "rtl/dbf_reset_sync.v",
+    "rtl/dbf_sram_256x48.v",
+    "rtl/dbf_sram_256x64.v",
+    "rtl/dbf_sram_64x64.v",
+    "rtl/dbf_in.v",
+    "rtl/dbf_cfg.v",
+    "rtl/dbf_ctrl.v",
+    "rtl/dbf_ctb.v",
+    "rtl/dbf_mc.v",
+    "rtl/dbf_cal.v",
+    "rtl/dbf_lane.v",
+    "rtl/dbf_coef.v",
+    "rtl/dbf_out.v",
+    "rtl/dbf.v"
+  ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.52, "target_ns": 7.52}],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

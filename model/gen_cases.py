@@ -209,7 +209,7 @@ def bin_rules():
     generator = stream.random
     stream.data(random_words(generator, 20), last=True)
     stream.configure(random_calibration(generator), random_phase_steps(generator), 6, 1,
-                     {1: random_matrix(generator)})
+                     {1: random_matrix(generator), 2: random_matrix(generator)})
     stream.data(random_words(generator, 9), last=True)
 
     # short bins
@@ -231,6 +231,11 @@ def bin_rules():
     stream.data(bin_words(random_samples(generator)), start_of_frame=True, last=False)
     stream.data(random_words(generator, 5), last=False)
     stream.data(bin_words(random_samples(generator))[:64], start_of_frame=True)
+
+    # one-beat frame straight after a matrix change
+    stream.matrix_select(2)
+    stream.data(random_words(generator, 1), start_of_frame=True)
+    stream.data(bin_words(random_samples(generator))[:40])
     return stream.beats
 
 
@@ -315,6 +320,16 @@ def extremes():
     stream.output_shift(8)
     stream.matrix_select(0)
     stream.data(bin_words(random_samples(generator)), start_of_frame=True)
+
+    # beam 0 sums to 65535 at shift 1, which rounds to 32768 and must saturate
+    stream.steering(dbf_model.steering_index(1, 0, 0), [(-32, 1)])
+    stream.calibration([(9949, 0)] + [(0, 0)] * 15)
+    stream.phase_steps([0, 0, 0, 0])
+    stream.output_shift(1)
+    stream.matrix_select(1)
+    samples = [[(0, 0)] * 64 for _ in range(16)]
+    samples[0] = [(-2048, 0)] * 64
+    stream.data(bin_words(samples), start_of_frame=True)
     return stream.beats
 
 
