@@ -28,21 +28,27 @@ specification's Reset section. A reset during a packet ends it without
 Input stream
 ------------
 
-`s_axis_tready` comes from a register, so it can fall one cycle after the
-input becomes full. A two-entry skid buffer takes the beat offered in that
-cycle. `s_axis_tready` is low in these cases:
+`s_axis_tready` comes from a register, and the input holds one beat at a time.
+`s_axis_tready` is low in the cycle after every transfer. It rises again once
+the held beat has moved on and the beat now offered is seen not to be a
+configuration header, or once a header may be taken. The input therefore
+takes at most one beat every two cycles, four times the average rate that
+eight lanes need. `s_axis_tready` is low in these cases:
 
 =========================================================  ==================================
 case                                                       until
 =========================================================  ==================================
 internal reset asserted                                    release
+the cycle after a transfer                                 the next cycle at the earliest
 a bin starts and the next pair is still being read         the read side returns the pair
-a configuration header is waiting                          every earlier result is in the FIFO
-a steering beat is being written                           its three writes are done
+a configuration header is offered                          every earlier result is in the FIFO
+a steering beat is being written                           its writes are done
 =========================================================  ==================================
 
-Dropped beats (before the first start of frame, after the 512th beat of a bin,
-and malformed configuration beats) are accepted with `s_axis_tready` high.
+A header offered at the port ends the open bin at once, so that the read side
+can drain it while the header waits. Dropped beats (before the first start of
+frame, after the 512th beat of a bin, and malformed configuration beats) are
+accepted like any other beat.
 
 Output stream
 -------------

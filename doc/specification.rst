@@ -337,7 +337,9 @@ The pipeline registers are grouped by stage, and each group sits behind a
 `dbf_clock_gate`. The gate of stage s is enabled when stage s - 1 or stage s
 holds valid data and there is no stall. The valid bits themselves are not
 gated: the valid of stage s loads the valid of stage s - 1 when there is no
-stall and holds otherwise. With no data in flight every pipeline gate is
+stall and holds otherwise. The lane accumulator is the exception: its gate
+opens only when the product register is valid and there is no stall, because
+clocking it again would add the same product twice. With no data in flight every pipeline gate is
 closed, and the only registers still clocked are the input skid buffer, the
 control state, the valid bits and the gates' latches. The configuration
 registers are gated by their write enables and the output registers by the
@@ -379,6 +381,9 @@ that path has about 5.8 ns after the register that drives it.
 The raw `m_axis_tready` drives only the enables of the output registers beside
 the east pins, because the AXI handshake needs it in the same cycle. Every
 other input is registered at the port, and every output comes from a register.
+`s_axis_tvalid` and `s_axis_tuser[0]` also reach the `s_axis_tready` register
+through a few gates, so that a waiting configuration header is seen before it
+transfers.
 
 The lane accumulator is a 25-bit complex add with its clear mux, fed from the
 product register, and closes in one cycle. The multipliers and the CORDIC are
