@@ -358,8 +358,11 @@ are low, so no port accepts or offers a transfer. Reset returns every register
 to its reset value: configuration registers as given above, both pairs free,
 the FIFO empty, the pipeline empty and the input dropping data beats until a
 start of frame. Results in flight are lost, and a packet cut off by reset is
-not completed. The macros keep their contents. A transfer in the first cycle
-after release is accepted normally.
+not completed. The macros keep their contents. While the internal reset is
+asserted `m_axis_tuser` and `m_axis_tlast` are low as well. With nothing else
+holding it low, `s_axis_tready` first rises at the third rising edge of `clk`
+after `rst_n` rises, so a beat offered from the moment `rst_n` rises transfers
+at the fourth edge and is taken like any other.
 
 Timing structures
 -----------------

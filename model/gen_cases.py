@@ -321,8 +321,9 @@ def extremes():
     stream.matrix_select(0)
     stream.data(bin_words(random_samples(generator)), start_of_frame=True)
 
-    # beam 0 sums to 65535 at shift 1, which rounds to 32768 and must saturate
-    stream.steering(dbf_model.steering_index(1, 0, 0), [(-32, 1)])
+    # beams 0 to 3 sum to 65535 in I or Q at shift 1, which rounds to 32768 and must saturate
+    for beam, coefficient in enumerate([(-32, 1), (-32, 1), (-1, -32), (-1, -32)]):
+        stream.steering(dbf_model.steering_index(1, beam, 0), [coefficient])
     stream.calibration([(9949, 0)] + [(0, 0)] * 15)
     stream.phase_steps([0, 0, 0, 0])
     stream.output_shift(1)

@@ -320,9 +320,12 @@ module dbf_tb;
       s_axis_tvalid = 1'b0;
       in_accepted = i;
       follow_bins(beat, i - 1);
-      if (beat[80])
+      if (beat[80]) begin
         $display("reset: in.hex beat %0d offered from the release of rst_n, taken at edge %0d after it",
                  i - 1, cycle - release_cycle);
+        assert (cycle - release_cycle == 4)
+          else $error("first beat after reset taken at edge %0d after the release, not 4", cycle - release_cycle);
+      end
     end
     input_done = 1'b1;
 
@@ -408,6 +411,8 @@ module dbf_tb;
           else $error("s_axis_tready high during reset or the synchronizer's release (release age %0d)", release_age);
         assert (!m_axis_tvalid)
           else $error("m_axis_tvalid high during reset or the synchronizer's release (release age %0d)", release_age);
+        assert (!m_axis_tuser && !m_axis_tlast)
+          else $error("m_axis_tuser or m_axis_tlast high during reset or the synchronizer's release");
       end
 
       if (m_waiting && rst_n) begin
