@@ -138,8 +138,10 @@ Checks
        transfer.
      - ``MISSING``
    * - reset
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while ``rst_n`` is low
-       and at the first two rising edges after it rises.
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser`` and
+       ``m_axis_tlast`` are low while ``rst_n`` is low and at the first two
+       rising edges after it rises. A beat offered from the release of
+       ``rst_n`` transfers at the fourth rising edge.
      - assertion
    * - output hold
      - Once ``m_axis_tvalid`` is high it stays high, with ``tdata``, ``tlast``
@@ -229,3 +231,34 @@ line                          value
 
 The run fails if the idle window is shorter than 1,000 cycles. The
 specification expects 64 cycles per cell at 8 lanes.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic and runs every bench run on each. Three survivors of the first draw led
+to tests: the first reset synchronizer stage stuck at 1 (now caught by the
+release edge check), the saturation of a result that rounds to 32768 (the
+extremes case now reaches it in I and Q of even and odd beams) and a one-beat
+frame straight after a matrix change (added to the bin_rules case).
+
+These survivors remain, and no test at the ports reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why the ports do not show it
+   * - read request of a steering macro stuck at 1
+     - The read enable is the request masked by the stall, so the stuck
+       request only adds reads while the store is idle or being written,
+       whose data nothing uses.
+   * - reset of ``m_axis_tuser`` removed
+     - The register's clock gate is open during reset and loads the cleared
+       first-of-frame flag, so the output differs only between an
+       asynchronous reset and the next clock edge, and only while a first beat
+       of a frame is waiting.
+   * - registered ``m_axis_tready`` inverted in the stall rule
+     - The stall then starts at 60 words in place of 56, which moves the stall
+       by a few cycles. The FIFO still has room, so no beat changes.
