@@ -260,5 +260,6 @@ These survivors remain, and no test at the ports reaches them:
        asynchronous reset and the next clock edge, and only while a first beat
        of a frame is waiting.
    * - registered ``m_axis_tready`` inverted in the stall rule
-     - The stall then starts at 60 words in place of 56, which moves the stall
-       by a few cycles. The FIFO still has room, so no beat changes.
+     - The stall then comes on at 56 words while the output is draining and
+       at 60 words while it is held, which moves it by a few cycles. The FIFO
+       still has room, so no beat changes.
