@@ -6,8 +6,7 @@ synth = "build/dbf/synth.v"
 odb = "build/dbf/final.odb"
 gds = "build/dbf/final.gds"
 
-# the scan ports carry no data in func; they get the input stream's budget so
-# that the last flop of every chain stays constrained
+# the scan ports carry no data in func and take the input stream's budget
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -31,29 +30,25 @@ sdc = ["constraints/dbf_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_shift.sdc"]
 
-# scan ports stand in the RTL with scan_out tied low; the flow replaces every
-# flop by a scan flop before the power grid and stitches eight chains after
-# global placement
+# scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added by the flow after synthesis"
+reason = "the flow replaces every flop by a scan flop and stitches eight chains after placement"
 
-# rst_n asserts asynchronously and is released by dbf_reset_sync
+# reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside reset pin, synchronised by dbf_reset_sync"
+reason = "outside reset pin, released through dbf_reset_sync"
 
-# in shift rst_n is held at 1 and test_mode bypasses the synchroniser, so that
-# scan reaches both of its flops
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "held inactive by case analysis in shift; test_mode bypasses dbf_reset_sync"
+reason = "held at 1 by case analysis in shift, where test_mode bypasses dbf_reset_sync"
 
 [power]
 mode = "func"

@@ -1,0 +1,117 @@
+LANES ?= 8
+NUM_CORES = 8
+export TMPDIR = /tmp
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ifeq ($(LANES),8)
+OUT = build/dbf
+else
+OUT = build/flow/lanes$(LANES)
+endif
+WORK = build/flow/work-lanes$(LANES)
+RESULTS = $(WORK)/results/ihp-sg13g2/dbf/base
+LOGS = $(WORK)/logs/ihp-sg13g2/dbf/base
+STAMPS = $(WORK)/stamps
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+	RTL_FILES="$(RTL_FILES)" LANES=$(LANES) WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
+
+MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
+
+.PHONY: all synth floorplan place count-cells check-placed check-floorplan early ci-flow FORCE
+all: place
+
+# a stage is redone when the content of its inputs changes, not their dates: its
+# stamp holds their hashes and is rewritten only when these differ
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM views
+# the kit's SRAM Liberty gives the read data pins a max_capacitance of 6.4e-14 pF,
+# which stops the resizer (RSZ-0169), so the flow reads copies with 0.064 pF
+build/flow/lib/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) flow/config.mk constraints/dbf_func.sdc,LANES=$(LANES))
+
+$(OUT)/synth.v: $(STAMPS)/synth $(MACRO_LIBS)
+	$(if $(strip $(RTL_FILES)),,$(error design.json lists no RTL files))
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(@D)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+synth: $(OUT)/synth.v
+
+# cells by unit at both legal lane counts
+count-cells:
+	$(MAKE) synth LANES=8
+	$(MAKE) synth LANES=4
+	tclsh scripts/count_cells.tcl build/dbf/synth.v build/flow/lanes4/synth.v
+
+# floorplan, macros, pins, scan replacement and power grid
+$(STAMPS)/floorplan: $(OUT)/synth.v FORCE
+	$(call stamp,$(OUT)/synth.v flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl constraints/dbf_func.sdc)
+
+$(OUT)/floorplan.odb: $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $@
+
+floorplan: $(OUT)/floorplan.odb
+
+# placement, scan stitching and setup repair
+$(STAMPS)/place: $(OUT)/floorplan.odb FORCE
+	$(call stamp,$(OUT)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl constraints/dbf_func.sdc)
+
+$(OUT)/placed.odb: $(STAMPS)/place
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/3_place.sdc $(OUT)/placed.sdc
+
+place: $(OUT)/placed.odb
+
+# checks
+SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
+FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
+OPENROAD = openroad -exit -no_init -threads 4
+CHECKS = build/flow/checks
+
+define check_placed
+	$(3) DBF_ODB=$(OUT)/placed.odb DBF_SDC=$(2) DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
+		$(OPENROAD) scripts/check_placed.tcl > $(CHECKS)/placed_$(1).log 2>&1 || { cat $(CHECKS)/placed_$(1).log; exit 1; }
+endef
+
+# each SDC is read as the flow reads it and as sign-off reads each mode; an object
+# not found there or in the flow's own logs fails
+check-placed: $(OUT)/placed.odb
+	@mkdir -p $(CHECKS)
+	$(call check_placed,flow,constraints/dbf_func.sdc,DBF_SCAN_FREE=1)
+	$(call check_placed,func,constraints/dbf_func.sdc)
+	$(call check_placed,shift,constraints/dbf_shift.sdc)
+	grep -h "^FAIL\|^check_placed" $(CHECKS)/placed_*.log
+	! grep -E "WARNING STA-[0-9]+\].*not found" $(CHECKS)/placed_*.log $(LOGS)/2_*.log $(LOGS)/3_*.log
+
+check-floorplan: $(OUT)/floorplan.odb $(OUT)/placed.odb
+	DBF_ODB=$(OUT)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DBF_ODB=$(OUT)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# picture and density map of the placed design
+LEFS = $(KIT)/lef/sg13g2_tech.lef $(KIT)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+
+$(OUT)/placed.png: $(OUT)/placed.odb
+	echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def' | $(OPENROAD)
+	python3 scripts/layout_image.py $(OUT)/placed.def $@ $(LEFS)
+
+early: $(OUT)/placed.odb
+	signoff run signoff/dbf.toml --early $(OUT)/placed.odb --out build/flow/early -j 4
+
+ci-flow: check-placed check-floorplan early

@@ -1,0 +1,100 @@
+set block [ord::get_db_block]
+set chains $::env(DBF_SCAN_CHAINS)
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# reset synchronizer
+# its two stages stay together, first stage first, so that no chain ends on the
+# first stage and the first stage feeds only the second
+set synchronizer {}
+foreach inst $flops {
+  if {[string match *reset_sync* [$inst getName]]} {
+    lappend synchronizer $inst
+  }
+}
+set first_stage {}
+foreach inst $synchronizer {
+  set data_net [[$inst findITerm D] getNet]
+  set driven_by_stage 0
+  foreach other $synchronizer {
+    if {[[$other findITerm Q] getNet] eq $data_net} {
+      set driven_by_stage 1
+    }
+  }
+  if {!$driven_by_stage} {
+    lappend first_stage $inst
+  }
+}
+if {[llength $synchronizer] != 2 || [llength $first_stage] != 1} {
+  utl::error FLW 911 "reset synchronizer not found as two flops in series: [lmap inst $synchronizer {$inst getName}]"
+}
+set second_stage [lsearch -inline -not -exact $synchronizer $first_stage]
+
+# order by location
+# flops are taken band by band across the die, in alternating directions
+set die [$block getDieArea]
+set bands [expr {4 * $chains}]
+set band_height [expr {([$die yMax] - [$die yMin]) / double($bands)}]
+set keyed {}
+foreach inst $flops {
+  if {$inst eq $second_stage} {
+    continue
+  }
+  lassign [location $inst] x y
+  set band [expr {min($bands - 1, int(($y - [$die yMin]) / $band_height))}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  set item [expr {$inst eq $first_stage ? [list $first_stage $second_stage] : [list $inst]}]
+  lappend keyed [list $band $along $item]
+}
+set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+
+# chains of equal length
+set items [llength $ordered]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $items / $chains}]
+  set last [expr {($chain + 1) * $items / $chains - 1}]
+  set members [concat {*}[lrange $ordered $first $last]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach inst $members {
+    set shift_in [$inst findITerm SCD]
+    if {[$shift_in getNet] ne "NULL"} {
+      $shift_in disconnect
+    }
+    $shift_in connect $previous
+    set previous [[$inst findITerm Q] getNet]
+  }
+
+  # the RTL ties scan_out low, so its tie cells go
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$old ne "NULL" && $old ne $previous} {
+    foreach term [$old getITerms] {
+      set inst [$term getInst]
+      if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  utl::report "scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
