@@ -32,8 +32,8 @@ Input stream
 `s_axis_tready` is low in the cycle after every transfer. It rises again once
 the held beat has moved on and the beat now offered is seen not to be a
 configuration header, or once a header may be taken. The input therefore
-takes at most one beat every two cycles, four times the average rate that
-eight lanes need. `s_axis_tready` is low in these cases:
+takes at most one beat every two cycles, eight times the average rate that
+four lanes need. `s_axis_tready` is low in these cases:
 
 =========================================================  ==================================
 case                                                       until
@@ -115,8 +115,8 @@ two events ending a bin on one beat            a beat that is both the 512th and
 Throughput
 ----------
 
-In steady state a cell takes 16 G cycles (G = 32 / ``LANES``), 64 at 8 lanes.
+In steady state a cell takes 16 G cycles (G = 32 / ``LANES``), 128 at 4 lanes.
 The input must deliver a range bin of 512 beats within the 64 cells of the
-bin before it (4,096 cycles at 8 lanes), and the output must take 32 beats per
+bin before it (8,192 cycles at 4 lanes), and the output must take 32 beats per
 cell. When the output takes fewer, the FIFO fills, the stall stops the
 pipeline, and once the write side has filled the free pair the input is held.

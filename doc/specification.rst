@@ -43,10 +43,14 @@ placement.
 Parameter
 ---------
 
-``LANES`` is the number of beam lanes, 8 (the default) or 4. It must divide
+``LANES`` is the number of beam lanes, 4 (the default) or 8. It must divide
 the 32 beams, and the four matrices must fill the two coefficient macros
 exactly, so only these two values are legal. With G = 32 / ``LANES`` beam
-groups a cell takes 16 G cycles: 64 at 8 lanes and 128 at 4.
+groups a cell takes 16 G cycles: 128 at 4 lanes and 64 at 8.
+
+The block is built at 4 lanes. The trial synthesis counted 30,003 logic cells
+at 4 lanes and 42,846 at 8 (buffers and ties left out), against an estimate of
+32,000, and 4 lanes still finish a frame within 20 ms.
 
 Stream formats
 --------------
@@ -398,10 +402,10 @@ registers.
 Performance
 -----------
 
-A cell takes 16 G cycles, 64 at 8 lanes, so a 256 x 64 frame takes
-256 x 64 x 64 cycles of 7.52 ns, or 7.9 ms, against the 20 ms limit (15.8 ms at
-4 lanes). The input then needs one beat in eight cycles on average and the
-output one beat in two. The testbench's sustained workload prints the measured
+A cell takes 16 G cycles, 128 at 4 lanes, so a 256 x 64 frame takes
+256 x 64 x 128 cycles of 7.52 ns, or 15.8 ms, against the 20 ms limit (7.9 ms
+at 8 lanes). The input then needs one beat in 16 cycles on average and the
+output one beat in four. The testbench's sustained workload prints the measured
 figure as ``FIGURE cycles_per_cell N``.
 
 Test
@@ -436,8 +440,9 @@ each facing its pins to its pair's channel: pair 0 (CT0, CT1) faces the channel
 between them and pair 1 (CT2, CT3) likewise. CORDIC, calibration and control
 sit east of the column, at the mouths of the two channels, where the read data
 comes out and the broadcast spine starts. The coefficient macros lie along the
-north edge with their pins facing south to the lanes, lanes 0 to 3 under COEF0
-and lanes 4 to 7 under COEF1. The output FIFO lies along the south edge in
+north edge with their pins facing south to the lanes. At 4 lanes every lane
+takes its coefficient from the macro that holds the selected matrix, so the
+lanes sit under the meeting point of the two macros. The output FIFO lies along the south edge in
 the east half, facing north to the output stage. With 80 um pair channels the
 column is about 635 um tall.
 

@@ -24,7 +24,7 @@ Runs
      - what the run covers
      - design review
    * - ``+case=workload``
-     - Four bins of sustained load, an idle gap of 12,000 cycles and a new
+     - Four bins of sustained load, an idle gap of 24,000 cycles and a new
        frame of two bins, with the output always ready. The first cell after
        the gap is compared like every other. Prints the throughput and the
        power windows.
@@ -191,14 +191,15 @@ of 1, 2 and 300 cycles. A trial first holds the output low until the FIFO has
 filled and the pipeline has stopped. It then releases the output for exactly
 offset cycles and applies the hold. A hold stalls the pipeline only while the
 FIFO holds 56 words or more. Each ready cycle drains half a word while the
-pipeline adds a quarter, so the FIFO falls below that level a few cycles after
-the release. From there, a hold of 1 or 2 cycles passes without a stall, and a
+pipeline adds an eighth at 4 lanes, so the FIFO falls below that level a few
+cycles after the release. From there, a hold of 1 or 2 cycles passes without a stall, and a
 300-cycle hold stalls at the next FIFO write. Under the stall rule of the
 specification, a stall can therefore start only in the few cycles after an
 output write. That position is fixed in the channel order by the pipeline
-latency. A probe of the corner-turn macros' read enables, in a build outside
-the bench, showed stalls starting in the reads of channels 2 to 7 and 9 in
-every run with backpressure. The run fails unless all 192 trials fall while
+latency. A probe of the corner-turn macros' read enables at 8 lanes, in a build
+outside the bench, showed stalls starting in the reads of channels 2 to 7 and
+9 in every run with backpressure. A unit test drives the stall at every phase
+(see Unit tests). The run fails unless all 192 trials fall while
 more than 160 beats are still to come. That takes about 6,800 output beats,
 so the case needs four bins.
 
@@ -230,7 +231,7 @@ line                          value
 ============================  ==========================================================
 
 The run fails if the idle window is shorter than 1,000 cycles. The
-specification expects 64 cycles per cell at 8 lanes.
+specification expects 128 cycles per cell at 4 lanes.
 
 Mutants
 -------

@@ -160,11 +160,11 @@ def workload():
     for number in range(4):
         stream.data(bin_words(random_samples(generator)), start_of_frame=number == 0)
 
-    # the gap covers the drain of the four bins (about 7,700 cycles at 8 lanes) and leaves
-    # more than 3,000 idle cycles before the next frame
+    # the gap covers the drain of the last two bins (about 16,500 cycles at 4 lanes) and
+    # leaves more than 7,000 idle cycles before the next frame
     for number in range(2):
         stream.data(bin_words(random_samples(generator)), start_of_frame=number == 0,
-                    first_gap=12000 if number == 0 else 0)
+                    first_gap=24000 if number == 0 else 0)
     return stream.beats
 
 

@@ -1,5 +1,5 @@
 module dbf #(
-  parameter LANES = 8
+  parameter LANES = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,
@@ -11,7 +11,7 @@ module dbf #(
   output wire        s_axis_tready,
 
   output wire [31:0] m_axis_tdata,
-  output wire        m_axis_tuser,
+  output wire [0:0]  m_axis_tuser,
   output wire        m_axis_tlast,
   output wire        m_axis_tvalid,
   input  wire        m_axis_tready,
