@@ -264,3 +264,46 @@ These survivors remain, and no test at the ports reaches them:
      - The stall then comes on at 56 words while the output is draining and
        at 60 words while it is held, which moves it by a few cycles. The FIFO
        still has room, so no beat changes.
+
+Own checks
+----------
+
+These checks stand beside the sign-off command and cover what it does not
+judge. Each prints PASS or FAIL with its figure on its last line, and each was
+seen to fail on the bad input named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - script
+     - what it checks
+     - bad input that makes it fail
+   * - ``scripts/own/stall_phases.sh``
+     - A unit bench around the corner-turn and steering read paths drives the
+       stall at each of the 64 cycle phases of a cell for 1, 2 and 300 cycles,
+       and with random stalls, at 4 and 8 lanes. Every read word must arrive
+       once and in order. This covers review finding R1 at the phases that
+       the top-level bench cannot reach.
+     - ``--fault ctb_read_enable`` and ``--fault coef_read_enable``, copies of
+       the RTL whose macro enables ignore the stall
+   * - ``scripts/own/xcheck.sh``
+     - A four-state Icarus run of the RTL with the kit's SRAM models. After
+       reset has acted, no control output (``s_axis_tready``,
+       ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``) is ever X or Z.
+     - ``--fault out_valid_reset``, a copy without the reset of
+       ``m_axis_tvalid``
+   * - ``scripts/own/scan_shift.py``
+     - Traces the eight chains of a netlist from ``scan_out`` back to
+       ``scan_in`` and shifts random bits through each in shift mode, with
+       cell models written from the Liberty file.
+     - ``--fault sce`` and ``--fault scd``, a flop cut out of its chain
+   * - ``scripts/own/power_ratio.sh``
+     - Standard-cell power in the workload's idle window over that in its
+       load window, from the gate-level workload run and OpenROAD's power
+       report at the typical corner. The limit is 15%.
+     - ``--fault swap`` (windows swapped) and ``--fault quiet`` (a dump with
+       no activity)
+
+The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
+GATE or SCE while CLK is low, as the kit cell does.
