@@ -399,6 +399,31 @@ buses are registered at their source and again at each lane, so their wires
 across the die have a whole cycle. Synthesis keeps each lane's copy of these
 registers.
 
+Clock tree
+----------
+
+The tree is built in three parts. The seven macros' clock pins are taken off
+the clock net before clock tree synthesis, so the tree builder balances only
+the registers and the clock gates. Each clock gate drives a subtree of its own,
+so every gate stands at the root of its branch. After the tree is built, each
+macro is fed from the root by a chain of buffers with the same number of stages
+for every macro, and delay buffers at the root of the register tree add
+latency until every macro leads each register around it by the margins below.
+A register around a macro is one that drives a macro input or takes its read
+data.
+
+The lead is sized from the macros' input hold. The largest DIN hold at the
+slow corner is 1.09 ns at the expected slews, of which a lead of 0.8 ns leaves
+0.29 ns to the register's clock-to-output and the path delay, and at the fast
+corner 0.41 ns of hold leaves 0.01 ns at a lead of 0.4 ns. The flow aims 0.05 ns
+above both margins to cover the change from placement parasitics to extracted
+ones. A lead of 0.8 ns gives that time to the read path, whose DOUT register
+then has 7.52 - 5.55 + 0.8 - 0.23 = 2.54 ns less its setup at the slow corner
+with the derate, and takes it from the paths into the macros, which have
+7.52 - 0.8 - 0.65 - 0.23 = 5.84 ns after the launching register at most.
+
+The fanout of every clock net is at most 8, which is the kit's Liberty limit.
+
 Performance
 -----------
 
