@@ -1,10 +1,10 @@
-LANES ?= 8
+LANES ?= 4
 NUM_CORES = 8
 export TMPDIR = /tmp
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-ifeq ($(LANES),8)
+ifeq ($(LANES),4)
 OUT = build/dbf
 else
 OUT = build/flow/lanes$(LANES)
@@ -22,8 +22,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all synth floorplan place count-cells check-placed check-floorplan early ci-flow FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final clock-report path-report signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
 # stamp holds their hashes and is rewritten only when these differ
@@ -54,9 +54,9 @@ synth: $(OUT)/synth.v
 
 # cells by unit at both legal lane counts
 count-cells:
-	$(MAKE) synth LANES=8
 	$(MAKE) synth LANES=4
-	tclsh scripts/count_cells.tcl build/dbf/synth.v build/flow/lanes4/synth.v
+	$(MAKE) synth LANES=8
+	tclsh scripts/count_cells.tcl build/dbf/synth.v build/flow/lanes8/synth.v
 
 # floorplan, macros, pins, scan replacement and power grid
 $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
@@ -78,6 +78,51 @@ $(OUT)/placed.odb: $(STAMPS)/place
 	cp $(RESULTS)/3_place.sdc $(OUT)/placed.sdc
 
 place: $(OUT)/placed.odb
+
+# clock tree, early macro clocks, and repair with the SDC read again
+$(STAMPS)/cts: $(OUT)/placed.odb FORCE
+	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl constraints/dbf_func.sdc)
+
+$(OUT)/cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(OUT)/cts.sdc
+
+cts: $(OUT)/cts.odb
+
+# global routing with repair and antenna diodes
+$(STAMPS)/grt: $(OUT)/cts.odb FORCE
+	$(call stamp,$(OUT)/cts.odb flow/backend.mk flow/global_route.tcl)
+
+$(OUT)/grt.odb: $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+grt: $(OUT)/grt.odb
+
+# detailed routing and fill
+$(STAMPS)/route: $(OUT)/grt.odb FORCE
+	$(call stamp,$(OUT)/grt.odb flow/backend.mk)
+
+$(OUT)/routed.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+route: $(OUT)/routed.odb
+
+# final database, netlist, parasitics and GDS
+$(STAMPS)/final: $(OUT)/routed.odb FORCE
+	$(call stamp,$(OUT)/routed.odb flow/backend.mk)
+
+$(OUT)/final.odb: $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $(OUT)/final.gds
+	cp $(RESULTS)/6_final.v $(OUT)/final.v
+	cp $(RESULTS)/6_final.sdc $(OUT)/final.sdc
+	cp $(RESULTS)/6_final.spef $(OUT)/final.spef
+	cp $(RESULTS)/6_final.odb $@
+
+final: $(OUT)/final.odb
 
 # checks
 SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
@@ -111,7 +156,61 @@ $(OUT)/placed.png: $(OUT)/placed.odb
 	echo 'read_db $(OUT)/placed.odb; write_def $(OUT)/placed.def' | $(OPENROAD)
 	python3 scripts/layout_image.py $(OUT)/placed.def $@ $(LEFS)
 
+# macro clock lead, hold at the macro pins and skew at the port registers, and
+# the worst path of each group of the architecture
+REPORT_DB ?= $(OUT)/cts.odb
+REPORT_ENV = DBF_ODB=$(REPORT_DB) DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)"
+
+clock-report: $(REPORT_DB)
+	@mkdir -p $(CHECKS)
+	$(REPORT_ENV) \
+		$(OPENROAD) scripts/report_clock.tcl > $(CHECKS)/clock.log 2>&1 || { cat $(CHECKS)/clock.log; exit 1; }
+	cat $(CHECKS)/clock.log
+
+path-report: $(REPORT_DB)
+	@mkdir -p $(CHECKS)
+	$(REPORT_ENV) $(if $(filter %placed.odb,$(REPORT_DB)),,DBF_CLOCK_TREE=1) \
+		$(OPENROAD) scripts/report_paths.tcl > $(CHECKS)/paths.log 2>&1 || { cat $(CHECKS)/paths.log; exit 1; }
+	cat $(CHECKS)/paths.log
+
 early: $(OUT)/placed.odb
 	signoff run signoff/dbf.toml --early $(OUT)/placed.odb --out build/flow/early -j 4
 
 ci-flow: check-placed check-floorplan early
+
+# whole sign-off run and the project's own checks
+# the run takes hours, so its log and the own checks' logs stay in build/flow/signoff
+OWN_CHECKS = $(wildcard scripts/own/stall_phases.sh scripts/own/xcheck.sh scripts/own/scan_shift.py scripts/own/power_ratio.sh)
+SIGNOFF_ARGS ?=
+
+signoff: $(OUT)/final.odb
+	@mkdir -p build/flow/signoff
+	status=0; \
+	signoff run signoff/dbf.toml -j 8 $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
+	tail -n 1 build/flow/signoff/run.log; \
+	for check in $(OWN_CHECKS); do \
+		./$$check > build/flow/signoff/$$(basename $$check).log 2>&1 || status=1; \
+		echo "$$check: $$(tail -n 1 build/flow/signoff/$$(basename $$check).log)"; \
+	done; \
+	exit $$status
+
+# hand-off views
+# each timing view is written in a session of its own, from the SDC without drivers
+HANDOFF = $(OUT)/handoff
+TYP_LIBS = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MACRO_LIBS))
+VIEW_ENV = DBF_ODB=$(OUT)/final.odb DBF_OUT=$(HANDOFF) DBF_RULES=$(KIT)/rcx_patterns.rules
+
+handoff: $(OUT)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(OUT)/final.gds $(HANDOFF)/dbf.gds
+	cp $(OUT)/final.v $(HANDOFF)/dbf.v
+	$(VIEW_ENV) $(OPENROAD) scripts/handoff_layout.tcl > $(HANDOFF)/lef.log 2>&1 || { cat $(HANDOFF)/lef.log; exit 1; }
+	$(VIEW_ENV) DBF_CORNER=slow DBF_LIBS="$(SLOW_LIBS)" DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1 \
+		$(OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF)/slow.log 2>&1 || { cat $(HANDOFF)/slow.log; exit 1; }
+	$(VIEW_ENV) DBF_CORNER=fast DBF_LIBS="$(FAST_LIBS)" DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1 \
+		$(OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF)/fast.log 2>&1 || { cat $(HANDOFF)/fast.log; exit 1; }
+	$(VIEW_ENV) DBF_MODE=func DBF_LIBS="$(TYP_LIBS)" DBF_SDC=constraints/dbf_func.sdc \
+		$(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/func.log 2>&1 || { cat $(HANDOFF)/func.log; exit 1; }
+	$(VIEW_ENV) DBF_MODE=shift DBF_LIBS="$(TYP_LIBS)" DBF_SDC=constraints/dbf_shift.sdc \
+		$(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/shift.log 2>&1 || { cat $(HANDOFF)/shift.log; exit 1; }
+	ls -l $(HANDOFF)

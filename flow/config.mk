@@ -38,6 +38,7 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -46,3 +47,5 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export DBF_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+
+include $(PROJECT_ROOT)/flow/backend.mk

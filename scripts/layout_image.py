@@ -1,11 +1,16 @@
-# usage: python3 scripts/layout_image.py DEF PNG LEF [LEF ...]
+# usage: python3 scripts/layout_image.py [--highlight REGEX] DEF PNG LEF [LEF ...]
 import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-design, picture, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+arguments = sys.argv[1:]
+highlight = None
+if arguments[0] == "--highlight":
+    highlight = re.compile(arguments[1])
+    arguments = arguments[2:]
+design, picture, lefs = arguments[0], arguments[1], arguments[2:]
 
 sizes = {}
 for path in lefs:
@@ -26,7 +31,8 @@ pins = re.search(r"PINS \d+ ;(.*?)END PINS", text, re.S).group(1)
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("dbf")
-layers = {name: layout.layer(number, 0) for number, name in enumerate(["die", "macro", "cell", "pin"], 1)}
+names = ["die", "macro", "cell", "pin", "highlight"]
+layers = {name: layout.layer(number, 0) for number, name in enumerate(names, 1)}
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
 columns = max(1, round((die[2] - die[0]) / 100))
@@ -45,7 +51,12 @@ for match in re.finditer(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)
         width, height = height, width
     box = db.DBox(float(x) / units, float(y) / units, float(x) / units + width, float(y) / units + height)
     is_macro = master.startswith("RM_")
-    top.shapes(layers["macro" if is_macro else "cell"]).insert(box)
+    kind = "macro" if is_macro else "cell"
+    drawn = box
+    if highlight and highlight.search(name):
+        kind = "highlight"
+        drawn = box.enlarged(3.0, 3.0)
+    top.shapes(layers[kind]).insert(drawn)
     grid = macro_area if is_macro else cell_area
     for row in range(int(box.bottom // bin_height), min(rows, int(box.top // bin_height) + 1)):
         for column in range(int(box.left // bin_width), min(columns, int(box.right // bin_width) + 1)):
@@ -67,8 +78,9 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-styles = {"die": (0x000000, 0xffffff, 1), "macro": (0x404040, 0xa0a0a0, 0), "cell": (0x2050a0, 0x2050a0, 0), "pin": (0xd02020, 0xd02020, 0)}
-for number, name in enumerate(["die", "macro", "cell", "pin"], 1):
+styles = {"die": (0x000000, 0xffffff, 1), "macro": (0x404040, 0xa0a0a0, 0), "cell": (0x2050a0, 0x2050a0, 0),
+          "pin": (0xd02020, 0xd02020, 0), "highlight": (0xe08000, 0xe08000, 0)}
+for number, name in enumerate(names, 1):
     frame, fill, dither = styles[name]
     properties = lay.LayerPropertiesNode()
     properties.source = f"{number}/0@1"

@@ -1,6 +1,9 @@
 include = "signoff/dbf.limits.toml"
 design = "design.json"
 
+# four times the stock time-outs, for 37,000 placed cells on 2 mm2
+patience = 4
+
 [files]
 synth = "build/dbf/synth.v"
 odb = "build/dbf/final.odb"
@@ -12,6 +15,11 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# read data pins of the SRAMs
+[[timing.macro_pin]]
+name = ["corner_turn/ct*.memory/memory/A_DOUT*", "steering/coef*.memory/memory/A_DOUT*", "output_stage/memory/memory/A_DOUT*"]
+reason = "the kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF, a thousandth of one cell input; the flow holds these pins to 0.064 pF in a run-time copy of the view, and each bit drives one register beside the macro"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"

@@ -1,0 +1,18 @@
+# clock tree
+# sg13g2 Liberty allows a fanout of 8, on clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export DBF_SDC = $(PROJECT_ROOT)/constraints/dbf_func.sdc
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed routing and fill
+# decap cells break M1.b next to routed Metal1, so only plain fill is used
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
