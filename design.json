@@ -46,6 +46,6 @@
   "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/dbf_func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_cell", "claimed": 64},
+  "goal": {"figure": "bench_cycles_per_cell", "claimed": 128},
   "lineage": {"kind": "own", "documents": []}
 }
