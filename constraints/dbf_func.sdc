@@ -20,7 +20,11 @@ if {![info exists ::env(DBF_SCAN_FREE)]} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the block's timing views are written without the drivers, which would otherwise
+# be counted into every arc of the view
+if {![info exists ::env(DBF_VIEWS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports s_axis_tready]
 set_load 0.020 [get_ports {m_axis_tdata[*] m_axis_tuser* m_axis_tlast m_axis_tvalid}]
 set_load 0.010 [get_ports {scan_out[*]}]

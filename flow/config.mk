@@ -44,6 +44,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# repair margins
+# routed nets came out longer than placement estimated them, most of all the buses
+# that go round the corner-turn banks, so repair aims at half of every slew and
+# capacitance limit and keeps 0.15 ns of setup in hand
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 50
+export SETUP_SLACK_MARGIN = 0.15
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export DBF_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl

@@ -17,6 +17,46 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
+# clock fanout
+# the tree builder can leave a subtree root with more than eight loads, over the
+# Liberty fanout limit; such a buffer is cloned and the loads shared by location
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set master [[$buffer getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set parts [expr {int(ceil([llength $loads] / 8.0))}]
+  set share [expr {int(ceil([llength $loads] / double($parts)))}]
+  for {set part 1} {$part < $parts} {incr part} {
+    set branch [odb::dbNet_create $block "[$net getName]_part$part"]
+    $branch setSigType CLOCK
+    add_buffer $master "[$buffer getName]_part$part" {*}[$buffer getLocation] [[$buffer findITerm A] getNet] $branch
+    foreach entry [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
+      set term [lindex $entry 1]
+      $term disconnect
+      $term connect $branch
+    }
+  }
+  utl::report "clock net [$net getName]: [llength $loads] loads shared by $parts buffers"
+}
+
 # macro clock tree
 # a root buffer beside the clock pin drives a chain of buffers to each macro, with
 # the same number of stages in every chain and at most 400 um between them. The

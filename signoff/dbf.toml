@@ -4,10 +4,14 @@ design = "design.json"
 # four times the stock time-outs, for 37,000 placed cells on 2 mm2
 patience = 4
 
+# the build folder; another run's folder can be judged with -D build=...
+[vars]
+build = "build/dbf"
+
 [files]
-synth = "build/dbf/synth.v"
-odb = "build/dbf/final.odb"
-gds = "build/dbf/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # the scan ports carry no data in func and take the input stream's budget
 [[timing.port]]
@@ -45,18 +49,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by a scan flop and stitches eight chains after placement"
 
+# synthesis
+# the D input of each of these registers is a constant, because the low bits of
+# the residual angle are fixed by the angle table, so Yosys replaces the register
+# by that constant
+[[retimed]]
+registers = ["motion.residual_angle[0].next.z_out[2]", "motion.residual_angle[2].next.z_out[0]", "motion.residual_angle[3].next.z_out[0]", "motion.residual_angle[4].next.z_out[0]"]
+reason = "constant registers of the residual angle chain, removed by synthesis"
+
 # reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "outside reset pin, released through dbf_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "held at 1 by case analysis in shift, where test_mode bypasses dbf_reset_sync"
 
 [power]
 mode = "func"
