@@ -88,8 +88,9 @@ runs/ that covers it.
      - The macro clock leads the registers by at least 0.8 ns (slow) and
        0.4 ns (fast), built by the flow after the tree, with hold buffers
        budgeted on about 590 macro pins.
-     - First clock tree run: macro clock arrivals and hold slack on macro
-       pins at both corners (not run yet).
+     - Clock tree record in runs/: macro clock leads of 0.96 ns (slow) and
+       0.48 ns (fast) at least, and hold slack on every macro pin at both
+       corners.
    * - R9
      - The cell budget left out the steering store, the output stage and the
        tie cell that each flop without a reset gets on sg13g2.
