@@ -19,7 +19,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/fl
 
 # timing corners
 export CORNERS = slow fast
-export HOLD_SLACK_MARGIN = 0.03
+# the flow estimates wires at nominal, and sign-off times the fast corner with
+# 12% less wire capacitance, so hold is repaired to 0.1 ns
+export HOLD_SLACK_MARGIN = 0.1
 
 # synthesis
 # the kept hierarchy stops Yosys from merging the lanes' own copies of the
@@ -47,11 +49,12 @@ export PLACE_DENSITY = 0.60
 
 # repair margins
 # routed nets came out longer than placement estimated them, most of all the buses
-# that go round the corner-turn banks, so repair aims at half of every slew and
-# capacitance limit and keeps 0.15 ns of setup in hand
+# that go round the corner-turn banks, and sign-off times the slow corner with 12%
+# more wire capacitance, so repair aims at half of every slew and capacitance
+# limit and keeps 0.4 ns of setup in hand
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
-export SETUP_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.4
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export DBF_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl

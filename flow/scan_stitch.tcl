@@ -58,6 +58,23 @@ foreach inst $flops {
 }
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 
+# port buffers
+# each scan port gets a buffer of its own, since the chains are stitched after the
+# flow has buffered the ports
+proc buffer_port {block term input name} {
+  set core [$block getCoreArea]
+  set box [$term getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 4000, ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
 # chains of equal length
 set items [llength $ordered]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -71,6 +88,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
     $scan_in connect $previous
   }
+  set previous [buffer_port $block $scan_in $previous scan_in_buffer_$chain]
   foreach inst $members {
     set shift_in [$inst findITerm SCD]
     if {[$shift_in getNet] ne "NULL"} {
@@ -83,6 +101,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # the RTL ties scan_out low, so its tie cells go
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old [$scan_out getNet]
+  set previous [buffer_port $block $scan_out $previous scan_out_buffer_$chain]
   $scan_out disconnect
   $scan_out connect $previous
   if {$old ne "NULL" && $old ne $previous} {

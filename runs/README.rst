@@ -5,7 +5,8 @@ Each row is one run of the flow or of a stage of it. Setup slack (WNS, TNS) is
 at the slow corner and hold at the fast one unless the record says otherwise.
 Figures before detailed routing rest on estimated parasitics. Area is the
 standard-cell area without fill, with the utilization of the core by cells and
-macros in brackets. Figures of a run with a sign-off are sign-off's own.
+macros in brackets. Figures of a run with a sign-off are sign-off's own. Where no whole sign-off
+ran, DRC is the detailed router's count.
 
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 run    stage reached        WNS (ns)   TNS      hold     overflow  DRC       antenna    area (um2)             record
@@ -14,9 +15,11 @@ T1     synthesis, 4 and 8                                                       
 T2     placement, 4 lanes   +0.145     0        -0.28                                   516,034 (54.3%)          `trial-placement.rst`_
 T3     clock tree (trial)   +0.05      0        +0.03                                                          `clock-tree.rst`_
 1      GDS, sign-off        -0.886     -18.94   +0.002   0         0         0          575,533 (57.4%)        `run-1.rst`_
+2      GDS, timing only     -0.291     -1.168   -0.055   0         0         0          579,858 (57.6%)        `run-2.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _trial-placement.rst: trial-placement.rst
 .. _clock-tree.rst: clock-tree.rst
 .. _run-1.rst: run-1.rst
+.. _run-2.rst: run-2.rst

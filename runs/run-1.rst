@@ -3,7 +3,7 @@ Run 1: first routed database and sign-off
 
 The first full run took the design from synthesis to GDS in 21.5 minutes on
 eight threads (``make final``), with the clock tree of ``clock-tree.rst``. The
-whole sign-off run that followed (``make signoff``) took 36 minutes.
+whole sign-off run that followed (``make signoff``) took 21 minutes.
 
 Routing
 -------
