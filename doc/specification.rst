@@ -479,3 +479,12 @@ The grid has Metal1 rails and TopMetal1 stripes, which are the block's supply
 pins. Metal5 stripes cross every macro and join its Metal4 supply pins (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. Signals use Metal1 to Metal5, and TopMetal2
 is left to the SoC. The static drop is at most 3% of the supply on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d173556, the four-lane build. The outline of
+1,720.74 x 1,147.16 um is fixed with it. A later change to the RTL needs a
+reason from a report, a review or a failing test, and a change to the
+architecture is reviewed as the plan was.
+
