@@ -16,6 +16,7 @@ T2     placement, 4 lanes   +0.145     0        -0.28                           
 T3     clock tree (trial)   +0.05      0        +0.03                                                          `clock-tree.rst`_
 1      GDS, sign-off        -0.886     -18.94   +0.002   0         0         0          575,533 (57.4%)        `run-1.rst`_
 2      GDS, timing only     -0.291     -1.168   -0.055   0         0         0          579,858 (57.6%)        `run-2.rst`_
+3      GDS, sign-off        -0.355     -1.521   +0.012   0         0         0          582,618 (57.8%)        `run-3.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -23,3 +24,4 @@ T3     clock tree (trial)   +0.05      0        +0.03                           
 .. _clock-tree.rst: clock-tree.rst
 .. _run-1.rst: run-1.rst
 .. _run-2.rst: run-2.rst
+.. _run-3.rst: run-3.rst
