@@ -16,9 +16,10 @@ on the west edge and output pins on the east edge (runs/trial-placement.rst).
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit d173556. The
-latest whole sign-off run (run 3 in runs/, `make signoff` on the flow of
-commit e31e87c, repeated with the same figures from a clean checkout) ends
-`SIGNOFF FAIL dbf (not signed off): 27 passed; failed: slack, electrical`.
+latest whole sign-off run is run 3 in runs/. `make signoff` from a clean
+checkout of commit c4ebd8c rebuilt it to GDS with the same figures and ends
+`SIGNOFF OPEN dbf (not signed off): 28 passed; open: slack, electrical`, with
+all four own checks passing.
 Setup misses by 0.355 ns at nine endpoints at the slow corner, and one clock
 gate enable net is 0.22 ns over its slew limit. Both stand in signoff/pending.
 DRC, LVS, equivalence, gate-level simulation, hold, IR drop and power pass.
