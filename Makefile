@@ -60,7 +60,7 @@ count-cells:
 
 # floorplan, macros, pins, scan replacement and power grid
 $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
-	$(call stamp,$(OUT)/synth.v flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/synth.v flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
@@ -70,7 +70,7 @@ floorplan: $(OUT)/floorplan.odb
 
 # placement, scan stitching and setup repair
 $(STAMPS)/place: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/placed.odb: $(STAMPS)/place
 	$(ORFS) do-place
@@ -81,7 +81,7 @@ place: $(OUT)/placed.odb
 
 # clock tree, early macro clocks, and repair with the SDC read again
 $(STAMPS)/cts: $(OUT)/placed.odb FORCE
-	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -92,7 +92,7 @@ cts: $(OUT)/cts.odb
 
 # global routing with repair and antenna diodes
 $(STAMPS)/grt: $(OUT)/cts.odb FORCE
-	$(call stamp,$(OUT)/cts.odb flow/backend.mk flow/global_route.tcl)
+	$(call stamp,$(OUT)/cts.odb flow/backend.mk flow/global_route.tcl flow/parasitics.tcl)
 
 $(OUT)/grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
@@ -180,18 +180,21 @@ ci-flow: check-placed check-floorplan early
 
 # whole sign-off run and the project's own checks
 # the run takes hours, so its log and the own checks' logs stay in build/flow/signoff
-OWN_CHECKS = $(wildcard scripts/own/stall_phases.sh scripts/own/xcheck.sh scripts/own/scan_shift.py scripts/own/power_ratio.sh)
 SIGNOFF_ARGS ?=
+
+define own_check
+if [ -e scripts/own/$(1) ]; then ./scripts/own/$(1) $(2) > build/flow/signoff/$(1).log 2>&1 || status=1; echo "$(1): $$(tail -n 1 build/flow/signoff/$(1).log)"; fi;
+endef
 
 signoff: $(OUT)/final.odb
 	@mkdir -p build/flow/signoff
 	status=0; \
-	signoff run signoff/dbf.toml -j 8 $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
+	signoff run signoff/dbf.toml -j 8 -D build=$(OUT) $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
 	tail -n 1 build/flow/signoff/run.log; \
-	for check in $(OWN_CHECKS); do \
-		./$$check > build/flow/signoff/$$(basename $$check).log 2>&1 || status=1; \
-		echo "$$check: $$(tail -n 1 build/flow/signoff/$$(basename $$check).log)"; \
-	done; \
+	$(call own_check,stall_phases.sh) \
+	$(call own_check,xcheck.sh) \
+	$(call own_check,scan_shift.py,--netlist $(OUT)/final.v) \
+	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --spef $(OUT)/final.spef) \
 	exit $$status
 
 # hand-off views

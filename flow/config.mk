@@ -19,6 +19,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/fl
 
 # timing corners
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/parasitics.tcl
 # the flow estimates wires at nominal, and sign-off times the fast corner with
 # 12% less wire capacitance, so hold is repaired to 0.1 ns
 export HOLD_SLACK_MARGIN = 0.1

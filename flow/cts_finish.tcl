@@ -155,6 +155,93 @@ for {set step 0} {$step < 16} {incr step} {
   estimate_parasitics -placement
 }
 
+# first CORDIC stage
+# its registers take the corner-turn read data through the sample select and the
+# quadrant negation in one cycle, while the paths out of them had 1.7 ns to
+# spare, so the clock branch behind their gate is delayed by five buffers
+set register ""
+foreach inst [$block getInsts] {
+  if {[string first motion/x0 [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
+    set register $inst
+    break
+  }
+}
+if {$register eq ""} {
+  utl::error FLW 923 "no register of the first CORDIC stage (motion/x0) found"
+}
+set net [[$register findITerm CLK] getNet]
+set gate ""
+while {$gate eq ""} {
+  set source ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set source [$term getInst]
+    }
+  }
+  if {$source eq ""} {
+    utl::error FLW 924 "no clock gate above [$register getName]"
+  }
+  if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gate $source
+  } else {
+    set net [[$source findITerm A] getNet]
+  }
+}
+set gated [[$gate findITerm GCLK] getNet]
+set delayed [odb::dbNet_create $block "[$gated getName]_delayed"]
+$delayed setSigType CLOCK
+foreach term [$gated getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    $term connect $delayed
+  }
+}
+set driver $gated
+for {set step 1} {$step < 5} {incr step} {
+  set next [odb::dbNet_create $block "[$gated getName]_step$step"]
+  $next setSigType CLOCK
+  add_buffer sg13g2_buf_4 "[$gate getName]_delay$step" {*}[$gate getLocation] $driver $next
+  set driver $next
+}
+add_buffer sg13g2_buf_4 "[$gate getName]_delay5" {*}[$gate getLocation] $driver $delayed
+utl::report "clock branch of [$gate getName] delayed by five buffers"
+
+# clock gate enables
+# repair left one enable net, a four-input NOR driving 330 um of wire, at 2.7 ns
+# of slew, so an enable whose driver stands more than 100 um from its gate gets a
+# buffer beside the driver
+set buffered {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set enable [[$inst findITerm GATE] getNet]
+  if {[dict exists $buffered [$enable getName]]} {
+    continue
+  }
+  set driver ""
+  foreach term [$enable getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($driver_x - $gate_x) + abs($driver_y - $gate_y) < 100 * $dbu} {
+    continue
+  }
+  set near [odb::dbNet_create $block "[$enable getName]_near"]
+  $driver disconnect
+  $driver connect $near
+  add_buffer sg13g2_buf_4 "[$enable getName]_buffer" $driver_x $driver_y $near $enable
+  dict set buffered [$enable getName] 1
+}
+utl::report "clock gate enables buffered: [dict size $buffered]"
+global_connect
+
 # legalize the new buffers
 detailed_placement
 estimate_parasitics -placement

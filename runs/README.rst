@@ -12,11 +12,15 @@ ran, DRC is the detailed router's count.
 run    stage reached        WNS (ns)   TNS      hold     overflow  DRC       antenna    area (um2)             record
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 T1     synthesis, 4 and 8                                                                                      `trial-synthesis.rst`_
-T2     placement, 4 lanes   +0.145     0        -0.28                                   516,034 (54.3%)          `trial-placement.rst`_
+T2     placement, 4 lanes   +0.145     0        -0.28                                   516,034 (54.3%)        `trial-placement.rst`_
 T3     clock tree (trial)   +0.05      0        +0.03                                                          `clock-tree.rst`_
 1      GDS, sign-off        -0.886     -18.94   +0.002   0         0         0          575,533 (57.4%)        `run-1.rst`_
 2      GDS, timing only     -0.291     -1.168   -0.055   0         0         0          579,858 (57.6%)        `run-2.rst`_
 3      GDS, sign-off        -0.355     -1.521   +0.012   0         0         0          582,618 (57.8%)        `run-3.rst`_
+4      GDS, sign-off        +0.024     0        +0.057   0         0         0          587,359 (58.0%)        `run-4.rst`_
+5      stopped at routing                                                                                      `run-4.rst`_
+6      stopped at routing                                                                                      `run-4.rst`_
+7      GDS, timing only     -0.651     -16.5    +0.056   0         0         0          590,919 (58.2%)        `run-7.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -25,3 +29,5 @@ T3     clock tree (trial)   +0.05      0        +0.03                           
 .. _run-1.rst: run-1.rst
 .. _run-2.rst: run-2.rst
 .. _run-3.rst: run-3.rst
+.. _run-4.rst: run-4.rst
+.. _run-7.rst: run-7.rst

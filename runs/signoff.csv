@@ -4,16 +4,16 @@ dbf,bench_idle_end_ns,324774
 dbf,bench_idle_start_ns,260000
 dbf,bench_load_end_ns,260000
 dbf,bench_load_start_ns,13683
-dbf,cell_area_um2,582618
+dbf,cell_area_um2,587359
 dbf,core_area_um2,1.90924e+06
 dbf,die_area_um2,1.97396e+06
 dbf,excepted_endpoints,6
 dbf,exceptions,5
-dbf,hold_slack_ns,0.012455
+dbf,hold_slack_ns,0.057223
 dbf,max_delays_ns,7.52
 dbf,period_ns,7.52
-dbf,power_mw,50.9039
-dbf,setup_slack_ns,-0.355326
+dbf,power_mw,50.4531
+dbf,setup_slack_ns,0.0241
 dbf,synth_cells,31391
 dbf,timed_endpoints,15671
-dbf,wire_length_um,1.45482e+06
+dbf,wire_length_um,1.45336e+06

@@ -10,20 +10,20 @@ them (design review finding R9).
 Cells by unit
 -------------
 
-=====================================  ========  ===============  ===============
-unit                                   estimate  logic, 4 lanes   logic, 8 lanes
-=====================================  ========  ===============  ===============
-lanes (``dbf_lane``)                   18,000    12,604           25,128
-CORDIC and calibration                 6,500     12,217           12,210
-(``dbf_mc``, ``dbf_cal``)
-corner turn (``dbf_ctb``)              3,000     893              883
-input, configuration, control          4,500     1,513            1,513
-(``dbf_in``, ``dbf_cfg``, ``dbf_ctrl``)
-steering store (``dbf_coef``)          300       441              235
-output (``dbf_out``)                   1,800     2,239            2,768
-wrappers and top level                           96               109
-total                                  32,000    30,003           42,846
-=====================================  ========  ===============  ===============
+====================================================  ========  ===============  ===============
+unit                                                  estimate  logic, 4 lanes   logic, 8 lanes
+====================================================  ========  ===============  ===============
+lanes (``dbf_lane``)                                  18,000    12,604           25,128
+CORDIC and calibration (``dbf_mc``, ``dbf_cal``)      6,500     12,217           12,210
+corner turn (``dbf_ctb``)                             3,000     893              883
+input, configuration and control                      4,500     1,513            1,513
+steering store (``dbf_coef``)                         300       441              235
+output (``dbf_out``)                                  1,800     2,239            2,768
+wrappers and top level                                          96               109
+total                                                 32,000    30,003           42,846
+====================================================  ========  ===============  ===============
+
+Input, configuration and control are ``dbf_in``, ``dbf_cfg`` and ``dbf_ctrl``.
 
 The calibration multiply alone is 7,995 cells, so CORDIC and calibration come
 out at almost twice their estimate. The lanes are smaller than estimated, but

@@ -10,12 +10,12 @@ foreach lib $::env(DBF_LIBS) {
 read_db $::env(DBF_ODB)
 
 # parasitics
-# the flow's extraction rules are nominal, and the corners take them 11% up for
-# slow and 11% down for fast
+# the flow's extraction rules are nominal, so the slow corner takes 12% more
+# capacitance and the fast corner 12% less, as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(DBF_RULES)
-set factor [dict get {slow 1.11 fast 0.89} $corner]
-adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+set factor [dict get {slow 1.12 fast 0.88} $corner]
+adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
 write_spef $::env(DBF_OUT)/dbf_$corner.spef
 read_spef $::env(DBF_OUT)/dbf_$corner.spef
 
