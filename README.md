@@ -15,40 +15,45 @@ on the west edge and output pins on the east edge (runs/trial-placement.rst).
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit d173556. The
-latest whole sign-off run is run 3 in runs/. `make signoff` from a clean
-checkout of commit c4ebd8c rebuilt it to GDS with the same figures and ends
-`SIGNOFF OPEN dbf (not signed off): 28 passed; open: slack, electrical`, with
-all four own checks passing.
-Setup misses by 0.355 ns at nine endpoints at the slow corner, and one clock
-gate enable net is 0.22 ns over its slew limit. Both stand in signoff/pending.
-DRC, LVS, equivalence, gate-level simulation, hold, IR drop and power pass.
+The block is **not signed off**. The RTL is frozen at commit d173556. The best
+routed database is run 4 in runs/, made by the flow of commit 85e6425, whose
+whole sign-off run ends `SIGNOFF FAIL dbf (not signed off): 26 passed; failed:
+slack, clocks; open: electrical`. Setup and hold are met at both corners. What
+fails is the port skew of two scan-end flops on the delayed clock branch of the
+first CORDIC stage (0.864 ns against 0.5), the slew of five clock pins at the
+typical corner (163 ps against 150) and one macro address pin 6 ps over its
+slew limit. These stand in signoff/pending, and the slack item fails only on a
+pending row written before run 4 met setup. `make signoff` from a clean
+checkout of commit c4ebd8c (run 3's flow) rebuilt run 3 to GDS with the same
+figures and ended `SIGNOFF OPEN dbf (not signed off): 28 passed; open: slack,
+electrical`, with all four own checks passing.
 
 The flat block is the only level, so its own timing is the flat timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns | setup -0.355 ns (9 endpoints), hold +0.086 ns | run 3 |
-| clock, fast corner | 7.52 ns | setup +2.452 ns, hold +0.012 ns | run 3 |
-| scan shift | 40 ns | setup +26.5 ns, hold +0.012 ns | run 3 |
-| uncertainty, derate | 0.23 ns setup, 0.05 ns hold, 5% OCV | in both SDCs, checked by `sdc` | run 3 |
-| input stream budget | 3.0 ns, west edge | met (`sdc`, `slack`) | run 3 |
-| output stream budget | 3.8 ns, east edge | met | run 3 |
-| port register skew | 2% of the period or 300 ps | 0.291 ns | run 3 |
-| outline | 1.5 : 1 | 1,720.74 x 1,147.16 um | run 3 |
-| utilization | 53% at the start | 53% at floorplan, 57.8% routed | run 3 |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns | setup +0.024 ns, hold +0.156 ns | run 4 |
+| clock, fast corner | 7.52 ns | setup +2.489 ns, hold +0.057 ns | run 4 |
+| scan shift | 40 ns | setup +26.38 ns | run 4 |
+| uncertainty, derate | 0.23 ns setup, 0.05 ns hold, 5% OCV | in both SDCs, checked by `sdc` | run 4 |
+| input stream budget | 3.0 ns, west edge | met (`sdc`, `slack`) | run 4 |
+| output stream budget | 3.8 ns, east edge | met | run 4 |
+| port register skew | 2% of the period or 300 ps (500 with macros) | 0.864 ns, **missed** (0.291 ns in run 3) | run 4 |
+| clock pin slew at typical | 150 ps | 163 ps at 5 pins, **missed** | run 4 |
+| outline | 1.5 : 1 | 1,720.74 x 1,147.16 um | runs 3, 4 |
+| utilization | 53% at the start | 53% at floorplan, 58.0% routed | run 4 |
 | layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | run 3 |
 | static IR drop | 3% per rail | 0.13% | run 3 |
-| idle power | at most 15% of load | 12.2% (typical corner, extracted) | run 1 |
-| throughput | at most 162 cycles a cell | 128 | run 3 |
-| cells | about 32,000 | 30,003 logic, 38,467 placed | run 3 |
+| idle power | at most 15% of load | 11.5% (typical corner, extracted) | run 4 |
+| throughput | at most 162 cycles a cell | 128 | run 4 |
+| cells | about 32,000 | 30,003 logic, 38,467 placed in run 3 | run 3 |
 | macros | 520,000 um2 | 520,250 um2 | run 3 |
-| DRC, LVS | clean | 0 markers, LVS clean | run 3 |
+| DRC, LVS | clean | 0 markers, LVS clean | runs 3, 4 |
 
 What is open:
-- setup at the slow corner and the slew of one clock gate enable (signoff/pending),
-- the hand-off views from the final run (`make handoff` exists and has not been run on a passing database),
-- an ECO stage for the last violations.
+- the port skew, clock slew and macro pin slew of run 4 (signoff/pending); the next step is an ECO stage on run 4's routed database,
+- a clean-checkout `make signoff` of the run 4 flow,
+- the hand-off views, which `make handoff` wrote from run 4 outside CI and which are not committed.
 
 ## Layout of the repository
 
