@@ -52,6 +52,8 @@ The flat block is the only level, so its own timing is the flat timing.
 
 What is open:
 - the port skew, clock slew and macro pin slew of run 4 (signoff/pending); the next step is an ECO stage on run 4's routed database,
+- the macro clock lead: with extracted parasitics the steering macro at the end of the longest chain leads by 0.703 ns (slow) and 0.361 ns (fast) against 0.8 and 0.4, with hold on its pins met (own pending row `clock_lead`),
+- the first CORDIC stage, whose read select and quadrant negation meet the slow corner only through a delayed clock branch; a register stage in the RTL would fix it properly but needs the freeze to be reopened on this report,
 - a clean-checkout `make signoff` of the run 4 flow,
 - the hand-off views, which `make handoff` wrote from run 4 outside CI and which are not committed.
 
