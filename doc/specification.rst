@@ -466,8 +466,9 @@ between them and pair 1 (CT2, CT3) likewise. CORDIC, calibration and control
 sit east of the column, at the mouths of the two channels, where the read data
 comes out and the broadcast spine starts. The coefficient macros lie along the
 north edge with their pins facing south to the lanes. At 4 lanes every lane
-takes its coefficient from the macro that holds the selected matrix, so the
-lanes sit under the meeting point of the two macros. The output FIFO lies along the south edge in
+takes its coefficient from the macro that holds the selected matrix, so no
+lane belongs under one macro. The lanes are left to the placer in the band
+below the macros, and the coefficient buses have a whole cycle to reach them. The output FIFO lies along the south edge in
 the east half, facing north to the output stage. With 80 um pair channels the
 column is about 635 um tall.
 
