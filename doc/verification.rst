@@ -243,7 +243,8 @@ release edge check), the saturation of a result that rounds to 32768 (the
 extremes case now reaches it in I and Q of even and odd beams) and a one-beat
 frame straight after a matrix change (added to the bin_rules case).
 
-These survivors remain, and no test at the ports reaches them:
+These survivors remain, and no test at the ports reaches them. The first was
+drawn at eight lanes only, and the last two survive at four lanes too:
 
 .. list-table::
    :header-rows: 1
