@@ -129,8 +129,8 @@ module dbf #(
   wire        ready_last;
   wire        output_busy;
   wire        stall;
-  wire [16:0] valid;
-  wire [16:0] stage_enable;
+  wire [17:0] valid;
+  wire [17:0] stage_enable;
 
   dbf_ctrl control (
     .clk          (clk),
@@ -188,7 +188,7 @@ module dbf #(
     .release_pair  (release_pair),
     .stall         (stall),
     .valid         (valid[1:0]),
-    .stage_enable  (stage_enable[2:0]),
+    .stage_enable  (stage_enable[3:0]),
     .issue         (issue),
     .read_slot     (read_slot),
     .read_cell     (read_cell),
@@ -215,7 +215,7 @@ module dbf #(
   ) motion (
     .clk            (clk),
     .scan_en        (scan_en),
-    .stage_enable   (stage_enable[9:1]),
+    .stage_enable   (stage_enable[10:1]),
     .phase_steps    (phase_steps),
     .read_slot      (read_slot),
     .read_cell      (read_cell),
@@ -245,7 +245,7 @@ module dbf #(
   dbf_cal calibrate (
     .clk              (clk),
     .scan_en          (scan_en),
-    .stage_enable     (stage_enable[12:9]),
+    .stage_enable     (stage_enable[13:10]),
     .calibration      (calibration),
     .channel_ahead    (channel_ahead),
     .rotated_i        (rotated_i),
@@ -272,9 +272,9 @@ module dbf #(
     .rst_n       (reset_n),
     .scan_en     (scan_en),
     .stall       (stall),
-    .read_valid  (valid[9]),
-    .dout_valid  (valid[11]),
-    .stage_enable(stage_enable[12:10]),
+    .read_valid  (valid[10]),
+    .dout_valid  (valid[12]),
+    .stage_enable(stage_enable[13:11]),
     .coef_write  (coef_write),
     .coef_index  (coef_index),
     .coef_data   (coef_data),
@@ -290,7 +290,7 @@ module dbf #(
       dbf_lane beam_lane (
         .clk         (clk),
         .scan_en     (scan_en),
-        .stage_enable(stage_enable[16:13]),
+        .stage_enable(stage_enable[17:14]),
         .sample_i    (broadcast_i),
         .sample_q    (broadcast_q),
         .sample_sum  (broadcast_sum),
@@ -310,8 +310,8 @@ module dbf #(
     .rst_n            (reset_n),
     .scan_en          (scan_en),
     .stall            (stall),
-    .sum_valid        (valid[16]),
-    .stage_enable     (stage_enable[16:13]),
+    .sum_valid        (valid[17]),
+    .stage_enable     (stage_enable[17:14]),
     .broadcast_channel(broadcast_channel),
     .broadcast_shift  (broadcast_shift),
     .broadcast_first  (broadcast_first),

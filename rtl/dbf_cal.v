@@ -1,7 +1,7 @@
 module dbf_cal (
   input  wire         clk,
   input  wire         scan_en,
-  input  wire [12:9]  stage_enable,
+  input  wire [13:10] stage_enable,
   input  wire [511:0] calibration,
   input  wire [3:0]   channel_ahead,
 
@@ -26,28 +26,28 @@ module dbf_cal (
 
   dbf_clock_gate gate_coefficient (
     .clk      (clk),
-    .enable   (stage_enable[9]),
+    .enable   (stage_enable[10]),
     .scan_en  (scan_en),
     .gated_clk(clk_coefficient)
   );
 
   dbf_clock_gate gate_m1 (
     .clk      (clk),
-    .enable   (stage_enable[10]),
+    .enable   (stage_enable[11]),
     .scan_en  (scan_en),
     .gated_clk(clk_m1)
   );
 
   dbf_clock_gate gate_m2 (
     .clk      (clk),
-    .enable   (stage_enable[11]),
+    .enable   (stage_enable[12]),
     .scan_en  (scan_en),
     .gated_clk(clk_m2)
   );
 
   dbf_clock_gate gate_b0 (
     .clk      (clk),
-    .enable   (stage_enable[12]),
+    .enable   (stage_enable[13]),
     .scan_en  (scan_en),
     .gated_clk(clk_b0)
   );

@@ -8,7 +8,7 @@ module dbf_coef #(
   input  wire                  stall,
   input  wire                  read_valid,
   input  wire                  dout_valid,
-  input  wire [12:10]          stage_enable,
+  input  wire [13:11]          stage_enable,
 
   input  wire                  coef_write,
   input  wire [10:0]           coef_index,
@@ -63,24 +63,17 @@ module dbf_coef #(
   wire [63:0] bit_mask = {{16{write_field[3]}}, {16{write_field[2]}}, {16{write_field[1]}}, {16{write_field[0]}}};
 
   // at four lanes only the macro that holds the matrix is read
-  wire upper11;
   wire upper12;
+  wire upper13;
 
   generate
     if (LANES == 4) begin : upper_tag
-      reg  upper10_reg;
       reg  upper11_reg;
       reg  upper12_reg;
-      wire clk_s10;
+      reg  upper13_reg;
       wire clk_s11;
       wire clk_s12;
-
-      dbf_clock_gate gate_s10 (
-        .clk      (clk),
-        .enable   (stage_enable[10]),
-        .scan_en  (scan_en),
-        .gated_clk(clk_s10)
-      );
+      wire clk_s13;
 
       dbf_clock_gate gate_s11 (
         .clk      (clk),
@@ -96,23 +89,30 @@ module dbf_coef #(
         .gated_clk(clk_s12)
       );
 
-      always @(posedge clk_s10) begin
-        upper10_reg <= read_matrix[1];
-      end
+      dbf_clock_gate gate_s13 (
+        .clk      (clk),
+        .enable   (stage_enable[13]),
+        .scan_en  (scan_en),
+        .gated_clk(clk_s13)
+      );
 
       always @(posedge clk_s11) begin
-        upper11_reg <= upper10_reg;
+        upper11_reg <= read_matrix[1];
       end
 
       always @(posedge clk_s12) begin
         upper12_reg <= upper11_reg;
       end
 
-      assign upper11 = upper11_reg;
+      always @(posedge clk_s13) begin
+        upper13_reg <= upper12_reg;
+      end
+
       assign upper12 = upper12_reg;
+      assign upper13 = upper13_reg;
     end else begin : both_macros
-      assign upper11 = 1'b0;
       assign upper12 = 1'b0;
+      assign upper13 = 1'b0;
     end
   endgenerate
 
@@ -144,7 +144,7 @@ module dbf_coef #(
 
       dbf_clock_gate gate_address (
         .clk      (clk),
-        .enable   (write_load | stage_enable[10]),
+        .enable   (write_load | stage_enable[11]),
         .scan_en  (scan_en),
         .gated_clk(address_clk)
       );
@@ -167,7 +167,7 @@ module dbf_coef #(
 
       dbf_clock_gate gate_dout (
         .clk      (clk),
-        .enable   (dout_valid & ~stall & ((LANES == 8) | (upper11 == macro))),
+        .enable   (dout_valid & ~stall & ((LANES == 8) | (upper12 == macro))),
         .scan_en  (scan_en),
         .gated_clk(dout_clk)
       );
@@ -187,7 +187,7 @@ module dbf_coef #(
       if (LANES == 8) begin : from_both
         assign coefficients[16*lane +: 16] = dout_reg[16*lane +: 16];
       end else begin : from_selected
-        assign coefficients[16*lane +: 16] = upper12 ? dout_reg[64 + 16*lane +: 16] : dout_reg[16*lane +: 16];
+        assign coefficients[16*lane +: 16] = upper13 ? dout_reg[64 + 16*lane +: 16] : dout_reg[16*lane +: 16];
       end
     end
   endgenerate

@@ -21,12 +21,12 @@ module dbf_ctb #(
 
   input  wire                  stall,
   input  wire [1:0]            valid,
-  input  wire [2:0]            stage_enable,
+  input  wire [3:0]            stage_enable,
   output wire                  issue,
   output wire [1:0]            read_slot,
   output wire [5:0]            read_cell,
 
-  output wire [23:0]           sample,
+  output reg  [23:0]           sample,
   output reg  [3:0]            sample_channel,
   output reg  [GROUP_BITS-1:0] sample_group,
   output reg  [1:0]            sample_matrix,
@@ -194,9 +194,14 @@ module dbf_ctb #(
   assign release_pair = pair1;
 
   // stage 2: data registers
-  reg  half2;
-  reg  zero2;
-  wire clk_s2;
+  reg  [3:0]            channel2;
+  reg  [GROUP_BITS-1:0] group2;
+  reg  [1:0]            matrix2;
+  reg  [3:0]            shift2;
+  reg                   first2;
+  reg                   half2;
+  reg                   zero2;
+  wire                  clk_s2;
 
   dbf_clock_gate gate_s2 (
     .clk      (clk),
@@ -206,11 +211,11 @@ module dbf_ctb #(
   );
 
   always @(posedge clk_s2) begin
-    sample_channel <= channel1;
-    sample_group <= group1;
-    sample_matrix <= matrix1;
-    sample_shift <= shift1;
-    sample_first <= first1;
+    channel2 <= channel1;
+    group2 <= group1;
+    matrix2 <= matrix1;
+    shift2 <= shift1;
+    first2 <= first1;
     half2 <= half1;
     zero2 <= zero1;
     bank2 <= bank1;
@@ -218,6 +223,24 @@ module dbf_ctb #(
 
   wire [47:0] word = dout_reg[48*bank2 +: 48];
 
-  assign sample = zero2 ? 24'd0 : half2 ? word[47:24] : word[23:0];
+  // stage 3: selected sample
+  // the sample is registered beside the banks, so that its wire to the CORDIC has a whole cycle
+  wire clk_s3;
+
+  dbf_clock_gate gate_s3 (
+    .clk      (clk),
+    .enable   (stage_enable[3]),
+    .scan_en  (scan_en),
+    .gated_clk(clk_s3)
+  );
+
+  always @(posedge clk_s3) begin
+    sample <= zero2 ? 24'd0 : half2 ? word[47:24] : word[23:0];
+    sample_channel <= channel2;
+    sample_group <= group2;
+    sample_matrix <= matrix2;
+    sample_shift <= shift2;
+    sample_first <= first2;
+  end
 
 endmodule

@@ -22,8 +22,8 @@ module dbf_ctrl (
   input  wire        ready_last,
   input  wire        output_busy,
   output wire        stall,
-  output reg  [16:0] valid,
-  output wire [16:0] stage_enable,
+  output reg  [17:0] valid,
+  output wire [17:0] stage_enable,
   output wire        drained
 );
 
@@ -65,16 +65,16 @@ module dbf_ctrl (
   // valid bits and stage clock enables
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      valid <= 17'd0;
+      valid <= 18'd0;
     else if (!stall)
-      valid <= {valid[15:0], issue};
+      valid <= {valid[16:0], issue};
   end
 
   assign stage_enable[0] = (issue | valid[0]) & ~stall;
-  assign stage_enable[15:1] = (valid[14:0] | valid[15:1]) & {15{~stall}};
+  assign stage_enable[16:1] = (valid[15:0] | valid[16:1]) & {16{~stall}};
 
   // the accumulator loads only behind a valid product, because reloading it would add the product again
-  assign stage_enable[16] = valid[15] & ~stall;
+  assign stage_enable[17] = valid[16] & ~stall;
 
   assign drained = ~|pair_full & ~|valid & ~output_busy;
 

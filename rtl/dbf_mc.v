@@ -4,7 +4,7 @@ module dbf_mc #(
 ) (
   input  wire                  clk,
   input  wire                  scan_en,
-  input  wire [9:1]            stage_enable,
+  input  wire [10:1]           stage_enable,
   input  wire [47:0]           phase_steps,
 
   input  wire [1:0]            read_slot,
@@ -50,11 +50,11 @@ module dbf_mc #(
   endfunction
 
   // stage clocks
-  wire [9:1] stage_clk;
+  wire [10:1] stage_clk;
 
   genvar gated;
   generate
-    for (gated = 1; gated <= 9; gated = gated + 1) begin : stage_gate
+    for (gated = 1; gated <= 10; gated = gated + 1) begin : stage_gate
       dbf_clock_gate gate (
         .clk      (clk),
         .enable   (stage_enable[gated]),
@@ -73,13 +73,20 @@ module dbf_mc #(
     angle1 <= phase_step * doppler;
   end
 
+  // the angle waits a stage for the registered sample
+  reg [11:0] angle2;
+
+  always @(posedge stage_clk[2]) begin
+    angle2 <= angle1;
+  end
+
   // quadrant and residual angle
-  wire [11:0] turn = angle1 + 12'd512;
+  wire [11:0] turn = angle2 + 12'd512;
   wire [9:0]  residual = {~turn[9], turn[8:0]};
   reg  [1:0]  quadrant;
   reg  [15:0] z0;
 
-  always @(posedge stage_clk[2]) begin
+  always @(posedge stage_clk[3]) begin
     quadrant <= turn[11:10];
     z0 <= {{2{residual[9]}}, residual, 4'b0000};
   end
@@ -115,7 +122,7 @@ module dbf_mc #(
   reg signed [16:0]  y0;
   reg [TAG_BITS-1:0] tag0;
 
-  always @(posedge stage_clk[3]) begin
+  always @(posedge stage_clk[4]) begin
     x0 <= {quadrant_x[12], quadrant_x, 3'b000};
     y0 <= {quadrant_y[12], quadrant_y, 3'b000};
     tag0 <= {sample_first, sample_shift, sample_matrix, sample_group, sample_channel};
@@ -136,7 +143,7 @@ module dbf_mc #(
       wire        turn_b = z_a[15];
       reg  [1:0]  turns;
 
-      always @(posedge stage_clk[3 + step]) begin
+      always @(posedge stage_clk[4 + step]) begin
         turns <= {turn_b, turn_a};
       end
 
@@ -145,7 +152,7 @@ module dbf_mc #(
       if (step < 5) begin : next
         reg [15:0] z_out;
 
-        always @(posedge stage_clk[3 + step]) begin
+        always @(posedge stage_clk[4 + step]) begin
           z_out <= z_a + (angle_step(2 * step + 1) ^ {16{~turn_b}}) + {15'd0, ~turn_b};
         end
 
@@ -188,7 +195,7 @@ module dbf_mc #(
       wire signed [16:0] x_b = x_a + (y_shift_b ^ {17{~turn_b}}) + {16'd0, ~turn_b};
       wire signed [16:0] y_b = y_a + (x_shift_b ^ {17{turn_b}}) + {16'd0, turn_b};
 
-      always @(posedge stage_clk[4 + stage]) begin
+      always @(posedge stage_clk[5 + stage]) begin
         x_out <= x_b;
         y_out <= y_b;
         tag_out <= tag_chain[stage];

@@ -6,7 +6,7 @@ module dbf_out #(
   input  wire                scan_en,
   input  wire                stall,
   input  wire                sum_valid,
-  input  wire [16:13]        stage_enable,
+  input  wire [17:14]        stage_enable,
 
   input  wire [3:0]          broadcast_channel,
   input  wire [3:0]          broadcast_shift,
@@ -32,17 +32,10 @@ module dbf_out #(
   reg  [5:0] tag14;
   reg  [5:0] tag15;
   reg  [5:0] tag16;
-  wire       clk_s13;
   wire       clk_s14;
   wire       clk_s15;
   wire       clk_s16;
-
-  dbf_clock_gate gate_s13 (
-    .clk      (clk),
-    .enable   (stage_enable[13]),
-    .scan_en  (scan_en),
-    .gated_clk(clk_s13)
-  );
+  wire       clk_s17;
 
   dbf_clock_gate gate_s14 (
     .clk      (clk),
@@ -65,19 +58,26 @@ module dbf_out #(
     .gated_clk(clk_s16)
   );
 
-  always @(posedge clk_s13) begin
+  dbf_clock_gate gate_s17 (
+    .clk      (clk),
+    .enable   (stage_enable[17]),
+    .scan_en  (scan_en),
+    .gated_clk(clk_s17)
+  );
+
+  always @(posedge clk_s14) begin
     tag13 <= {broadcast_first, broadcast_shift, broadcast_channel == 4'd15};
   end
 
-  always @(posedge clk_s14) begin
+  always @(posedge clk_s15) begin
     tag14 <= tag13;
   end
 
-  always @(posedge clk_s15) begin
+  always @(posedge clk_s16) begin
     tag15 <= tag14;
   end
 
-  always @(posedge clk_s16) begin
+  always @(posedge clk_s17) begin
     tag16 <= tag15;
   end
 

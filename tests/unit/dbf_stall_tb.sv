@@ -6,7 +6,7 @@ module dbf_stall_tb;
   localparam GROUP_BITS = LANES == 8 ? 2 : 3;
   localparam PHASES = 16 * GROUPS;
   localparam READS_PER_BIN = 64 * PHASES;
-  localparam LAST_STAGE = 12;
+  localparam LAST_STAGE = 13;
 
   // stall trials: every read phase of a cell, once for each length
   localparam TRIALS = 3 * PHASES;
@@ -56,10 +56,10 @@ module dbf_stall_tb;
   reg [10:0] coef_index = 11'd0;
   reg [15:0] coef_data = 16'd0;
 
-  // read tags from stage 2 to stage 9, which the real pipeline carries past the CORDIC
-  reg [3:0]            tag_channel [3:9];
-  reg [GROUP_BITS-1:0] tag_group [3:9];
-  reg [1:0]            tag_matrix [3:9];
+  // read tags from stage 3 to stage 10, which the real pipeline carries past the CORDIC
+  reg [3:0]            tag_channel [4:10];
+  reg [GROUP_BITS-1:0] tag_group [4:10];
+  reg [1:0]            tag_matrix [4:10];
 
   wire [1:0]            read_slot;
   wire [5:0]            read_cell;
@@ -90,7 +90,7 @@ module dbf_stall_tb;
     .release_pair  (release_pair),
     .stall         (stall),
     .valid         (valid[1:0]),
-    .stage_enable  (stage_enable[2:0]),
+    .stage_enable  (stage_enable[3:0]),
     .issue         (issue),
     .read_slot     (read_slot),
     .read_cell     (read_cell),
@@ -109,15 +109,15 @@ module dbf_stall_tb;
     .rst_n       (rst_n),
     .scan_en     (1'b0),
     .stall       (stall),
-    .read_valid  (valid[9]),
-    .dout_valid  (valid[11]),
-    .stage_enable(stage_enable[12:10]),
+    .read_valid  (valid[10]),
+    .dout_valid  (valid[12]),
+    .stage_enable(stage_enable[13:11]),
     .coef_write  (coef_write),
     .coef_index  (coef_index),
     .coef_data   (coef_data),
-    .read_channel(tag_channel[9]),
-    .read_group  (tag_group[9]),
-    .read_matrix (tag_matrix[9]),
+    .read_channel(tag_channel[10]),
+    .read_group  (tag_group[10]),
+    .read_matrix (tag_matrix[10]),
     .coefficients(coefficients)
   );
 
@@ -202,12 +202,12 @@ module dbf_stall_tb;
   end
 
   always @(posedge clk) begin
-    if (stage_enable[3]) begin
-      tag_channel[3] <= sample_channel;
-      tag_group[3] <= sample_group;
-      tag_matrix[3] <= sample_matrix;
+    if (stage_enable[4]) begin
+      tag_channel[4] <= sample_channel;
+      tag_group[4] <= sample_group;
+      tag_matrix[4] <= sample_matrix;
     end
-    for (stage = 4; stage <= 9; stage = stage + 1)
+    for (stage = 5; stage <= 10; stage = stage + 1)
       if (stage_enable[stage]) begin
         tag_channel[stage] <= tag_channel[stage-1];
         tag_group[stage] <= tag_group[stage-1];
@@ -324,8 +324,8 @@ module dbf_stall_tb;
 
   // checks where each unit hands a word on
   integer count0 = 0;
-  integer count2 = 0;
-  integer count12 = 0;
+  integer count3 = 0;
+  integer count13 = 0;
   integer errors = 0;
   integer cycle = 0;
 
@@ -346,21 +346,21 @@ module dbf_stall_tb;
         report("read cell and slot", count0);
       count0 = count0 + 1;
     end
-    if (rst_n && valid[2] && !stall) begin
-      if (sample !== expected_sample(count2))
-        report($sformatf("sample %06h, expected %06h", sample, expected_sample(count2)), count2);
-      if (sample_channel !== read_channel_of(count2) || sample_group !== read_group_of(count2))
-        report("sample channel and group", count2);
-      if (sample_matrix !== bin_matrix(read_bin(count2)) || sample_shift !== bin_shift(read_bin(count2)))
-        report("sample matrix and shift", count2);
-      if (sample_first !== (bin_first(read_bin(count2)) && read_cell_of(count2) == 0))
-        report("sample first", count2);
-      count2 = count2 + 1;
+    if (rst_n && valid[3] && !stall) begin
+      if (sample !== expected_sample(count3))
+        report($sformatf("sample %06h, expected %06h", sample, expected_sample(count3)), count3);
+      if (sample_channel !== read_channel_of(count3) || sample_group !== read_group_of(count3))
+        report("sample channel and group", count3);
+      if (sample_matrix !== bin_matrix(read_bin(count3)) || sample_shift !== bin_shift(read_bin(count3)))
+        report("sample matrix and shift", count3);
+      if (sample_first !== (bin_first(read_bin(count3)) && read_cell_of(count3) == 0))
+        report("sample first", count3);
+      count3 = count3 + 1;
     end
-    if (rst_n && valid[12] && !stall) begin
-      if (coefficients !== expected_coefficients(count12))
-        report($sformatf("coefficients %h, expected %h", coefficients, expected_coefficients(count12)), count12);
-      count12 = count12 + 1;
+    if (rst_n && valid[13] && !stall) begin
+      if (coefficients !== expected_coefficients(count13))
+        report($sformatf("coefficients %h, expected %h", coefficients, expected_coefficients(count13)), count13);
+      count13 = count13 + 1;
     end
   end
 
@@ -369,18 +369,18 @@ module dbf_stall_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
-    wait (write_state == DONE && count12 == TOTAL_READS || cycle > CYCLE_LIMIT);
+    wait (write_state == DONE && count13 == TOTAL_READS || cycle > CYCLE_LIMIT);
     repeat (100) @(negedge clk);
 
     $display("lanes %0d: %0d bins, %0d reads, %0d of %0d trials, %0d random stalls, %0d cycles",
              LANES, BINS, TOTAL_READS, stalls_placed, TRIALS, random_stalls, cycle);
-    $display("words handed on: %0d from the read address, %0d samples, %0d coefficient words", count0, count2, count12);
-    if (errors == 0 && stalls_placed == TRIALS && random_stalls > 0 && count0 == TOTAL_READS && count2 == TOTAL_READS &&
-        count12 == TOTAL_READS && valid == 0)
+    $display("words handed on: %0d from the read address, %0d samples, %0d coefficient words", count0, count3, count13);
+    if (errors == 0 && stalls_placed == TRIALS && random_stalls > 0 && count0 == TOTAL_READS && count3 == TOTAL_READS &&
+        count13 == TOTAL_READS && valid == 0)
       $display("PASS stall at every read phase: %0d trials of 1, 2 and 300 cycles, %0d reads in order", TRIALS, TOTAL_READS);
     else
       $display("FAIL stall at every read phase: %0d mismatches, %0d of %0d trials, %0d/%0d/%0d of %0d reads",
-               errors, stalls_placed, TRIALS, count0, count2, count12, TOTAL_READS);
+               errors, stalls_placed, TRIALS, count0, count3, count13, TOTAL_READS);
     $finish;
   end
 
