@@ -117,3 +117,18 @@ runs/ that covers it.
      - A data beat with the start-of-frame mark ends an unfinished bin with
        zero completion, ends dropping, and is stored as beat 0 of a new bin.
      - Case ``bin_rules``.
+   * - R12
+     - Routed runs 2 to 4 (slow corner, extracted parasitics): the path from
+       the corner-turn data registers through the sample select, a long wire
+       and the quadrant negation into ``motion/x0`` and ``motion/y0`` misses
+       setup by 0.36 ns (run 3). Delaying the clock of that stage (run 4) meets
+       it but puts two scan chain ends 0.86 ns from the mean clock arrival.
+     - serious
+     - A register stage for the selected sample and its tags beside the
+       corner-turn banks (stage 3), with the rotation angle delayed one stage
+       to match. Every later stage moves up by one, the new registers sit
+       behind their own stage clock gate and the global stall like every
+       pipeline register, and the freeze moves to the new commit.
+     - The full bench (the ``workload`` idle gap for R2 and ``frame_change``
+       for the configuration drain of R3), the stall unit bench at every
+       phase for R1, mutants and coverage, and routed run 8.

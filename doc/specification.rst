@@ -305,6 +305,35 @@ first cell's first beat leaves with `m_axis_tuser` high. Later bins take the
 same frame values. The block counts no range bins, so a frame ends only where
 the next one starts.
 
+Pipeline
+--------
+
+The read side issues one read a cycle, and each read moves one stage a cycle
+through the registers below unless the stall holds it. A read issued at one
+clock edge (stage 0) reaches the lane accumulators at the 17th edge after it.
+
+=======  ================  ==========================================================
+stage    unit              registers
+=======  ================  ==========================================================
+0        corner turn       read order, macro address and read enable
+1        corner turn       macro read, read tags
+1 to 2   motion            rotation angle a, then the same angle a stage later
+2        corner turn       bank data registers at the macro pins
+3        corner turn       selected sample (half and zero applied) and its tags
+3        motion            quadrant q and Z0
+4        motion            X0 and Y0 after the quadrant step, first two directions
+5 to 10  motion            two CORDIC iterations a stage
+10       calibration       channel coefficient, selected a stage ahead
+11 to 13 steering store    coefficient macro address, macro read, read data register
+11 to 13 calibration       partial products, rounded sums, broadcast sample
+14       lanes             lane copies of the broadcast sample and coefficient
+15 to 16 lanes             products
+17       lanes             accumulator
+=======  ================  ==========================================================
+
+The selected sample is registered beside the corner-turn banks, so the bus to
+the CORDIC has a whole cycle and the quadrant step starts from a register.
+
 Stall and clock gating
 ----------------------
 
@@ -484,8 +513,20 @@ is left to the SoC. The static drop is at most 3% of the supply on each rail.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d173556, the four-lane build. The outline of
-1,720.74 x 1,147.16 um is fixed with it. A later change to the RTL needs a
-reason from a report, a review or a failing test, and a change to the
-architecture is reviewed as the plan was.
+The RTL was first frozen at commit d173556, the four-lane build, and the
+outline of 1,720.74 x 1,147.16 um (1,974,000 um2) was fixed with it. The
+floorplan takes the outline as a fixed figure, so a later netlist changes only
+the utilization. A later change to the RTL needs a reason from a report, a
+review or a failing test, and a change to the architecture is reviewed as the
+plan was.
+
+The freeze was reopened once, for the register stage of the selected sample
+(stage 3 in the Pipeline section), and the RTL is now frozen at commit 78a20e7.
+The routed runs 2 to 4 showed the path from the corner-turn data registers
+through the sample select, a long wire and the quadrant step into
+the first CORDIC stage 0.36 ns short at the slow corner (run 3). Run 4 met it
+only by delaying the clock of that stage by five buffers, which moved two scan
+chain ends 0.86 ns from the mean clock arrival, over the port skew limit. The
+new stage adds one cycle of latency and 50 registers, and changes nothing at
+the ports.
 

@@ -62,3 +62,8 @@ max = 162
 [[goal]]
 figure = "macro_area_um2"
 min = 520000
+
+# the outline fixed at RTL freeze: 1,720.74 x 1,147.16 um, 1.5 : 1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1974000
