@@ -33,7 +33,7 @@
       "+case=frame_change +ready=frame",
       "+case=bin_rules",
       "+case=bin_rules +ready=random +gaps=random +seed=2",
-      "+case=reset",
+      "+case=reset +ready=first",
       "+case=reset +ready=random +seed=3",
       "+case=rewrite",
       "+case=extremes",

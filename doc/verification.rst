@@ -48,10 +48,11 @@ Runs
    * - ``+case=bin_rules +ready=random +gaps=random +seed=2``
      - The same stream under random backpressure and input gaps.
      - R1, R4
-   * - ``+case=reset``
-     - A reset in the middle of a bin with a transfer offered from the release
-       of ``rst_n``, a second reset while results are leaving, and
-       configuration after reset.
+   * - ``+case=reset +ready=first``
+     - A reset in the middle of a bin that meets the first beat of a frame
+       held at the output, with a transfer offered from the release of
+       ``rst_n``, a second reset while results are leaving, and configuration
+       after reset.
      - R4
    * - ``+case=reset +ready=random +seed=3``
      - The same resets with the output backed up when they arrive.
@@ -69,9 +70,9 @@ Runs
      - Every malformed packet of the specification's table.
      -
    * - ``+case=reload_stall +ready=fill``
-     - The last cell of a frame fills the FIFO, and the steering packet is
-       taken with the stall on. The next pair's data then arrives while the
-       output is still held.
+     - The last cells of a frame fill the FIFO, and the steering header is
+       kept out through a 1,000-cycle hold and then taken with the stall on.
+       The next pair's data then arrives while the output is still held.
      - R1, R3
 
 The options are read as follows.
@@ -80,7 +81,8 @@ The options are read as follows.
 plusarg         meaning                                                   default
 ==============  ========================================================  ==========
 ``+case``       folder under ``tests/cases``                              required
-``+ready``      ``always``, ``random``, ``holds``, ``frame`` or ``fill``  ``always``
+``+ready``      ``always``, ``random``, ``holds``, ``frame``,             ``always``
+                ``fill`` or ``first``
 ``+gaps``       ``file``, or ``random`` to add random gaps                 ``file``
 ``+seed``       seed of the bench's own random sequences                  1
 ``+period_ns``  clock period                                              7.52
@@ -140,8 +142,10 @@ Checks
    * - reset
      - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser`` and
        ``m_axis_tlast`` are low while ``rst_n`` is low and at the first two
-       rising edges after it rises. A beat offered from the release of
-       ``rst_n`` transfers at the fourth rising edge.
+       rising edges after it rises. They are also low a quarter period after
+       ``rst_n`` falls, before any clock edge, and at every falling edge of
+       ``clk`` while it is low. A beat offered from the release of ``rst_n``
+       transfers at the fourth rising edge.
      - assertion
    * - output hold
      - Once ``m_axis_tvalid`` is high it stays high, with ``tdata``, ``tlast``
@@ -153,7 +157,9 @@ Checks
    * - configuration order
      - A configuration header is taken with at most 136 beats of earlier
        results still due at the port. These are the 64-word FIFO and up to
-       four words of output registers.
+       four words of output registers. While the ``fill`` pattern holds the
+       output, the limit is 120 beats (the FIFO at its 56-word stall and four
+       words of output registers).
      - ``ORDER``
    * - bin count
      - The bins ended in the last segment, counted by the specification's bin
@@ -207,10 +213,15 @@ so the case needs four bins.
 change to 64 beats after it, so the stall is on almost all the time. Once the
 old frame has left, it holds the output low for 400 cycles.
 
-``fill`` holds the output low once 128 beats of the old frame remain, so the
-FIFO fills and the stall comes on with the configuration header waiting. It
-then lets out one beat in 32 cycles until the header is taken, and keeps the
-output low until the input has been refused for 256 cycles.
+``fill`` holds the output low for 1,000 cycles once 124 beats of the old frame
+remain, so the FIFO fills and the stall comes on with the configuration header
+waiting. It then lets out one beat in 32 cycles until the header is taken, and
+keeps the output low until the input has been refused for 256 cycles. The run
+fails unless the header stays out through a whole hold.
+
+``first`` holds the output low from the moment the first beat of a frame is
+offered until ``rst_n`` falls, or for 2,000 cycles. The run fails unless some
+reset meets such a beat.
 
 Figures
 -------
@@ -243,8 +254,26 @@ release edge check), the saturation of a result that rounds to 32768 (the
 extremes case now reaches it in I and Q of even and odd beams) and a one-beat
 frame straight after a matrix change (added to the bin_rules case).
 
-These survivors remain, and no test at the ports reaches them. The first was
-drawn at eight lanes only, and the last two survive at four lanes too:
+Two more survived at four lanes. A lost reset of ``m_axis_tuser`` shows only
+between an asynchronous reset and the next clock edge, and only while a first
+beat of a frame is waiting, because the register's clock gate is open during
+reset and loads the cleared flag. The reset run therefore holds the first beat
+of a frame at the output until ``rst_n`` falls, and the bench checks
+``m_axis_tvalid``, ``m_axis_tuser`` and ``m_axis_tlast`` a quarter period after
+the fall and at every falling clock edge until the release.
+
+The other is the registered ``m_axis_tready`` inverted in the stall rule. The
+stall then comes on at 60 words while the output is held and at 56 words while
+it drains. That moves it by a few cycles and changes no beat. The ``fill``
+pattern now holds the output for 1,000 cycles once 124 beats of the old frame
+remain, with the steering header waiting. A stall at 56 words leaves at most
+120 of these beats in the FIFO and the output registers, so the header must
+stay out for the whole hold. A header taken during the hold fails the run as
+an early header. The bench does not probe the stall itself, because it does
+not reach inside the design.
+
+At four lanes no survivor remains. One mutant drawn at eight lanes only
+survives, and no test at the ports reaches it:
 
 .. list-table::
    :header-rows: 1
@@ -256,15 +285,6 @@ drawn at eight lanes only, and the last two survive at four lanes too:
      - The read enable is the request masked by the stall, so the stuck
        request only adds reads while the store is idle or being written,
        whose data nothing uses.
-   * - reset of ``m_axis_tuser`` removed
-     - The register's clock gate is open during reset and loads the cleared
-       first-of-frame flag, so the output differs only between an
-       asynchronous reset and the next clock edge, and only while a first beat
-       of a frame is waiting.
-   * - registered ``m_axis_tready`` inverted in the stall rule
-     - The stall then comes on at 56 words while the output is draining and
-       at 60 words while it is held, which moves it by a few cycles. The FIFO
-       still has room, so no beat changes.
 
 Own checks
 ----------
@@ -305,6 +325,24 @@ seen to fail on the bad input named in the table.
        report at the typical corner. The limit is 15%.
      - ``--fault swap`` (windows swapped) and ``--fault quiet`` (a dump with
        no activity)
+   * - ``scripts/own/scan_hold.sh``
+     - Follows the output of every hold cell of the routed database through
+       buffers and delay cells to the inputs it reaches. No hold cell may
+       reach both a scan input (SCD) and a functional input.
+     - The routed databases of runs 4 and 7, in which 218 and 219 hold cells
+       delay a scan input and a functional input together
+   * - ``scripts/own/clock_lead.sh``
+     - The lead of every macro clock pin on its earliest neighbour register,
+       at the slow and fast corners, from the routed database and the SPEF
+       that sign-off extracted from it. At least 0.8 ns and 0.4 ns.
+     - The routed database of run 4, whose ``steering/coef[1]`` leads by
+       0.726 ns and 0.375 ns
+   * - ``make check-floorplan`` (``scripts/check_floorplan.tcl``, run in CI)
+     - The floorplan and placement against the plan: the outline fixed at
+       RTL freeze (1,720.74 x 1,147.16 um, at most 1,974,000 um2),
+       utilization, macro places and orientations, pin sides and layers,
+       keep-outs, supply pins and scan chains.
+     - A copy of the floorplan database with the die set to 1,760 x 1,173 um
 
 The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
 GATE or SCE while CLK is low, as the kit cell does.

@@ -19,6 +19,12 @@ module dbf_tb;
   // more than those hold, so the pipeline still has work
   localparam int BusyBeats = 160;
 
+  // while the output is held the stall keeps the FIFO at 56 words, and the output registers hold up to four more
+  localparam int HeldSlack = 120;
+  localparam int FillBeats = 124;
+  localparam int FillHoldCycles = 1000;
+  localparam int FirstHoldCycles = 2000;
+
   // run options
   string case_name = "";
   string ready_mode = "always";
@@ -89,6 +95,12 @@ module dbf_tb;
   int order_errors = 0;
   string failure = "";
 
+  // set by the ready patterns
+  bit output_held = 1'b0;
+  bit first_holding = 1'b0;
+  int first_resets = 0;
+  int fill_holds = 0;
+
   // bins ended in the current segment, followed by the specification's rules
   int bins_ended = 0;
   int bin_beats = 0;
@@ -145,7 +157,7 @@ module dbf_tb;
 
     if (case_name == "")
       fail_now("no +case given");
-    if (!(ready_mode inside {"always", "random", "holds", "frame", "fill"}))
+    if (!(ready_mode inside {"always", "random", "holds", "frame", "fill", "first"}))
       fail_now($sformatf("unknown +ready=%s", ready_mode));
     if (!(gap_mode inside {"file", "random"}))
       fail_now($sformatf("unknown +gaps=%s", gap_mode));
@@ -214,12 +226,14 @@ module dbf_tb;
   // the output registers hold may still be due at the port
   function automatic void check_order(int index);
     int due;
+    int slack;
     due = bins_ended * BeatsPerBin - (expect_index - segment_begin);
-    if (due > OrderSlack) begin
+    slack = output_held ? HeldSlack : OrderSlack;
+    if (due > slack) begin
       order_errors++;
       if (order_errors <= ReportLimit)
-        $display("ORDER error case %s: configuration header at in.hex beat %0d taken with %0d earlier beats still to leave",
-                 case_name, index, due);
+        $display("ORDER error case %s: configuration header at in.hex beat %0d taken with %0d earlier beats still to leave%s",
+                 case_name, index, due, output_held ? " while the output was held" : "");
     end
   endfunction
 
@@ -287,6 +301,8 @@ module dbf_tb;
 
       if (beat[80]) begin
         input_paused = 1'b1;
+        if (first_holding && m_axis_tvalid && m_axis_tuser)
+          first_resets++;
         rst_n = 1'b0;
         if (in_accepted > 0)
           resets_requested++;
@@ -369,6 +385,16 @@ module dbf_tb;
     end
     if (ready_mode == "holds")
       report_holds();
+    if (ready_mode == "first") begin
+      $display("first: %0d resets met the first beat of a frame held at the output", first_resets);
+      if (first_resets == 0)
+        failure = {failure, "; no reset met a held first beat of a frame"};
+    end
+    if (ready_mode == "fill") begin
+      $display("fill: %0d holds kept the configuration header out", fill_holds);
+      if (fill_holds == 0)
+        failure = {failure, "; no hold of the fill pattern ran to its end"};
+    end
     $display("case %s: %0d input beats accepted, %0d output beats, %0d mismatches, %0d extra, %0d missing, %0d early headers",
              case_name, in_accepted, out_transfers, mismatches, extra_beats, missing_beats, order_errors);
     if (mismatches > 0 || extra_beats > 0 || missing_beats > 0 || order_errors > 0 || failure != "")
@@ -464,6 +490,16 @@ module dbf_tb;
     end
   end
 
+  // the internal reset clears the output flags at once, before any clock edge
+  always @(negedge rst_n) begin
+    #(period_ns / 4.0);
+    while (reset_seen && !rst_n) begin
+      assert (!m_axis_tvalid && !m_axis_tuser && !m_axis_tlast)
+        else $error("m_axis_tvalid %b, m_axis_tuser %b, m_axis_tlast %b with rst_n low", m_axis_tvalid, m_axis_tuser, m_axis_tlast);
+      @(negedge clk);
+    end
+  end
+
   task automatic check_beat();
     logic [35:0] expected;
     out_transfers++;
@@ -535,6 +571,7 @@ module dbf_tb;
         "holds": ready = holds_ready();
         "frame": ready = frame_ready();
         "fill": ready = fill_ready();
+        "first": ready = first_ready();
         default: ready = 1'b1;
       endcase
     end
@@ -653,9 +690,10 @@ module dbf_tb;
     return 1'b1;
   endfunction
 
-  // before each frame change the output is held low once 128 beats of the old frame remain. that is more than
-  // the FIFO takes up to its stall threshold, so the stall comes on with the last words of the frame still in
-  // the output stage and the configuration header waiting. single beats are then let out one in 32 cycles, each
+  // before each frame change the output is held low once 124 beats of the old frame remain. that is more than
+  // the FIFO and the output registers take up to the stall threshold of 56 words, so the stall comes on with the
+  // last words of the frame still in the output stage and the configuration header waiting. a stall that waits
+  // for 60 words would let the header in during the hold. single beats are then let out one in 32 cycles, each
   // moving the pipeline on by a cycle, until the header is taken with the stall on. the output stays low until
   // the input has been refused for 256 cycles, so the packet and the next pair's data arrive under the stall.
   int fill_step = 0;
@@ -668,6 +706,9 @@ module dbf_tb;
       1: begin
         fill_left--;
         if (fill_left == 0) begin
+          if (in_accepted == fill_base)
+            fill_holds++;
+          output_held = 1'b0;
           fill_step = 2;
           fill_left = 4000;
         end
@@ -690,15 +731,38 @@ module dbf_tb;
       default: ;
     endcase
 
-    while (frame_next >= 0 && frame_next < frame_starts.size() && expect_index > frame_starts[frame_next] - 128)
+    while (frame_next >= 0 && frame_next < frame_starts.size() && expect_index > frame_starts[frame_next] - FillBeats)
       frame_next++;
-    if (frame_next >= 0 && frame_next < frame_starts.size() && expect_index == frame_starts[frame_next] - 128) begin
+    if (frame_next >= 0 && frame_next < frame_starts.size() && expect_index == frame_starts[frame_next] - FillBeats) begin
       frame_next++;
+      output_held = 1'b1;
       fill_step = 1;
-      fill_left = 400;
+      fill_left = FillHoldCycles;
       fill_base = in_accepted;
       return 1'b0;
     end
+    return 1'b1;
+  endfunction
+
+  // the first beat of a frame is held until the next reset, or for 2,000 cycles, so that a reset meets it waiting
+  int first_held = -1;
+  int first_left = 0;
+
+  function automatic bit first_ready();
+    if (!rst_n) begin
+      first_holding = 1'b0;
+      first_left = 0;
+    end else if (m_axis_tvalid && m_axis_tuser && first_held != expect_index) begin
+      first_held = expect_index;
+      first_holding = 1'b1;
+      first_left = FirstHoldCycles;
+    end
+
+    if (first_left > 0) begin
+      first_left--;
+      return 1'b0;
+    end
+    first_holding = 1'b0;
     return 1'b1;
   endfunction
 
