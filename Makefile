@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all synth floorplan place cts grt route final clock-report path-report signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+.PHONY: all synth floorplan place cts grt route final clock-report path-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
@@ -81,7 +81,7 @@ place: $(OUT)/placed.odb
 
 # clock tree, early macro clocks, and repair with the SDC read again
 $(STAMPS)/cts: $(OUT)/placed.odb FORCE
-	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -92,7 +92,7 @@ cts: $(OUT)/cts.odb
 
 # global routing with repair and antenna diodes
 $(STAMPS)/grt: $(OUT)/cts.odb FORCE
-	$(call stamp,$(OUT)/cts.odb flow/backend.mk flow/global_route.tcl flow/parasitics.tcl)
+	$(call stamp,$(OUT)/cts.odb flow/backend.mk flow/global_route.tcl flow/global_route_post.tcl flow/scan_hold.tcl flow/parasitics.tcl)
 
 $(OUT)/grt.odb: $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
@@ -173,6 +173,21 @@ path-report: $(REPORT_DB)
 		$(OPENROAD) scripts/report_paths.tcl > $(CHECKS)/paths.log 2>&1 || { cat $(CHECKS)/paths.log; exit 1; }
 	cat $(CHECKS)/paths.log
 
+# flow slack at global routing beside sign-off's, on sign-off's ten worst setup endpoints
+SIGNOFF_OUT ?= build/signoff/dbf
+CORRELATION_PARASITICS ?= flow/parasitics.tcl
+CORRELATION_ENV = PLATFORM_DIR=$(KIT) DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
+	DBF_PARASITICS=$(CORRELATION_PARASITICS) DBF_SIGNOFF=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C
+
+correlation:
+	@mkdir -p $(CHECKS)
+	$(CORRELATION_ENV) DBF_ODB=$(OUT)/grt.odb DBF_ROUTED_ODB=$(OUT)/final.odb \
+		DBF_SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		$(OPENROAD) scripts/report_correlation.tcl > $(CHECKS)/correlation.log 2>&1 || { cat $(CHECKS)/correlation.log; exit 1; }
+	$(CORRELATION_ENV) DBF_ODB=$(OUT)/final.odb DBF_ESTIMATE=placement \
+		$(OPENROAD) scripts/report_correlation.tcl > $(CHECKS)/correlation_placed.log 2>&1 || { cat $(CHECKS)/correlation_placed.log; exit 1; }
+	cat $(CHECKS)/correlation.log $(CHECKS)/correlation_placed.log
+
 early: $(OUT)/placed.odb
 	signoff run signoff/dbf.toml --early $(OUT)/placed.odb --out build/flow/early -j 4
 
@@ -195,6 +210,7 @@ signoff: $(OUT)/final.odb
 	$(call own_check,xcheck.sh) \
 	$(call own_check,scan_shift.py,--netlist $(OUT)/final.v) \
 	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --spef $(OUT)/final.spef) \
+	$(call own_check,scan_hold.sh,--odb $(OUT)/final.odb) \
 	exit $$status
 
 # hand-off views

@@ -272,8 +272,9 @@ stay out for the whole hold. A header taken during the hold fails the run as
 an early header. The bench does not probe the stall itself, because it does
 not reach inside the design.
 
-At four lanes no survivor remains. One mutant drawn at eight lanes only
-survives, and no test at the ports reaches it:
+On the RTL frozen at 78a20e7 the draw changed with the line numbers, and two
+mutants survive it at four lanes. No test at the ports reaches them, and the
+first of them also survived an earlier draw at eight lanes:
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +286,12 @@ survives, and no test at the ports reaches it:
      - The read enable is the request masked by the stall, so the stuck
        request only adds reads while the store is idle or being written,
        whose data nothing uses.
+   * - read enable register of a corner-turn bank stuck at 1
+     - The macro then reads in every cycle without a stall, at the address of
+       its last read, since the address register loads only with a read or a
+       write. A write still wins over the read. The bank's data register loads
+       only in the cycle after a read that the sequence asked for, so the
+       extra reads return a word that nothing takes.
 
 Own checks
 ----------

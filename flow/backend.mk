@@ -10,6 +10,7 @@ export DBF_SDC = $(PROJECT_ROOT)/constraints/dbf_func.sdc
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed routing and fill

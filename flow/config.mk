@@ -31,8 +31,8 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # floorplan
-export DBF_UTILIZATION = 0.53
-export DBF_ASPECT_RATIO = 1.5
+export DBF_DIE_WIDTH = 1720.74
+export DBF_DIE_HEIGHT = 1147.16
 export DBF_CORE_MARGIN = 10
 export DBF_MACRO_HALO = 10
 export DBF_PAIR_CHANNEL = 80

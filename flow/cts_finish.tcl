@@ -17,44 +17,87 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
-# clock fanout
-# the tree builder can leave a subtree root with more than eight loads, over the
-# Liberty fanout limit; such a buffer is cloned and the loads shared by location
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# clock leaves
+# a subtree root with more than eight loads is over the Liberty fanout limit, and a
+# leaf whose registers lie far apart sees too much slew at its far end. Such a net
+# is split in halves across its longer side until each part has at most eight
+# loads within 120 um, and each part gets a copy of the buffer at its centre.
+set leaf_span [expr {120 * $dbu}]
+
+proc leaf_parts {loads span} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= 8 && $width + $height <= $span} {
+    return [list $loads]
   }
-  set driver ""
-  set loads {}
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver $term
-    } elseif {[$term isInputSignal]} {
-      lappend loads [list [lindex [[$term getInst] getLocation] 0] $term]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [leaf_parts [lrange $sorted $half end] $span]]
+}
+
+# a copy of a buffer adds a load to the net above it, so the nets are searched
+# again until nothing is split
+for {set pass 0} {$pass < 4} {incr pass} {
+  set split_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
     }
-  }
-  if {$driver eq "" || [llength $loads] <= 8} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set master [[$buffer getMaster] getName]
-  if {![string match sg13g2_buf_* $master]} {
-    continue
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set parts [expr {int(ceil([llength $loads] / 8.0))}]
-  set share [expr {int(ceil([llength $loads] / double($parts)))}]
-  for {set part 1} {$part < $parts} {incr part} {
-    set branch [odb::dbNet_create $block "[$net getName]_part$part"]
-    $branch setSigType CLOCK
-    add_buffer $master "[$buffer getName]_part$part" {*}[$buffer getLocation] [[$buffer findITerm A] getNet] $branch
-    foreach entry [lrange $loads [expr {$part * $share}] [expr {($part + 1) * $share - 1}]] {
-      set term [lindex $entry 1]
-      $term disconnect
-      $term connect $branch
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list $x $y $term]
+        if {[[$term getMTerm] getName] ne "CLK"} {
+          set leaf 0
+        }
+      }
     }
+    if {$driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![string match sg13g2_buf_* $master]} {
+      continue
+    }
+    set parts [leaf_parts $loads [expr {$leaf ? $leaf_span : 1e12}]]
+    if {[llength $parts] == 1} {
+      continue
+    }
+    set part 0
+    foreach members $parts {
+      set x [expr {round(([tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]]) / double([llength $members]))}]
+      set y [expr {round(([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]]) / double([llength $members]))}]
+      if {$part == 0} {
+        if {$leaf} {
+          $buffer setLocation $x $y
+        }
+      } else {
+        set branch [odb::dbNet_create $block "[$net getName]_part$part"]
+        $branch setSigType CLOCK
+        add_buffer $master "[$buffer getName]_part$part" $x $y [[$buffer findITerm A] getNet] $branch
+        foreach load $members {
+          set term [lindex $load 2]
+          $term disconnect
+          $term connect $branch
+        }
+      }
+      incr part
+    }
+    incr split_nets
+    utl::report "clock net [$net getName]: [llength $loads] loads in [llength $parts] parts"
   }
-  utl::report "clock net [$net getName]: [llength $loads] loads shared by $parts buffers"
+  utl::report "clock nets split in pass $pass: $split_nets"
+  if {$split_nets == 0} {
+    break
+  }
 }
 
 # macro clock tree
@@ -122,12 +165,15 @@ global_connect
 
 # early macro clock
 # the register tree is delayed at its root, one buffer at a time, until every
-# macro leads its earliest neighbour register by the margin at both corners
+# macro leads its earliest neighbour register by the margin at both corners. The
+# aim is 0.3 ns (slow) and 0.15 ns (fast) above the specification's 0.8 and 0.4,
+# since the routed chain to the farthest macro came out that much slower than
+# this placement estimate in run 4.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set lead_slow 0.85
-set lead_fast 0.45
+set lead_slow 1.1
+set lead_fast 0.55
 for {set step 0} {$step < 16} {incr step} {
   set worst_slow 99
   set worst_fast 99
@@ -154,57 +200,6 @@ for {set step 0} {$step < 16} {incr step} {
   global_connect
   estimate_parasitics -placement
 }
-
-# first CORDIC stage
-# its registers take the corner-turn read data through the sample select and the
-# quadrant negation in one cycle, while the paths out of them had 1.7 ns to
-# spare, so the clock branch behind their gate is delayed by five buffers
-set register ""
-foreach inst [$block getInsts] {
-  if {[string first motion/x0 [$inst getName]] == 0 && [$inst findITerm CLK] ne "NULL"} {
-    set register $inst
-    break
-  }
-}
-if {$register eq ""} {
-  utl::error FLW 923 "no register of the first CORDIC stage (motion/x0) found"
-}
-set net [[$register findITerm CLK] getNet]
-set gate ""
-while {$gate eq ""} {
-  set source ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set source [$term getInst]
-    }
-  }
-  if {$source eq ""} {
-    utl::error FLW 924 "no clock gate above [$register getName]"
-  }
-  if {[[$source getMaster] getName] eq "sg13g2_slgcp_1"} {
-    set gate $source
-  } else {
-    set net [[$source findITerm A] getNet]
-  }
-}
-set gated [[$gate findITerm GCLK] getNet]
-set delayed [odb::dbNet_create $block "[$gated getName]_delayed"]
-$delayed setSigType CLOCK
-foreach term [$gated getITerms] {
-  if {[$term isInputSignal]} {
-    $term disconnect
-    $term connect $delayed
-  }
-}
-set driver $gated
-for {set step 1} {$step < 5} {incr step} {
-  set next [odb::dbNet_create $block "[$gated getName]_step$step"]
-  $next setSigType CLOCK
-  add_buffer sg13g2_buf_4 "[$gate getName]_delay$step" {*}[$gate getLocation] $driver $next
-  set driver $next
-}
-add_buffer sg13g2_buf_4 "[$gate getName]_delay5" {*}[$gate getLocation] $driver $delayed
-utl::report "clock branch of [$gate getName] delayed by five buffers"
 
 # clock gate enables
 # repair left one enable net, a four-input NOR driving 330 um of wire, at 2.7 ns
@@ -257,6 +252,14 @@ report_worst_slack -min
 # setup and hold repair at both corners
 repair_timing_helper
 detailed_placement
+
+# hold on scan paths apart from functional ones
+source [file join [file dirname [info script]] scan_hold.tcl]
+if {[dbf_scan_inputs_ahead] > 0} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -38,18 +38,13 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the die is r times as wide as tall with the core m inside it on every side,
-# so its height h solves r h^2 - 2 (r + 1) m h + 4 m^2 = core area
-set utilization $::env(DBF_UTILIZATION)
-set ratio $::env(DBF_ASPECT_RATIO)
+# the outline was fixed at RTL freeze from the trial placement at 53% utilization,
+# so a later netlist keeps it and only the utilization moves
+set width $::env(DBF_DIE_WIDTH)
+set height $::env(DBF_DIE_HEIGHT)
 set margin $::env(DBF_CORE_MARGIN)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * ($ratio + 1) * $margin}]
-set height [expr {($linear + sqrt($linear * $linear - 4 * $ratio * (4 * $margin * $margin - $core_area))) / (2 * $ratio)}]
-set height [expr {0.02 * round($height / 0.02)}]
-set width [format %.3f [expr {$ratio * $height}]]
-set height [format %.3f $height]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
-utl::report [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, die %s x %s um" \
-  $cell_area $macro_area $core_area [expr {100 * $utilization}] $width $height]
+utl::report [format "outline: die %s x %s um, cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]

@@ -35,17 +35,20 @@ proc setting {name} {
 }
 
 # targets
-# the utilization tolerance covers the dead logic that the floorplan step removes
-# after the outline is sized
+# the utilization tolerance covers the dead logic that the floorplan step removes,
+# and the netlist changes since the outline was fixed
 set utilization_target 0.53
 set utilization_tolerance 0.01
 set aspect_target 1.5
+set width_target 1720.74
+set height_target 1147.16
+set area_limit 1974000.0
 set pair_channel 80.0
 set chains_target 8
 set halo [setting DBF_MACRO_HALO]
 
-judge {[setting DBF_UTILIZATION] == $utilization_target} "flow utilization setting [setting DBF_UTILIZATION]"
-judge {[setting DBF_ASPECT_RATIO] == $aspect_target} "flow aspect ratio setting [setting DBF_ASPECT_RATIO]"
+judge {[setting DBF_DIE_WIDTH] == $width_target && [setting DBF_DIE_HEIGHT] == $height_target} \
+  "flow outline setting [setting DBF_DIE_WIDTH] x [setting DBF_DIE_HEIGHT] um"
 judge {[setting DBF_SCAN_CHAINS] == $chains_target} "flow scan chain setting [setting DBF_SCAN_CHAINS]"
 judge {[setting MAX_ROUTING_LAYER] eq "Metal5"} "top signal layer setting [setting MAX_ROUTING_LAYER]"
 judge {[setting MIN_ROUTING_LAYER] in {Metal1 Metal2}} "bottom signal layer setting [setting MIN_ROUTING_LAYER]"
@@ -54,9 +57,13 @@ judge {$halo ne "" && $halo > 0} "macro keep-out setting $halo um"
 # outline
 lassign [microns [$block getDieArea]] die_left die_bottom die_right die_top
 lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
-set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
-judge {abs($aspect - $aspect_target) < 0.001} [format "die %.2f x %.2f um, aspect ratio %.4f" \
-  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set aspect [expr {$die_width / $die_height}]
+judge {abs($aspect - $aspect_target) < 0.001} [format "die %.2f x %.2f um, aspect ratio %.4f" $die_width $die_height $aspect]
+judge {abs($die_width - $width_target) < 0.005 && abs($die_height - $height_target) < 0.005} \
+  [format "die outline as fixed at RTL freeze, %.2f x %.2f um" $width_target $height_target]
+judge {$die_width * $die_height <= $area_limit} [format "die area %.0f um2, at most %.0f" [expr {$die_width * $die_height}] $area_limit]
 
 # cells and macros
 set placed 0
