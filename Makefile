@@ -211,6 +211,7 @@ signoff: $(OUT)/final.odb
 	$(call own_check,scan_shift.py,--netlist $(OUT)/final.v) \
 	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --spef $(OUT)/final.spef) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/final.odb) \
+	$(call own_check,clock_lead.sh,--odb $(OUT)/final.odb --parasitics build/signoff/dbf/parasitics) \
 	exit $$status
 
 # hand-off views
