@@ -209,28 +209,36 @@ signoff: $(OUT)/final.odb
 	$(call own_check,stall_phases.sh) \
 	$(call own_check,xcheck.sh) \
 	$(call own_check,scan_shift.py,--netlist $(OUT)/final.v) \
-	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --spef $(OUT)/final.spef) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/final.odb) \
 	$(call own_check,clock_lead.sh,--odb $(OUT)/final.odb --parasitics build/signoff/dbf/parasitics) \
+	make --no-print-directory handoff > build/flow/signoff/handoff.log 2>&1 || status=1; \
+	echo "handoff: $$(tail -n 1 build/flow/signoff/handoff.log)"; \
+	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/final.odb) \
+	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --views $(HANDOFF)) \
 	exit $$status
 
 # hand-off views
-# each timing view is written in a session of its own, from the SDC without drivers
+# each timing view is written in a session of its own, from the SDC without drivers,
+# and each mode's SDC once for every corner
 HANDOFF = $(OUT)/handoff
 TYP_LIBS = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MACRO_LIBS))
-VIEW_ENV = DBF_ODB=$(OUT)/final.odb DBF_OUT=$(HANDOFF) DBF_RULES=$(KIT)/rcx_patterns.rules
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_typ = $(TYP_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+VIEW_ENV = DBF_ODB=$(OUT)/final.odb DBF_OUT=$(HANDOFF) DBF_RULES=$(KIT)/rcx_patterns.rules DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef
+
+define view
+	$(VIEW_ENV) $(2) openroad -exit -no_init -threads 3 $(3) > $(HANDOFF)/$(1).log 2>&1 || { cat $(HANDOFF)/$(1).log; exit 1; }
+
+endef
 
 handoff: $(OUT)/final.odb
 	@mkdir -p $(HANDOFF)
 	cp $(OUT)/final.gds $(HANDOFF)/dbf.gds
-	cp $(OUT)/final.v $(HANDOFF)/dbf.v
-	$(VIEW_ENV) $(OPENROAD) scripts/handoff_layout.tcl > $(HANDOFF)/lef.log 2>&1 || { cat $(HANDOFF)/lef.log; exit 1; }
-	$(VIEW_ENV) DBF_CORNER=slow DBF_LIBS="$(SLOW_LIBS)" DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1 \
-		$(OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF)/slow.log 2>&1 || { cat $(HANDOFF)/slow.log; exit 1; }
-	$(VIEW_ENV) DBF_CORNER=fast DBF_LIBS="$(FAST_LIBS)" DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1 \
-		$(OPENROAD) scripts/handoff_corner.tcl > $(HANDOFF)/fast.log 2>&1 || { cat $(HANDOFF)/fast.log; exit 1; }
-	$(VIEW_ENV) DBF_MODE=func DBF_LIBS="$(TYP_LIBS)" DBF_SDC=constraints/dbf_func.sdc \
-		$(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/func.log 2>&1 || { cat $(HANDOFF)/func.log; exit 1; }
-	$(VIEW_ENV) DBF_MODE=shift DBF_LIBS="$(TYP_LIBS)" DBF_SDC=constraints/dbf_shift.sdc \
-		$(OPENROAD) scripts/handoff_sdc.tcl > $(HANDOFF)/shift.log 2>&1 || { cat $(HANDOFF)/shift.log; exit 1; }
+	$(call view,lef,,scripts/handoff_layout.tcl)
+	$(call view,netlist,DBF_LIBS="$(TYP_LIBS)",scripts/handoff_netlist.tcl)
+	$(foreach corner,slow typ fast,$(call view,$(corner),DBF_CORNER=$(corner) DBF_LIBS="$(CORNER_LIBS_$(corner))" \
+		DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1,scripts/handoff_corner.tcl))
+	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call view,$(mode)_$(corner),DBF_MODE=$(mode) DBF_CORNER=$(corner) \
+		DBF_LIBS="$(CORNER_LIBS_$(corner))" DBF_SDC=constraints/dbf_$(mode).sdc,scripts/handoff_sdc.tcl)))
 	ls -l $(HANDOFF)

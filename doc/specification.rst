@@ -265,16 +265,16 @@ steering coefficients take effect from the next bin.
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-======================================================  ==============================================
+======================================================  ============================================
 case                                                    outcome
-======================================================  ==============================================
-data beats after the last entry of the length          dropped up to `s_axis_tlast`
+======================================================  ============================================
+data beats after the last entry of the length           dropped up to `s_axis_tlast`
 `s_axis_tlast` before the header's length is reached    the packet ends; beats already written stay
 an entry index past the target's last entry             that entry is not written; the index goes on
 a target above 4                                        every beat of the packet is dropped
 a beat with `s_axis_tuser[0]` low before the last beat  the packet ends, and the beat is a data beat
 header with `s_axis_tlast` high                         a packet with no data beats
-======================================================  ==============================================
+======================================================  ============================================
 
 Range bins and frames
 ---------------------
@@ -312,24 +312,24 @@ The read side issues one read a cycle, and each read moves one stage a cycle
 through the registers below unless the stall holds it. A read issued at one
 clock edge (stage 0) reaches the lane accumulators at the 17th edge after it.
 
-=======  ================  ==========================================================
-stage    unit              registers
-=======  ================  ==========================================================
-0        corner turn       read order, macro address and read enable
-1        corner turn       macro read, read tags
-1 to 2   motion            rotation angle a, then the same angle a stage later
-2        corner turn       bank data registers at the macro pins
-3        corner turn       selected sample (half and zero applied) and its tags
-3        motion            quadrant q and Z0
-4        motion            X0 and Y0 after the quadrant step, first two directions
-5 to 10  motion            two CORDIC iterations a stage
-10       calibration       channel coefficient, selected a stage ahead
-11 to 13 steering store    coefficient macro address, macro read, read data register
-11 to 13 calibration       partial products, rounded sums, broadcast sample
-14       lanes             lane copies of the broadcast sample and coefficient
-15 to 16 lanes             products
-17       lanes             accumulator
-=======  ================  ==========================================================
+========  ==============  =========================================================
+stage     unit            registers
+========  ==============  =========================================================
+0         corner turn     read order, macro address and read enable
+1         corner turn     macro read, read tags
+1 to 2    motion          rotation angle a, then the same angle a stage later
+2         corner turn     bank data registers at the macro pins
+3         corner turn     selected sample (half and zero applied) and its tags
+3         motion          quadrant q and Z0
+4         motion          X0 and Y0 after the quadrant step, first two directions
+5 to 10   motion          two CORDIC iterations a stage
+10        calibration     channel coefficient, selected a stage ahead
+11 to 13  steering store  coefficient macro address, macro read, read data register
+11 to 13  calibration     partial products, rounded sums, broadcast sample
+14        lanes           lane copies of the broadcast sample and coefficient
+15 to 16  lanes           products
+17        lanes           accumulator
+========  ==============  =========================================================
 
 The selected sample is registered beside the corner-turn banks, so the bus to
 the CORDIC has a whole cycle and the quadrant step starts from a register.

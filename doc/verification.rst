@@ -328,8 +328,12 @@ seen to fail on the bad input named in the table.
      - ``--fault sce`` and ``--fault scd``, a flop cut out of its chain
    * - ``scripts/own/power_ratio.sh``
      - Standard-cell power in the workload's idle window over that in its
-       load window, from the gate-level workload run and OpenROAD's power
-       report at the typical corner. The limit is 15%.
+       load window, from the gate-level workload run of the final netlist,
+       clock tree included, and OpenROAD's power report. Each of the slow,
+       typical and fast corners is measured with its own Liberty and the
+       hand-off parasitics of that corner. The idle window must have the clock
+       running and ``s_axis_tvalid`` low. The limit is 15% at every corner,
+       and a corner that cannot be measured fails.
      - ``--fault swap`` (windows swapped) and ``--fault quiet`` (a dump with
        no activity)
    * - ``scripts/own/scan_hold.sh``
@@ -350,6 +354,16 @@ seen to fail on the bad input named in the table.
        utilization, macro places and orientations, pin sides and layers,
        keep-outs, supply pins and scan chains.
      - A copy of the floorplan database with the die set to 1,760 x 1,173 um
+   * - ``scripts/own/handoff_check.sh``
+     - Places the LEF abstract in a top that wires every port straight
+       through, with the Liberty model and the hand-off functional SDC of the
+       slow and then the fast corner. The worst setup and hold slack through
+       each port must be within 0.150 ns (2% of the period) of flat timing of
+       the routed block with the same corner's parasitics and the functional
+       SDC. Ports held by case analysis are listed, and ``rst_n`` is not
+       compared (Integration notes, Views). A missing view or an unreadable
+       table line fails.
+     - ``--fault wrong_corner``, the slow model in the fast comparison
 
 The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
 GATE or SCE while CLK is low, as the kit cell does.

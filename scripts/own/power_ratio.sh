@@ -1,16 +1,16 @@
 #!/bin/bash
-# usage: scripts/own/power_ratio.sh [--odb FILE] [--spef FILE] [--fault swap|quiet]
+# usage: scripts/own/power_ratio.sh [--odb FILE] [--views DIR] [--fault swap|quiet]
 set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 
-odb=""
-spef=""
+odb=build/dbf/final.odb
+views=build/dbf/handoff
 fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb) odb="$2"; shift 2 ;;
-    --spef) spef="$2"; shift 2 ;;
+    --views) views="$2"; shift 2 ;;
     --fault) fault="$2"; shift 2 ;;
     *) echo "FAIL power ratio: unknown option $1"; exit 2 ;;
   esac
@@ -24,32 +24,25 @@ fail() {
 for tool in openroad verilator python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-sram=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-lib=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-[ -f "$lib" ] || fail "no $lib"
+kit=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
 [ -f "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ] || fail "no SRAM models under $sram"
+lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+[ -f "$lib" ] || fail "no $lib"
 
-# database and parasitics: the final ones once they exist
-if [ -z "$odb" ]; then
-  odb=build/dbf/placed.odb
-  [ -f build/dbf/final.odb ] && odb=build/dbf/final.odb
-fi
+# each corner with its own Liberty and extracted parasitics
+corners="slow typ fast"
 [ -f "$odb" ] || fail "no $odb"
-if [ -z "$spef" ] && [ "$odb" = build/dbf/final.odb ] && [ -f build/dbf/final.spef ]; then
-  spef=build/dbf/final.spef
-fi
-parasitics="estimate with parasitics from placement"
-if [ -n "$spef" ]; then
-  [ -f "$spef" ] || fail "no $spef"
-  parasitics="parasitics from $spef"
-fi
+for corner in $corners; do
+  [ -s "$views/dbf_$corner.spef" ] || fail "no parasitics for the $corner corner ($views/dbf_$corner.spef)"
+done
 
 # one copy of the database serves the netlist and the power run
 out=build/own/power
 mkdir -p $out
 cp "$odb" $out/design.odb
 printf "read_db $out/design.odb\nwrite_verilog $out/netlist.v\n" > $out/write_netlist.tcl
-openroad -exit -no_init -threads 4 $out/write_netlist.tcl > $out/write_netlist.log 2>&1 \
+openroad -exit -no_init -threads 3 $out/write_netlist.tcl > $out/write_netlist.log 2>&1 \
   || fail "write_verilog failed, see $out/write_netlist.log"
 
 python3 scripts/own/liberty_models.py --liberty "$lib" --netlist $out/netlist.v --model tests/unit/sg13g2_slgcp_1.v \
@@ -62,7 +55,7 @@ sources="$root/scripts/own/power_harness.sv $root/tb/dbf_tb.sv $root/$out/netlis
 
 # The C++ is compiled without optimization, which halves the build and costs a few seconds of run time.
 flags="--binary --timing --trace-vcd -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -DFUNCTIONAL
-  --top-module power_harness -j 4"
+  --top-module power_harness -j 3"
 make_flags="OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 key=$( { cat $sources; echo $flags $make_flags; verilator --version; } | sha256sum)
 if [ ! -x $out/sim/bench ] || [ "$(cat $out/sim/key 2>/dev/null)" != "$key" ]; then
@@ -95,6 +88,25 @@ dump() {
 dump load "$load_start" "$load_end"
 dump idle "$idle_start" "$idle_end"
 
+# idle window with the clock running and nothing offered
+# the beat after the gap is offered at the window's end, so the last cycle is left out
+read scale edges offers <<< "$(awk -v last_ps=$(awk -v to="$idle_end" 'BEGIN { printf "%d", (to - 7.52) * 1000 }') '
+  $1 == "$timescale" { scale = $2 }
+  $1 == "$var" && $5 == "clk" { clock[$4] = 1 }
+  $1 == "$var" && $5 == "s_axis_tvalid" { valid[$4] = 1 }
+  /^#/ { time = substr($0, 2) + 0 }
+  /^[01]/ && time < last_ps {
+    code = substr($0, 2)
+    if (code in clock) edges++
+    if (code in valid && substr($0, 1, 1) == "1") offers++
+  }
+  END { print scale, edges + 0, offers + 0 }' $out/idle.vcd)"
+cycles=$(awk -v from="$idle_start" -v to="$idle_end" 'BEGIN { printf "%d", (to - from) / 7.52 - 1 }')
+[ "$scale" = 1ps ] || fail "the idle dump has a time scale of $scale, not 1ps"
+[ "$offers" -eq 0 ] || fail "s_axis_tvalid is asserted in the idle window"
+[ "$edges" -ge $((2 * cycles - 2)) ] || fail "the clock toggles $edges times in the $cycles cycles of the idle window"
+echo "idle window: $cycles cycles with the clock running and s_axis_tvalid low"
+
 load_vcd=$out/load.vcd
 idle_vcd=$out/idle.vcd
 case "$fault" in
@@ -109,32 +121,62 @@ case "$fault" in
   *) fail "unknown fault $fault" ;;
 esac
 
-# power of each window
+# power of each window at each corner, three sessions at a time
 power() {
-  env DBF_POWER_WINDOW=$1 DBF_POWER_ODB=$out/design.odb DBF_POWER_VCD=$2 ${spef:+DBF_POWER_SPEF=$spef} \
-    timeout 900 openroad -exit -no_init -threads 4 scripts/own/power_ratio.tcl > $out/$1_power.log 2>&1 \
-    || fail "power of the $1 window failed, see $out/$1_power.log"
-  if grep -E "STA-(1450|1451|1452|1453)" $out/$1_power.log; then
-    fail "the $1 dump does not match the clock, see $out/$1_power.log"
-  fi
-  grep "^WINDOW $1 " $out/$1_power.log || fail "no power figure for the $1 window"
+  env DBF_POWER_WINDOW=$1 DBF_POWER_CORNER=$3 DBF_POWER_ODB=$out/design.odb DBF_POWER_VCD=$2 \
+    DBF_POWER_SPEF=$views/dbf_$3.spef timeout 1800 openroad -exit -no_init -threads 1 scripts/own/power_ratio.tcl \
+    > $out/$1_$3_power.log 2>&1
 }
-load_line=$(power load $load_vcd) || { echo "$load_line"; exit 1; }
-idle_line=$(power idle $idle_vcd) || { echo "$idle_line"; exit 1; }
-echo "$load_line"
-echo "$idle_line"
-
-# 95% of the standard-cell pins must have activity from the dump
-for line in "$load_line" "$idle_line"; do
-  echo "$line" | awk '{ if ($10 < 0.95 * $12) exit 1 }' || fail "under 95% of the pins annotated: $line"
+for window in load idle; do
+  vcd=$load_vcd
+  [ $window = idle ] && vcd=$idle_vcd
+  jobs=""
+  for corner in $corners; do
+    power $window $vcd $corner &
+    jobs="$jobs $!"
+  done
+  failed=0
+  for job in $jobs; do
+    wait $job || failed=1
+  done
+  [ $failed = 0 ] || fail "a power session of the $window window failed, see $out/${window}_*_power.log"
 done
 
-load_mw=$(echo "$load_line" | awk '{print $4}')
-idle_mw=$(echo "$idle_line" | awk '{print $4}')
-verdict=$(awk -v load="$load_mw" -v idle="$idle_mw" 'BEGIN {
-  if (load <= 0) { print "FAIL"; exit }
-  printf "%s %.2f", (idle / load <= 0.15 ? "PASS" : "FAIL"), 100 * idle / load }')
-read result percent <<< "$verdict"
-summary="idle $idle_mw mW over load $load_mw mW of standard-cell power is $percent%, limit 15%"
-echo "$result power ratio: $summary ($odb, typical corner, $parasitics${fault:+, fault $fault})"
-[ "$result" = PASS ]
+lines=""
+for window in load idle; do
+  for corner in $corners; do
+    log=$out/${window}_${corner}_power.log
+    grep -q "^WINDOW $window $corner " $log || fail "no power figure for the $window window at the $corner corner, see $log"
+    if grep -E "STA-(1450|1451|1452|1453)" $log; then
+      fail "the $window dump does not match the clock, see $log"
+    fi
+    line=$(grep "^WINDOW $window $corner " $log)
+    echo "$line"
+
+    # 95% of the standard-cell pins must have activity from the dump
+    echo "$line" | awk '{ if ($11 < 0.95 * $13) exit 1 }' || fail "under 95% of the pins annotated: $line"
+    lines="$lines$line"$'\n'
+  done
+done
+
+# ratio at each corner
+echo "$lines" | awk -v fault="$fault" -v odb="$odb" '
+  $1 == "WINDOW" { power[$2, $3] = $5; corners[$3] = 1 }
+  END {
+    printf "%-6s %10s %10s %8s\n", "corner", "load mW", "idle mW", "ratio"
+    worst = -1
+    verdict = "PASS"
+    split("slow typ fast", order, " ")
+    for (i = 1; i <= 3; i++) {
+      corner = order[i]
+      if (!((corner) in corners) || power["load", corner] <= 0) { printf "%-6s not measured\n", corner; verdict = "FAIL"; continue }
+      ratio = 100 * power["idle", corner] / power["load", corner]
+      printf "%-6s %10.3f %10.3f %7.2f%%\n", corner, power["load", corner], power["idle", corner], ratio
+      if (ratio > 15) verdict = "FAIL"
+      if (ratio > worst) { worst = ratio; where = corner }
+    }
+    printf "%s power ratio: worst idle-to-load ratio of standard-cell power %.2f%% (%s corner), limit 15%% at each corner (%s, extracted parasitics%s)\n",
+      verdict, worst, where, odb, fault == "" ? "" : ", fault " fault
+  }' > $out/ratio.txt
+cat $out/ratio.txt
+tail -n 1 $out/ratio.txt | grep -q "^PASS"

@@ -1,20 +1,16 @@
 set window $::env(DBF_POWER_WINDOW)
+set corner $::env(DBF_POWER_CORNER)
 
-# typical corner, as for the sign-off power check
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# the corner's Liberty and parasitics
+set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set macros [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$macros.lib
 }
 read_db $::env(DBF_POWER_ODB)
 read_sdc constraints/dbf_func.sdc
-
-# parasitics
-if {[info exists ::env(DBF_POWER_SPEF)]} {
-  read_spef $::env(DBF_POWER_SPEF)
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-}
+read_spef $::env(DBF_POWER_SPEF)
 
 read_vcd -scope power_harness/bench/dut $::env(DBF_POWER_VCD)
 
@@ -42,5 +38,5 @@ set power [sta::design_power [sta::cmd_scene]]
 set total [lindex $power 3]
 set macro [lindex $power 19]
 set pad [lindex $power 23]
-puts [format "WINDOW %s cell_mw %.4f total_mw %.4f macro_mw %.4f annotated %d of %d" $window \
+puts [format "WINDOW %s %s cell_mw %.4f total_mw %.4f macro_mw %.4f annotated %d of %d" $window $corner \
   [expr {($total - $macro - $pad) * 1e3}] [expr {$total * 1e3}] [expr {$macro * 1e3}] $annotated $pins]
