@@ -340,8 +340,8 @@ seen to fail on the bad input named in the table.
      - Follows the output of every hold cell of the routed database through
        buffers and delay cells to the inputs it reaches. No hold cell may
        reach both a scan input (SCD) and a functional input.
-     - The routed databases of runs 4 and 7, in which 218 and 219 hold cells
-       delay a scan input and a functional input together
+     - The routed databases of runs 4, 7 and 8, in which 13, 14 and 4 hold
+       cells delay a scan input and a functional input together
    * - ``scripts/own/clock_lead.sh``
      - The lead of every macro clock pin on its earliest neighbour register,
        at the slow and fast corners, from the routed database and the SPEF

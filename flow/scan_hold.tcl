@@ -10,7 +10,7 @@ proc dbf_scan_inputs_ahead {} {
   for {set pass 0} {$pass < 8} {incr pass} {
     set moved_now 0
     foreach inst [$block getInsts] {
-      if {![string match hold* [lindex [split [$inst getName] /] end]]} {
+      if {![regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]]} {
         continue
       }
       set input [[$inst findITerm A] getNet]

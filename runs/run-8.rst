@@ -52,7 +52,7 @@ functional load of the same flop also missed hold the branch buffer went
 behind the same delay::
 
     shared  hold11973 (sg13g2_dlygate4sd3_1): 1 scan and 2 functional inputs
-    FAIL scan hold: 209 of 875 hold cells delay both scan and functional inputs
+    FAIL scan hold: 4 of 213 hold cells delay both scan and functional inputs
 
 The 3,293 branch buffers also took about 24,000 um2. Run 9 drops them. After each hold
 repair, a scan input that sits behind a hold cell with functional loads is

@@ -39,7 +39,7 @@ set hold_cells 0
 set scan_only 0
 set shared {}
 foreach inst [$block getInsts] {
-  if {![string match hold* [leaf_name $inst]]} {
+  if {![regexp {^hold[0-9]+$} [leaf_name $inst]]} {
     continue
   }
   incr hold_cells
