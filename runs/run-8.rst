@@ -31,7 +31,7 @@ port skew, slow corner (ns)               0.864          0.326
 clock pins over 150 ps at typical         5              0
 slew pins over, slow corner               1              0
 least macro clock lead, slow / fast (ns)  0.726 / 0.375  0.996 / 0.490
-hold cells on scan and functional loads   218            209
+hold cells on scan and functional loads   13             4
 standard-cell area (um2)                  587,359        620,543
 ========================================  =============  =============
 
