@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all synth floorplan place cts grt route final clock-report path-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+.PHONY: all synth floorplan place cts grt route final eco clock-report path-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
@@ -124,6 +124,36 @@ $(OUT)/final.odb: $(STAMPS)/final
 
 final: $(OUT)/final.odb
 
+# engineering change on the routed database
+# sign-off's parasitics are extracted from the routed database in a session of
+# their own, because extraction drops the router's patches from the wires
+ECO_WORK = build/flow/eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/dbf/eco
+ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
+	DBF_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+
+
+$(STAMPS)/eco: $(OUT)/final.odb FORCE
+	$(call stamp,$(OUT)/final.odb flow/eco.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+
+$(OUT)/eco.odb: $(STAMPS)/eco
+	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/dbf/eco
+	echo 'read_db $(OUT)/final.odb; source flow/signoff_parasitics.tcl; write_signoff_parasitics $(ECO_WORK)/routed.spef $(ECO_WORK)/routed' | \
+		$(ECO_ENV) $(OPENROAD) > $(ECO_WORK)/extract.log 2>&1 || { cat $(ECO_WORK)/extract.log; exit 1; }
+	$(ECO_ENV) DBF_ODB=$(OUT)/final.odb DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) \
+		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
+		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
+		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
+	grep -E "^(routed|after|  slew|  clock|  setup|nets to route)" $(ECO_WORK)/eco.log
+	cp $(ECO_WORK)/eco.def $(ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $(OUT)/eco.gds
+	cp $(ECO_WORK)/eco.v $(ECO_WORK)/eco.sdc $(ECO_WORK)/eco.spef $(OUT)/
+	cp $(ECO_WORK)/eco.odb $@
+
+eco: $(OUT)/eco.odb
+
 # checks
 SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
 FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
@@ -201,20 +231,20 @@ define own_check
 if [ -e scripts/own/$(1) ]; then ./scripts/own/$(1) $(2) > build/flow/signoff/$(1).log 2>&1 || status=1; echo "$(1): $$(tail -n 1 build/flow/signoff/$(1).log)"; fi;
 endef
 
-signoff: $(OUT)/final.odb
+signoff: $(OUT)/eco.odb
 	@mkdir -p build/flow/signoff
 	status=0; \
 	signoff run signoff/dbf.toml -j 8 -D build=$(OUT) $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
 	tail -n 1 build/flow/signoff/run.log; \
 	$(call own_check,stall_phases.sh) \
 	$(call own_check,xcheck.sh) \
-	$(call own_check,scan_shift.py,--netlist $(OUT)/final.v) \
-	$(call own_check,scan_hold.sh,--odb $(OUT)/final.odb) \
-	$(call own_check,clock_lead.sh,--odb $(OUT)/final.odb --parasitics build/signoff/dbf/parasitics) \
+	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \
+	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \
+	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/dbf/parasitics) \
 	make --no-print-directory handoff > build/flow/signoff/handoff.log 2>&1 || status=1; \
 	echo "handoff: $$(tail -n 1 build/flow/signoff/handoff.log)"; \
-	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/final.odb) \
-	$(call own_check,power_ratio.sh,--odb $(OUT)/final.odb --views $(HANDOFF)) \
+	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/eco.odb) \
+	$(call own_check,power_ratio.sh,--odb $(OUT)/eco.odb --views $(HANDOFF)) \
 	exit $$status
 
 # hand-off views
@@ -225,16 +255,16 @@ TYP_LIBS = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.
 CORNER_LIBS_slow = $(SLOW_LIBS)
 CORNER_LIBS_typ = $(TYP_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS)
-VIEW_ENV = DBF_ODB=$(OUT)/final.odb DBF_OUT=$(HANDOFF) DBF_RULES=$(KIT)/rcx_patterns.rules DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef
+VIEW_ENV = DBF_ODB=$(OUT)/eco.odb DBF_OUT=$(HANDOFF) DBF_RULES=$(KIT)/rcx_patterns.rules DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef
 
 define view
 	$(VIEW_ENV) $(2) openroad -exit -no_init -threads 3 $(3) > $(HANDOFF)/$(1).log 2>&1 || { cat $(HANDOFF)/$(1).log; exit 1; }
 
 endef
 
-handoff: $(OUT)/final.odb
+handoff: $(OUT)/eco.odb
 	@mkdir -p $(HANDOFF)
-	cp $(OUT)/final.gds $(HANDOFF)/dbf.gds
+	cp $(OUT)/eco.gds $(HANDOFF)/dbf.gds
 	$(call view,lef,,scripts/handoff_layout.tcl)
 	$(call view,netlist,DBF_LIBS="$(TYP_LIBS)",scripts/handoff_netlist.tcl)
 	$(foreach corner,slow typ fast,$(call view,$(corner),DBF_CORNER=$(corner) DBF_LIBS="$(CORNER_LIBS_$(corner))" \

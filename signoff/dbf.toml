@@ -8,10 +8,11 @@ patience = 4
 [vars]
 build = "build/dbf"
 
+# the routed database after the ECO stage (make eco)
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+odb = "$build/eco.odb"
+gds = "$build/eco.gds"
 
 # the scan ports carry no data in func and take the input stream's budget
 [[timing.port]]

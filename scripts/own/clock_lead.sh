@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/final.odb
+odb=build/dbf/eco.odb
 parasitics=build/signoff/dbf/parasitics
 while [ $# -gt 0 ]; do
   case "$1" in

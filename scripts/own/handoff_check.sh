@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 views=build/dbf/handoff
-odb=build/dbf/final.odb
+odb=build/dbf/eco.odb
 fault=""
 while [ $# -gt 0 ]; do
   case "$1" in

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 root=$(pwd)
 
-odb=build/dbf/final.odb
+odb=build/dbf/eco.odb
 views=build/dbf/handoff
 fault=""
 while [ $# -gt 0 ]; do

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/final.odb
+odb=build/dbf/eco.odb
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb) odb="$2"; shift 2 ;;

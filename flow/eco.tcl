@@ -1,0 +1,379 @@
+source [file join [file dirname [info script]] clock_lead.tcl]
+source [file join [file dirname [info script]] signoff_parasitics.tcl]
+
+set work $::env(DBF_WORK)
+set output $::env(DBF_OUTPUT)
+
+# corners
+define_corners slow typ fast
+foreach corner {slow typ fast} {
+  foreach lib $::env(DBF_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(DBF_ODB)
+set block [ord::get_db_block]
+
+# parasitics
+# the routed nets keep sign-off's parasitics, extracted from the same database
+# beforehand, and every net that a repair changes gets a placement estimate
+source [file join [file dirname [info script]] parasitics.tcl]
+foreach corner {slow typ fast} {
+  read_spef -corner $corner [file join $work routed_$corner.spef]
+}
+est::set_parasitics_src placement
+
+set ::clock_tree_built 1
+read_sdc $::env(DBF_SDC)
+set_propagated_clock [all_clocks]
+
+proc scene {corner} {
+  return [lindex [sta::find_scenes $corner] 0]
+}
+
+proc slew_at {pin corner} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge [sta::find_scenes $corner] max 0 6])}]
+    }
+  }
+  return $worst
+}
+
+# pins over their slew or capacitance limit at one corner; fanout is left out,
+# because the timer counts antenna diodes as loads and sign-off does not
+proc over_limits {corner} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes $corner -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)[ \t].*\(VIOLATED\)$} $text] {
+    lappend pins {*}[get_pins -quiet $name]
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [pin_location $pin] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  return [list $x $y]
+}
+
+# the next larger cell of the same kind, or nothing
+proc larger_cell {inst} {
+  if {![regexp {^(.*)_(\d+)$} [get_property $inst ref_name] -> kind size]} {
+    return ""
+  }
+  foreach next {2 4 8 16} {
+    if {$next > $size && [get_lib_cells -quiet */${kind}_$next] ne ""} {
+      return ${kind}_$next
+    }
+  }
+  return ""
+}
+
+proc clock_pins_over {corner limit} {
+  set over {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[slew_at $pin $corner] > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+proc estimate_nets {nets} {
+  foreach net $nets {
+    est::estimate_parasitic_net $net
+  }
+}
+
+proc report_figures {stage} {
+  utl::report "$stage"
+  foreach corner {slow typ} {
+    set over [over_limits $corner]
+    utl::report "  slew and capacitance at $corner: [llength $over] pins over"
+    report_check_types -max_slew -max_capacitance -scenes $corner -max_count 3 -digits 4
+  }
+  set clock_pins [clock_pins_over typ $::clock_slew_limit]
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set worst [expr {max($worst, [slew_at $pin typ])}]
+  }
+  utl::report [format "  clock pins over %.0f ps at typ: %d, worst %.1f ps" \
+    [expr {$::clock_slew_limit * 1e3}] [llength $clock_pins] [expr {$worst * 1e3}]]
+  utl::report [format "  setup at slow: WNS %.4f ns, TNS %.4f ns; hold at fast: WNS %.4f ns" \
+    [expr {[sta::worst_slack_scene [scene slow] max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd [scene slow] max] * 1e9}] \
+    [expr {[sta::worst_slack_scene [scene fast] min] * 1e9}]]
+}
+
+# sign-off's limit on clock pins at the typical corner
+set ::clock_slew_limit 0.150
+report_figures "routed database"
+
+# change tracking
+# each net's pins, masters and places, so that only the nets that an edit
+# touched lose their wires
+proc net_shapes {block} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+set before [net_shapes $block]
+set unchanged {}
+foreach inst [$block getInsts] {
+  dict set unchanged [$inst getName] [[$inst getMaster] getName]
+}
+
+# fillers go while the repairs need room
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    dict set fillers [[$inst getMaster] getName] 1
+  }
+}
+remove_fillers
+global_route -start_incremental
+
+# slew and capacitance at the slow and typical corners
+# the driver of a net that misses is sized up while a larger cell of its kind
+# exists, and only then does a buffer go beside the loads that still miss
+set missed {}
+foreach corner {slow typ} {
+  foreach pin [over_limits $corner] {
+    dict set missed [get_nets -of_objects $pin] 1
+  }
+}
+foreach net [dict keys $missed] {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  while {1} {
+    set pins [lmap pin [concat [over_limits slow] [over_limits typ]] {expr {[get_nets -of_objects $pin] eq $net ? $pin : [continue]}}]
+    if {$pins eq ""} {
+      break
+    }
+    set larger [larger_cell $inst]
+    if {$larger ne ""} {
+      utl::report "[get_full_name $net]: [get_full_name $inst] from [get_property $inst ref_name] to $larger"
+      replace_cell $inst $larger
+      continue
+    }
+    set loads [lsort -unique [lsearch -all -inline -not -exact $pins $driver]]
+    if {$loads eq ""} {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [centre $loads] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net]
+    utl::report "[get_full_name $net]: [get_full_name $buffer] drives [llength $loads] loads"
+    estimate_nets [get_nets -of_objects [get_pins -of_objects $buffer]]
+    break
+  }
+}
+report_figures "after slew and capacitance repair"
+
+# clock slew at the typical corner
+# a leaf buffer is sized up first; where it is already the largest, the
+# registers farther from it than their mean distance go behind a buffer of the
+# same cell at their centre
+set split {}
+set arrivals {}
+foreach pin [clock_pins_over typ $::clock_slew_limit] {
+  dict lappend split [get_nets -of_objects $pin] $pin
+}
+dict for {net pins} $split {
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set inst [get_cells -of_objects $driver]
+  set registers [get_pins -of_objects $net -filter "direction == input"]
+  foreach pin $registers {
+    dict set arrivals $pin [list [clock_arrival $pin slow] [clock_arrival $pin typ]]
+  }
+
+  while {[llength [lmap pin $registers {expr {[slew_at $pin typ] > $::clock_slew_limit ? $pin : [continue]}}]]} {
+    set larger [larger_cell $inst]
+    if {$larger ne ""} {
+      utl::report "[get_full_name $net]: [get_full_name $inst] from [get_property $inst ref_name] to $larger"
+      replace_cell $inst $larger
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set distances [lmap pin $registers {
+      lassign [pin_location $pin] x y
+      expr {abs($x - $driver_x) + abs($y - $driver_y)}
+    }]
+    set mean [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}]
+    set far [lmap pin $registers distance $distances {expr {$distance > $mean ? $pin : [continue]}}]
+    set master [get_property $inst ref_name]
+    if {![string match sg13g2_buf_* $master]} {
+      set master sg13g2_buf_16
+    }
+    set location [centre $far]
+    set buffer [insert_buffer -buffer_cell $master -load_pins $far -location $location \
+      -buffer_name eco_clock_buffer -net_name eco_clock_net]
+    set branch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    [sta::sta_to_db_net $branch] setSigType CLOCK
+    utl::report [format "%s: %d of %d registers behind %s at (%.1f, %.1f)" [get_full_name $net] [llength $far] \
+      [llength $registers] [get_full_name $buffer] {*}$location]
+    estimate_nets [list $net $branch]
+    break
+  }
+}
+
+# clock arrival at the registers of each repaired leaf, which should move
+# little against each other
+proc report_arrivals {arrivals} {
+  # arrivals are searched again only when something asks for them
+  sta::find_timing
+  utl::report "clock arrival before and after (ns)"
+  dict for {pin times} $arrivals {
+    utl::report [format "  %-50s slow %.3f %.3f  typ %.3f %.3f  slew %.1f ps" [get_full_name $pin] \
+      [lindex $times 0] [clock_arrival $pin slow] [lindex $times 1] [clock_arrival $pin typ] [expr {[slew_at $pin typ] * 1e3}]]
+  }
+}
+report_arrivals $arrivals
+report_figures "after clock slew repair"
+
+# setup at the slow corner
+if {[sta::worst_slack_scene [scene slow] max] < 0} {
+  repair_timing -setup -setup_margin 0.0
+  report_figures "after setup repair"
+}
+
+# hold at the fast corner
+# a scan shift path that misses gets a delay cell in front of its own SCD pin,
+# so that no functional load of the same net is slowed, and the delay grows
+# only while setup keeps 0.1 ns; repair takes the rest
+set hold_margin 0.03
+set missed [lmap path [find_timing_paths -path_delay min -scenes fast -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+  get_property $path endpoint
+}]
+if {$missed ne ""} {
+  foreach pin $missed {
+    if {[get_property $pin lib_pin_name] ne "SCD"} {
+      continue
+    }
+    set buffer ""
+    foreach cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+      if {$buffer eq ""} {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [pin_location $pin] \
+          -buffer_name eco_hold_buffer -net_name eco_hold_net]
+        estimate_nets [get_nets -of_objects [get_pins -of_objects $buffer]]
+      } else {
+        replace_cell $buffer $cell
+      }
+      set hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -to $pin] 0] slack]
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $pin] 0] slack]
+      if {$hold >= $hold_margin || $setup < 0.1} {
+        break
+      }
+    }
+    utl::report [format "%s: %s %s, hold %.3f ns, setup %.3f ns" [get_full_name $pin] [get_full_name $buffer] \
+      [get_property $buffer ref_name] $hold $setup]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  source [file join [file dirname [info script]] scan_hold.tcl]
+  if {[dbf_scan_inputs_ahead] > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  report_figures "after hold repair"
+}
+
+# legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $unchanged $name] && [dict get $unchanged $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the changed nets
+set after [net_shapes $block]
+set rerouted {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set rerouted $name 1
+  }
+}
+utl::report "nets to route again: [dict size $rerouted]"
+estimate_nets [lmap net [get_nets *] {expr {[dict exists $rerouted [[sta::sta_to_db_net $net] getName]] ? $net : [continue]}}]
+report_figures "after legalization"
+
+# routing
+# with no net changed the router is not run, since it would route the clock
+# nets with a non-default rule afresh
+global_route -end_incremental
+if {[dict size $rerouted]} {
+  set route_report [file join $work route_drc.rpt]
+  detailed_route -output_drc $route_report -verbose 1
+  for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
+    if {![repair_antennas]} {
+      break
+    }
+    detailed_route -output_drc $route_report -verbose 1
+  }
+}
+
+# fill
+filler_placement [dict keys $fillers]
+global_connect
+
+# products
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $output.odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $output.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $output.v
+write_sdc -no_timestamp $output.sdc
+
+# extracted result
+write_signoff_parasitics $output.spef [file join $work eco]
+foreach corner {slow typ fast} {
+  read_spef -corner $corner [file join $work eco_$corner.spef]
+}
+report_arrivals $arrivals
+report_figures "routed ECO, extracted"
