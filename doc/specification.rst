@@ -444,9 +444,11 @@ data.
 The lead is sized from the macros' input hold. The largest DIN hold at the
 slow corner is 1.09 ns at the expected slews, of which a lead of 0.8 ns leaves
 0.29 ns to the register's clock-to-output and the path delay, and at the fast
-corner 0.41 ns of hold leaves 0.01 ns at a lead of 0.4 ns. The flow aims 0.05 ns
-above both margins to cover the change from placement parasitics to extracted
-ones. A lead of 0.8 ns gives that time to the read path, whose DOUT register
+corner 0.41 ns of hold leaves 0.01 ns at a lead of 0.4 ns. The flow sets the
+lead from placement estimates and aims 0.3 ns (slow) and 0.15 ns (fast) above
+the margins, because the routed chain to the farthest macro came out 0.26 ns
+and 0.14 ns slower than its estimate (run 4). The lead is then measured on the
+routed database with sign-off's extracted parasitics. A lead of 0.8 ns gives that time to the read path, whose DOUT register
 then has 7.52 - 5.55 + 0.8 - 0.23 = 2.54 ns less its setup at the slow corner
 with the derate, and takes it from the paths into the macros, which have
 7.52 - 0.8 - 0.65 - 0.23 = 5.84 ns after the launching register at most.

@@ -21,6 +21,9 @@ T3     clock tree (trial)   +0.05      0        +0.03                           
 5      stopped at routing                                                                                      `run-4.rst`_
 6      stopped at routing                                                                                      `run-4.rst`_
 7      GDS, timing only     -0.651     -16.5    +0.056   0         0         0          590,919 (58.2%)        `run-7.rst`_
+E4     ECO on run 4         +0.031     0        +0.061   0         0         0          587,413 (58.0%)        `eco-run4.rst`_
+8      GDS, timing only     +0.551     0        +0.023   0         0         0          620,543 (59.8%)        `run-8.rst`_
+9      GDS, timing only     +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -31,3 +34,6 @@ T3     clock tree (trial)   +0.05      0        +0.03                           
 .. _run-3.rst: run-3.rst
 .. _run-4.rst: run-4.rst
 .. _run-7.rst: run-7.rst
+.. _eco-run4.rst: eco-run4.rst
+.. _run-8.rst: run-8.rst
+.. _run-9.rst: run-9.rst
