@@ -272,3 +272,4 @@ handoff: $(OUT)/eco.odb
 	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call view,$(mode)_$(corner),DBF_MODE=$(mode) DBF_CORNER=$(corner) \
 		DBF_LIBS="$(CORNER_LIBS_$(corner))" DBF_SDC=constraints/dbf_$(mode).sdc,scripts/handoff_sdc.tcl)))
 	ls -l $(HANDOFF)
+	@echo "hand-off views written to $(HANDOFF)"

@@ -48,7 +48,8 @@ SDC's 5% derates, so the setup and hold arcs of every input are afterwards
 moved by what the derates cost that input. The ``clk`` pin is taken with an
 ideal slew, while the block's own timing drives it through sg13g2_buf_4.
 Setup and hold at the ports then agree with flat timing of the block to
-within 0.07 ns at the slow corner and 0.03 ns at the fast one (run 4). Where
+within 0.067 ns at the slow corner and 0.023 ns at the fast one (release
+run). Where
 they differ, the models' input checks are slightly pessimistic for setup and
 optimistic for hold.
 
@@ -62,7 +63,7 @@ register near the mean of the tree, which the SoC cannot name once the block
 is a Liberty cell. The hand-off SDC gives each delay against the clock edge at
 the ``clk`` pin instead, with that register's arrival at the corner added, so
 the SoC reads the file of the corner it times. The input budget of 3.0 ns of
-``s_axis_*`` is an input delay of 5.389 ns at the slow corner (run 4).
+``s_axis_*`` is an input delay of 5.617 ns at the slow corner (release run).
 
 ``rst_n`` is bounded inside the block by a ``set_max_delay`` that ignores
 clock latency. The model's arc for it counts from the clock and reads about
@@ -72,43 +73,155 @@ asynchronous input.
 Pins and routing
 ----------------
 
-The input stream pins (`s_axis_`) are on the west edge, near the top of the
-corner-turn column, and the output stream pins (`m_axis_`) on the east edge
-above the output FIFO. `clk`, `rst_n` and the test ports are on the south edge.
-Signals use Metal1 to Metal5. TopMetal2 is free for the SoC's routing over the
-block. The supply pins are the TopMetal1 stripes (VDD and VSS), and the SoC
-joins them from TopMetal2.
+The block is 1,720.74 x 1,147.16 um. Its 109 signal pins sit on three edges,
+each on the layer that the edge's tracks run across:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 55 25
+
+   * - edge
+     - layer
+     - pins
+     - place
+   * - west
+     - Metal3
+     - ``s_axis_tdata[47:0]``, ``s_axis_tvalid``, ``s_axis_tready``,
+       ``s_axis_tlast``, ``s_axis_tuser[1:0]`` (53)
+     - above the corner-turn column
+   * - east
+     - Metal3
+     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tlast``, ``m_axis_tuser[0]`` (36)
+     - above the output FIFO
+   * - south
+     - Metal2
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]`` (20)
+     - between the corner-turn column and the FIFO
+
+Signals use Metal1 to Metal5, and the abstract blocks those layers over the
+whole block. TopMetal2 is left free for the SoC's routing over the block.
+
+Supplies
+--------
+
+The supply pins are the block's TopMetal1 stripes, VDD and VSS, which the SoC
+joins from TopMetal2. Metal5 stripes carry them down over every SRAM to its
+Metal4 supply pins, and Metal1 rails to the rows. With the supply applied at
+the TopMetal1 stripes, the static drop inside the block is 0.12% (1.4 mV) at the
+worst rail (release run, limit 3%). The SoC's grid above adds its own drop, so the
+3% of the specification is shared between the two levels.
+
+Clock
+-----
+
+`clk` enters on the south edge and drives two trees. The register tree is
+balanced by the tree builder, with each clock gate at the root of its own
+branch. The seven SRAMs hang on a separate chain of buffers from a root beside
+the pin, so that they are clocked early: every SRAM's clock leads the earliest
+register around it by at least 0.8 ns at the slow corner and 0.4 ns at the
+fast one (specification, Clock tree). Insertion delays from the `clk` pin
+(release run, extracted):
+
+===============================  ===============  ===============  ===============
+arrival at                       slow             typical          fast
+===============================  ===============  ===============  ===============
+registers, mean                  2.49 ns          1.57 ns          1.06 ns
+SRAM clock pins                  1.13 to 1.55 ns  not reported     0.44 to 0.59 ns
+least SRAM lead on registers     1.016 ns         not reported     0.496 ns
+port registers, from their mean  0.365 ns         not reported     0.215 ns
+===============================  ===============  ===============  ===============
+
+The skew across all registers is 0.73 ns at the slow corner. Clock pin slew
+is at most 57 ps at the typical corner.
 
 Timing budgets
 --------------
 
-The block was timed with these budgets outside it, counted from the mean clock
-arrival at its port registers:
+In `func` mode (7.52 ns) the block was timed with these budgets outside it,
+counted from the mean clock arrival at its port registers:
 
 ============  ===========  ============  ===================
 ports         input delay  output delay  load, driver
 ============  ===========  ============  ===================
 ``s_axis_*``  3.0 ns       3.0 ns        10 fF, sg13g2_buf_4
 ``m_axis_*``  3.8 ns       3.8 ns        20 fF, sg13g2_buf_4
-others        shift only   shift only    10 fF, sg13g2_buf_4
+others        free         free          10 fF, sg13g2_buf_4
 ============  ===========  ============  ===================
+
+`scan_en` and `test_mode` are held at 0 in `func` mode. In `shift` mode (40 ns)
+`scan_en`, `test_mode` and `rst_n` are held at 1, and every other input and
+output has 10 ns outside the block, again from the mean register arrival.
+The hand-off SDC of each corner gives the same budgets against the clock edge
+at the `clk` pin (Views).
 
 `m_axis_tready` is the one input used in the cycle it arrives, by the enables
 of the output registers. Every other input is registered at the port and every
-output comes from a register. `rst_n` is asynchronous and is synchronized
-inside the block.
+output comes from a register.
 
-Clock, reset and test
----------------------
+Reset
+-----
 
-The block has one clock, `clk`, at 133 MHz in functional mode and 25 MHz in
-scan shift. In functional mode `scan_en` and `test_mode` must be held at 0. In
-scan shift both are held at 1, and so is `rst_n`. The eight scan chains run from
-`scan_in[i]` to `scan_out[i]`.
+`rst_n` asserts the block's reset at once, without a clock edge, and the
+release is synchronized: the internal reset ends on the second rising edge of
+`clk` after `rst_n` rises. While it is asserted `s_axis_tready`,
+`m_axis_tvalid`, `m_axis_tuser` and `m_axis_tlast` are low. A reset in
+mid-stream loses every result in flight and ends an output packet without
+`m_axis_tlast`, so the receiver must discard a packet cut short this way. A
+configuration packet cut off by reset is not completed, and the SRAMs keep
+their contents. After release, `s_axis_tready` first rises at the third edge,
+and a beat offered from the release transfers at the fourth. The SoC must time
+`rst_n` as an asynchronous input (Views).
+
+Streams at the ports
+--------------------
+
+The input takes at most one beat every two cycles, eight times the average
+that four lanes need (one beat in 16 cycles). `s_axis_tready` is low in the
+cycle after every transfer, while the next pair of corner-turn banks is still
+being read, while a configuration header waits for every earlier result to
+reach the output FIFO, and while a steering packet is being written.
+
+The output delivers one 32-beat packet per range-Doppler cell, one beat in four
+cycles on average, with no gaps inside a packet while `m_axis_tready` is high.
+When `m_axis_tready` is held low the output FIFO fills, and at 56 to 60 words
+the whole pipeline stalls. The input then goes on filling the free bank pair,
+and `s_axis_tready` falls once both pairs are full. No result is lost or
+repeated by a stall.
+
+Test
+----
+
+Every register is a scan flop, stitched by location into eight chains of 429
+or 430 flops from `scan_in[i]` to `scan_out[i]`. Shift is entered by holding
+`scan_en`, `test_mode` and `rst_n` at 1, which also opens every clock gate and
+bypasses the reset synchronizer, and runs at 25 MHz. The SRAMs are not in the
+chains.
 
 Power
 -----
 
-The block's own static drop, from its TopMetal1 pins to the cells, is at most
-3% of the supply on each rail. The SoC's grid above it adds its own drop. Between frames the block sees no data and
-closes every pipeline clock gate.
+The idle-to-load ratio of standard-cell power is 12.10% at the slow corner,
+12.20% at the typical one and 12.09% at the fast one (limit 15% at each). It
+was measured on the final netlist with each corner's extracted parasitics,
+from the bench's sustained workload (load) and the idle gap that follows it,
+in which the clock runs and no data or configuration arrives (release run).
+The clock tree is included and the SRAMs are not. Between frames every
+pipeline clock gate is closed, so what is left at idle is the clock tree up to
+the gates, the few ungated registers and leakage.
+
+Open items
+----------
+
+The block is signed off, and no item of the specification is open. These
+limits of what was checked stand:
+
+- The hand-off check does not compare `rst_n` (Views), and the models carry
+  the block's 5% derate in their input checks.
+- The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
+  nearest that the kit provides.
+- The stricter antenna deck of the kit's closing notes, which also counts a
+  driver that only a higher metal joins, was not run on the block's GDS.
+- Two mutants of the RTL survive the bench. Both add SRAM reads whose data
+  nothing takes (verification manual, Mutants).

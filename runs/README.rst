@@ -24,6 +24,7 @@ T3     clock tree (trial)   +0.05      0        +0.03                           
 E4     ECO on run 4         +0.031     0        +0.061   0         0         0          587,413 (58.0%)        `eco-run4.rst`_
 8      GDS, timing only     +0.551     0        +0.023   0         0         0          620,543 (59.8%)        `run-8.rst`_
 9      GDS, timing only     +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
+R1     release, sign-off    +0.734     0        +0.087   0         0         0          594,566 (58.4%)        README
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst

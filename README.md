@@ -7,55 +7,73 @@ a pipelined CORDIC, applies a per-channel calibration multiply and forms 32
 beams with a complex steering matrix. It is hardened flat on IHP SG13G2 as the
 block `dbf`, with one 133 MHz clock, seven SRAM macros and four beam lanes.
 
-![placed dbf](runs/trial-placement.png)
+![routed dbf, release 1.0](runs/release-1.0.png)
 
-Trial placement at four lanes: corner-turn banks in the west column, steering
-macros along the north edge, output FIFO in the south-east corner, input pins
-on the west edge and output pins on the east edge (runs/trial-placement.rst).
+The routed block of release 1.0: corner-turn banks in the west column,
+steering macros along the north edge, output FIFO in the south-east corner,
+input pins on the west edge and output pins on the east edge.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit d173556. The best
-routed database is run 4 in runs/, made by the flow of commit 85e6425, whose
-whole sign-off run ends `SIGNOFF FAIL dbf (not signed off): 26 passed; failed:
-slack, clocks; open: electrical`. Setup and hold are met at both corners. What
-fails is the port skew of two scan-end flops on the delayed clock branch of the
-first CORDIC stage (0.864 ns against 0.5), the slew of five clock pins at the
-typical corner (163 ps against 150) and one macro address pin 6 ps over its
-slew limit. These stand in signoff/pending, and the slack item fails only on a
-pending row written before run 4 met setup. `make signoff` from a clean
-checkout of commit c4ebd8c (run 3's flow) rebuilt run 3 to GDS with the same
-figures and ended `SIGNOFF OPEN dbf (not signed off): 28 passed; open: slack,
-electrical`, with all four own checks passing.
+**Release 1.0. The block is signed off.** `make signoff SIGNOFF_ARGS=--record`
+on a clean checkout of commit 97c1e06 rebuilt the block from RTL to GDS, ran
+the ECO stage (nothing to repair) and ended `SIGNOFF PASS dbf: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`. Every own check of that
+run passed, and the hand-off views that it built passed their own check. The
+figures below come from that run (the release run). Its routed database is
+run 9 of runs/ rebuilt, with an identical netlist. Later commits change only
+documents, runs/ and this file. The RTL is frozen at commit 78a20e7.
 
-The flat block is the only level, so its own timing is the flat timing.
+| target | limit | release run | 
+|---|---|---|
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.734 ns, hold +0.256 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.436 ns, hold +0.087 ns |
+| clock, typical corner | the same | setup +1.886 ns, hold +0.155 ns |
+| scan shift | 40 ns | setup +26.29 ns, hold +0.087 ns |
+| input stream budget | 3.0 ns, west edge | met |
+| output stream budget | 3.8 ns, east edge | met |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.321 ns |
+| clock pin slew at typical | 150 ps | 57 ps |
+| slew, capacitance, fanout | Liberty and SDC | no pin over |
+| macro clock lead | 0.8 ns slow, 0.4 ns fast (specification) | 1.016 ns, 0.496 ns |
+| outline | 1.5 : 1, fixed at RTL freeze, at most 1,974,000 um2 | 1,720.74 x 1,147.16 um, 1,973,964 um2 |
+| utilization | 53% at the start | 53.0% at floorplan, 58.4% routed |
+| layers | signals Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, nothing on TopMetal2 |
+| static IR drop | 3% per rail | 0.12% (1.4 mV) |
+| idle power | at most 15% of load at each corner | 12.10% slow, 12.20% typical, 12.09% fast |
+| throughput | at most 162 cycles a cell (20 ms a frame) | 128 |
+| cells | about 32,000 | 31,011 synthesized, 38,474 placed |
+| macros | seven, 0.520 mm2 | 520,250 um2 |
+| DRC, LVS | clean, no waiver | 0 markers in 862 rules, LVS clean |
+| antennas, routing | clean | no violation |
+| bench, coverage, mutants | pass | 12 runs pass, lines 99.7%, branches 98.7%, mutants 96.7% |
+| equivalence, gate-level simulation | pass | pass |
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns | setup +0.024 ns, hold +0.156 ns | run 4 |
-| clock, fast corner | 7.52 ns | setup +2.489 ns, hold +0.057 ns | run 4 |
-| scan shift | 40 ns | setup +26.38 ns | run 4 |
-| uncertainty, derate | 0.23 ns setup, 0.05 ns hold, 5% OCV | in both SDCs, checked by `sdc` | run 4 |
-| input stream budget | 3.0 ns, west edge | met (`sdc`, `slack`) | run 4 |
-| output stream budget | 3.8 ns, east edge | met | run 4 |
-| port register skew | 2% of the period or 300 ps (500 with macros) | 0.864 ns, **missed** (0.291 ns in run 3) | run 4 |
-| clock pin slew at typical | 150 ps | 163 ps at 5 pins, **missed** | run 4 |
-| outline | 1.5 : 1 | 1,720.74 x 1,147.16 um | runs 3, 4 |
-| utilization | 53% at the start | 53% at floorplan, 58.0% routed | run 4 |
-| layers | signals Metal1 to Metal5 | Metal2 to Metal5 used, nothing above | run 3 |
-| static IR drop | 3% per rail | 0.13% | run 3 |
-| idle power | at most 15% of load | 11.5% (typical corner, extracted) | run 4 |
-| throughput | at most 162 cycles a cell | 128 | run 4 |
-| cells | about 32,000 | 30,003 logic, 38,467 placed in run 3 | run 3 |
-| macros | 520,000 um2 | 520,250 um2 | run 3 |
-| DRC, LVS | clean | 0 markers, LVS clean | runs 3, 4 |
+The idle ratio is standard-cell power in the bench's idle gap (clock running,
+no data, no configuration) over that of its sustained workload, on the final
+netlist with each corner's extracted parasitics, clock tree included. The own
+checks of the release run: stall at every phase, four-state reset, scan shift
+through eight chains of 429 and 430 flops, no hold cell shared between scan
+and functional inputs, macro clock lead, hand-off views against flat timing
+(worst difference 0.067 ns against 0.150) and the idle ratio at three corners.
 
-What is open:
-- the port skew, clock slew and macro pin slew of run 4 (signoff/pending); the next step is an ECO stage on run 4's routed database,
-- the macro clock lead: with extracted parasitics the steering macro at the end of the longest chain leads by 0.703 ns (slow) and 0.361 ns (fast) against 0.8 and 0.4, with hold on its pins met (own pending row `clock_lead`),
-- the first CORDIC stage, whose read select and quadrant negation meet the slow corner only through a delayed clock branch; a register stage in the RTL would fix it properly but needs the freeze to be reopened on this report,
-- a clean-checkout `make signoff` of the run 4 flow,
-- the hand-off views, which `make handoff` wrote from run 4 outside CI and which are not committed.
+Nothing stands in signoff/pending. Known limits of what was checked:
+- two mutants survive (a steering macro's read request and a corner-turn read
+  enable stuck at 1); both only add reads whose data nothing takes, as
+  doc/verification.rst explains,
+- the equivalence check rests on random simulation for 52 of its 12,123
+  compare points,
+- the hand-off check does not compare `rst_n`, which the SoC times as an
+  asynchronous input, and the Liberty models carry the block's 5% derate in
+  their input checks,
+- the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT
+  capacitance limit in picofarads,
+- the stricter antenna deck of the closing notes was not run,
+- SRAM timing rests on the kit's Liberty views, and the fast corner pairs the
+  cells at -40 C with the SRAMs at -55 C.
+
+The release note (doc/release.rst) lists what 1.0 contains and the commands
+that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## Layout of the repository
 
@@ -67,11 +85,11 @@ What is open:
 | tests/cases/ | bench vectors, generated by model/gen_cases.py |
 | tests/unit/ | unit bench of the read paths under the stall, and fault patches |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | ORFS configuration and the project's stage scripts |
-| scripts/ | checks of the placed design, reports, CI, and own checks (scripts/own/) |
+| flow/ | ORFS configuration and the project's stage scripts, ECO included |
+| scripts/ | checks of the placed design, reports, hand-off views, CI, and own checks (scripts/own/) |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, integration notes, verification, design review |
-| runs/ | run table and records with pictures |
+| doc/ | specification, interface, integration notes, verification, design review, release note |
+| runs/ | run table and records with pictures, and the recorded sign-off figures |
 
 ## Tools
 
@@ -84,11 +102,13 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model checks, bench vectors, bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off |
+| `scripts/ci.sh` | the test command: model checks, bench vectors, bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (8 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
-| `make signoff` | every stage as needed, then `signoff run signoff/dbf.toml` and the own checks |
-| `make handoff` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC into build/dbf/handoff/ |
+| `make eco` | the ECO stage on the routed database into build/dbf/eco.odb and eco.gds |
+| `make signoff` | every stage as needed, then `signoff run signoff/dbf.toml`, the hand-off views and the own checks (68 minutes from a clean checkout) |
+| `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
+| `make correlation` | the flow's slack at global routing beside sign-off's on its ten worst endpoints |
 | `python3 model/gen_cases.py` | writes the bench vectors into tests/cases/ |
 
 build/ is not committed. It may be a link to a cache folder. Every stage is
