@@ -236,6 +236,8 @@ signoff: $(OUT)/eco.odb
 	status=0; \
 	signoff run signoff/dbf.toml -j 8 -D build=$(OUT) $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
 	tail -n 1 build/flow/signoff/run.log; \
+	make --no-print-directory check-floorplan > build/flow/signoff/check_floorplan.log 2>&1 || status=1; \
+	echo "check_floorplan: $$(tail -n 1 build/flow/signoff/check_floorplan.log)"; \
 	$(call own_check,stall_phases.sh) \
 	$(call own_check,xcheck.sh) \
 	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \

@@ -454,6 +454,12 @@ with the derate, and takes it from the paths into the macros, which have
 7.52 - 0.8 - 0.65 - 0.23 = 5.84 ns after the launching register at most.
 
 The fanout of every clock net is at most 8, which is the kit's Liberty limit.
+After the tree is built, a net with more loads, or a leaf whose registers
+spread over more than 120 um (half perimeter), is split in halves across its
+longer side, each half behind a copy of its buffer. A leaf that spread its
+registers far apart gave 163 ps of clock slew at the typical corner (run 4),
+over the 150 ps limit. With the split leaves the worst clock pin sees 57 ps
+(release run).
 
 Performance
 -----------

@@ -37,7 +37,7 @@ documents, runs/ and this file. The RTL is frozen at commit 78a20e7.
 | slew, capacitance, fanout | Liberty and SDC | no pin over |
 | macro clock lead | 0.8 ns slow, 0.4 ns fast (specification) | 1.016 ns, 0.496 ns |
 | outline | 1.5 : 1, fixed at RTL freeze, at most 1,974,000 um2 | 1,720.74 x 1,147.16 um, 1,973,964 um2 |
-| utilization | 53% at the start | 53.0% at floorplan, 58.4% routed |
+| utilization | 53% at the start | 53.3% at floorplan, 58.4% routed |
 | layers | signals Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, nothing on TopMetal2 |
 | static IR drop | 3% per rail | 0.12% (1.4 mV) |
 | idle power | at most 15% of load at each corner | 12.10% slow, 12.20% typical, 12.09% fast |
@@ -56,6 +56,9 @@ checks of the release run: stall at every phase, four-state reset, scan shift
 through eight chains of 429 and 430 flops, no hold cell shared between scan
 and functional inputs, macro clock lead, hand-off views against flat timing
 (worst difference 0.067 ns against 0.150) and the idle ratio at three corners.
+The floorplan check (outline, utilization, macros, pins, chains), which CI
+runs, passed on the release databases too (`make check-floorplan`); `make
+signoff` runs it from commit 1475740 on.
 
 Nothing stands in signoff/pending. Known limits of what was checked:
 - two mutants survive (a steering macro's read request and a corner-turn read
