@@ -57,8 +57,8 @@ through eight chains of 429 and 430 flops, no hold cell shared between scan
 and functional inputs, macro clock lead, hand-off views against flat timing
 (worst difference 0.067 ns against 0.150) and the idle ratio at three corners.
 The floorplan check (outline, utilization, macros, pins, chains), which CI
-runs, passed on the release databases too (`make check-floorplan`); `make
-signoff` runs it from commit 1475740 on.
+runs, passed on the release databases too (`make check-floorplan`), and
+`make signoff` now runs it as well.
 
 Nothing stands in signoff/pending. Known limits of what was checked:
 - two mutants survive (a steering macro's read request and a corner-turn read
