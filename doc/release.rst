@@ -6,7 +6,9 @@ hardened flat on IHP SG13G2 at 133 MHz and signed off at every target of the
 specification. The RTL is frozen at commit 78a20e7. The release figures come
 from ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
 97c1e06, which ended ``SIGNOFF PASS dbf: 29 passed`` with every own check
-passing. The commits after it change only documents and the recorded figures.
+passing. The commits after it change documents, the recorded figures and
+the reporting part of the ``make signoff`` recipe, and nothing that the build
+reads.
 
 Contents
 --------

@@ -21,8 +21,10 @@ the ECO stage (nothing to repair) and ended `SIGNOFF PASS dbf: 29 passed; not
 applicable: frozen, rebuilt, levels, faults, record`. Every own check of that
 run passed, and the hand-off views that it built passed their own check. The
 figures below come from that run (the release run). Its routed database is
-run 9 of runs/ rebuilt, with an identical netlist. Later commits change only
-documents, runs/ and this file. The RTL is frozen at commit 78a20e7.
+run 9 of runs/ rebuilt, with an identical netlist. Later commits change
+documents, runs/, this file and the reporting part of the `make signoff`
+recipe (the floorplan check and a closing line of `make handoff`), and
+nothing that the build reads. The RTL is frozen at commit 78a20e7.
 
 | target | limit | release run | 
 |---|---|---|
