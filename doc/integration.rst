@@ -221,7 +221,11 @@ limits of what was checked stand:
   the block's 5% derate in their input checks.
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the kit provides.
-- The stricter antenna deck of the kit's closing notes, which also counts a
-  driver that only a higher metal joins, was not run on the block's GDS.
+- The kit's antenna deck in a stricter form, which also counts a driver that
+  only a higher metal joins, marks three SRAM input gates on the release GDS:
+  two inputs of ``steering/coef[1]`` at cumulative ratios of 202 and 204 and
+  one of ``corner_turn/ct[1]`` at 243, against 200. The kit's own deck and
+  sign-off pass them, because the SRAM abstracts carry no antenna values. A
+  diode beside each of these pins is the fix.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).

@@ -47,6 +47,9 @@ Open items
 
 No target is open and signoff/pending is empty. The limits of what was
 checked are listed in the integration notes (Open items) and the README.
+Among them, a stricter form of the kit's antenna deck marks three SRAM input
+gates at cumulative ratios of 202 to 243 against 200, which the kit's own deck
+and sign-off pass.
 
 Rebuilding
 ----------

@@ -73,7 +73,12 @@ Nothing stands in signoff/pending. Known limits of what was checked:
   their input checks,
 - the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT
   capacitance limit in picofarads,
-- the stricter antenna deck of the closing notes was not run,
+- the kit's antenna deck in its stricter form, which also counts a driver
+  that only a higher metal joins, was run once on the release GDS outside
+  `make signoff`: it marks three SRAM input gates, two inputs of
+  `steering/coef[1]` at cumulative ratios of 202 and 204 and one of
+  `corner_turn/ct[1]` at 243, against 200; the kit's own deck and sign-off
+  pass them, because the SRAM abstracts carry no antenna values,
 - SRAM timing rests on the kit's Liberty views, and the fast corner pairs the
   cells at -40 C with the SRAMs at -55 C.
 
