@@ -8,7 +8,10 @@ from ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
 97c1e06, which ended ``SIGNOFF PASS dbf: 29 passed`` with every own check
 passing. The commits after it change documents, the recorded figures and
 the reporting part of the ``make signoff`` recipe, and nothing that the build
-reads.
+reads. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of commit
+1475740, which carries the recorded figures, rebuilt an identical netlist and
+ended ``SIGNOFF PASS dbf: 30 passed`` with the release bars met and the same
+own-check figures.
 
 Contents
 --------

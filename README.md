@@ -26,6 +26,13 @@ documents, runs/, this file and the reporting part of the `make signoff`
 recipe (the floorplan check and a closing line of `make handoff`), and
 nothing that the build reads. The RTL is frozen at commit 78a20e7.
 
+The release commit 1475740, which holds this record, was then checked the
+same way: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it
+rebuilt an identical netlist and ended `SIGNOFF PASS dbf: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`, with the release bars and the
+recorded figures met, and every own check and the hand-off check passed with
+the same figures (58 minutes).
+
 | target | limit | release run | 
 |---|---|---|
 | clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.734 ns, hold +0.256 ns |
