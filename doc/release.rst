@@ -1,9 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 of `dbf` is the four-lane beamformer of the specification,
-hardened flat on IHP SG13G2 at 133 MHz and signed off at every target of the
-specification. The RTL is frozen at commit 78a20e7. The release figures come
+Release 1.0 of `dbf` is commit 1475740, the four-lane beamformer of the
+specification, hardened flat on IHP SG13G2 at 133 MHz and signed off at every
+target of the specification. The RTL is frozen at commit 78a20e7. The release figures come
 from ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
 97c1e06, which ended ``SIGNOFF PASS dbf: 29 passed`` with every own check
 passing. The commits after it change documents, the recorded figures and
