@@ -15,22 +15,24 @@ input pins on the west edge and output pins on the east edge.
 
 ## Status
 
-**Release 1.0 is commit 1475740, and the block is signed off.** `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of commit 97c1e06 rebuilt the block from RTL to GDS, ran
-the ECO stage (nothing to repair) and ended `SIGNOFF PASS dbf: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record`. Every own check of that
-run passed, and the hand-off views that it built passed their own check. The
-figures below come from that run (the release run). Its routed database is
-run 9 of runs/ rebuilt, with an identical netlist. Later commits change
-documents, runs/, this file and the reporting part of the `make signoff`
-recipe (the floorplan check and a closing line of `make handoff`), and
-nothing that the build reads. The RTL is frozen at commit 78a20e7.
+**Release 1.0 is commit 1475740, and the block is signed off.**
 
-The release commit was then checked the same way: `make signoff SIGNOFF_ARGS=--release` on a clean checkout of it
-rebuilt an identical netlist and ended `SIGNOFF PASS dbf: 30 passed; not
-applicable: frozen, rebuilt, levels, faults`, with the release bars and the
-recorded figures met, and every own check and the hand-off check passed with
-the same figures (58 minutes).
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 97c1e06
+rebuilt the block from RTL to GDS, ran the ECO stage (nothing to repair) and
+ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`. Every own check of that run passed, and the hand-off views
+that it built passed their own check. The figures below come from that run
+(the release run). Its routed database is run 9 of runs/ rebuilt, with an
+identical netlist. The commits after 97c1e06 change documents, runs/, this
+file and the reporting part of the `make signoff` recipe (the floorplan check
+and a closing line of `make handoff`), and nothing that the build reads. The
+RTL is frozen at commit 78a20e7.
+
+The release commit was then checked the same way: `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of it rebuilt an identical netlist
+and ended `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`, with the release bars and the recorded figures met, and every
+own check and the hand-off check passed with the same figures (58 minutes).
 
 | target | limit | release run | 
 |---|---|---|
