@@ -135,7 +135,7 @@ ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 
 
 $(STAMPS)/eco: $(OUT)/final.odb FORCE
-	$(call stamp,$(OUT)/final.odb flow/eco.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+	$(call stamp,$(OUT)/final.odb flow/eco.tcl flow/sram_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/dbf/eco
@@ -145,7 +145,7 @@ $(OUT)/eco.odb: $(STAMPS)/eco
 		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
-	grep -E "^(routed|after|  slew|  clock|  setup|nets to route)" $(ECO_WORK)/eco.log
+	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|instances|antenna)" $(ECO_WORK)/eco.log
 	cp $(ECO_WORK)/eco.def $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(OUT)/eco.gds

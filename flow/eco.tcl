@@ -18,6 +18,10 @@ set block [ord::get_db_block]
 # the routed nets keep sign-off's parasitics, extracted from the same database
 # beforehand, and every net that a repair changes gets a placement estimate
 source [file join [file dirname [info script]] parasitics.tcl]
+
+# a placement estimate of every net first, because estimating a single net
+# before any whole estimate crashes the estimator; the SPEF then replaces it
+estimate_parasitics -placement
 foreach corner {slow typ fast} {
   read_spef -corner $corner [file join $work routed_$corner.spef]
 }
@@ -144,8 +148,10 @@ proc net_shapes {block} {
 }
 set before [net_shapes $block]
 set unchanged {}
+set places {}
 foreach inst [$block getInsts] {
   dict set unchanged [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 
 # fillers go while the repairs need room
@@ -300,6 +306,38 @@ if {$missed ne ""} {
   report_figures "after hold repair"
 }
 
+# antenna diodes at the SRAM inputs
+# an input whose ratio, the SRAM's own metal included, reaches 140 gets a diode
+# in front of its pin, which legalization moves to the first free site outside
+# the halo. The stricter deck reports from 150, and the estimate has read up to
+# 0.3 below it.
+source [file join [file dirname [info script]] sram_antenna.tcl]
+set lef_dir [file join $::env(PLATFORM_DIR) lef]
+set diode_threshold 140.0
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set diodes {}
+set treated {}
+foreach row [sram_report_antenna_ratios [sram_antenna_ratios $block $lef_dir] $diode_threshold] {
+  lassign $row inst_name pin net_name
+  set macro [$block findInst $inst_name]
+  set box [[$macro findITerm $pin] getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] <= [$macro_box yMin]} {
+    set y [expr {[$macro_box yMin] - $row_height}]
+  } else {
+    set y [expr {[$macro_box yMax]}]
+  }
+  set diode [odb::dbInst_create $block $diode_master sram_antenna_diode_[llength $diodes]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$block findNet $net_name]
+  lappend diodes [$diode getName]
+  lappend treated "$inst_name/$pin"
+}
+utl::report "SRAM antenna diodes: [llength $diodes]"
+
 # legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -330,6 +368,9 @@ dict for {name pins} $after {
   }
 }
 utl::report "nets to route again: [dict size $rerouted]"
+foreach name [lsort -dictionary [dict keys $rerouted]] {
+  utl::report "  $name"
+}
 estimate_nets [lmap net [get_nets *] {expr {[dict exists $rerouted [[sta::sta_to_db_net $net] getName]] ? $net : [continue]}}]
 report_figures "after legalization"
 
@@ -340,8 +381,10 @@ global_route -end_incremental
 if {[dict size $rerouted]} {
   set route_report [file join $work route_drc.rpt]
   detailed_route -output_drc $route_report -verbose 1
-  for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
-    if {![repair_antennas]} {
+  for {set round 1} {$round <= 5} {incr round} {
+    set violations [check_antennas]
+    utl::report "antenna violations after routing, round $round: $violations"
+    if {$violations == 0 || ![repair_antennas]} {
       break
     }
     detailed_route -output_drc $route_report -verbose 1
@@ -351,6 +394,32 @@ if {[dict size $rerouted]} {
 # fill
 filler_placement [dict keys $fillers]
 global_connect
+
+# changes against the routed database
+set moved {}
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {![dict exists $places $name]} {
+    dict incr added [[$inst getMaster] getName]
+  } elseif {[dict get $places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+utl::report "instances added, fill aside: [expr {$added eq {} ? {none} : $added}]"
+utl::report "instances moved, fill aside: [llength $moved] [lrange $moved 0 19]"
+set ratios [sram_antenna_ratios $block $lef_dir]
+sram_report_antenna_ratios $ratios 120
+utl::report "SRAM inputs with a diode"
+foreach row $ratios {
+  lassign $row inst pin net ratio layer pin_internal
+  if {"$inst/$pin" in $treated} {
+    utl::report [format "  %-45s %-14s %7.1f at %-7s internal %5.1f  %s" $inst $pin $ratio $layer $pin_internal $net]
+  }
+}
 
 # products
 # the database and DEF are written before extraction, which drops the router's patches
