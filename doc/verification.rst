@@ -364,6 +364,25 @@ seen to fail on the bad input named in the table.
        compared (Integration notes, Views). A missing view or an unreadable
        table line fails.
      - ``--fault wrong_corner``, the slow model in the fast comparison
+   * - ``scripts/own/antenna_strict.sh``
+     - Runs the kit's KLayout antenna deck on the final GDS in a stricter
+       form. The kit's deck counts a gate as protected when any diffusion
+       joins its net at any layer, and then judges it against the with-diode
+       limit of 20,000 (Ant.e). The copy made at run time under
+       ``build/own/antenna`` counts a diffusion only at the layers where it is
+       already joined and judges every gate's cumulative ratio against Ant.b.
+       A gate at 200 or more fails, as does a marker of any other rule, an
+       item that cannot be parsed, a missing rule in the report, a failed run
+       or a time-out of one hour. Ant.b is lowered to 150 in the copy, so the
+       gates from 150 up are listed with their ratios on Metal1 to Metal5 and,
+       given ``--odb``, the SRAM and its nearest input pin (by position, not
+       traced). On the GDS of release 1.0 the deck took 9.1 minutes on two
+       threads.
+     - The GDS of release 1.0, with SRAM input gates at cumulative ratios of
+       242.7 (``corner_turn/ct[1]``), 203.9 and 202.1 (``steering/coef[1]``).
+       ``--lyrdb`` with copies of a report that are truncated, empty or
+       without the Ant.i rule, or that hold an unreadable value, an item
+       without its polygon or a ratio, an Ant.a marker or an unknown rule
 
 The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
 GATE or SCE while CLK is low, as the kit cell does.
