@@ -246,6 +246,7 @@ signoff: $(OUT)/eco.odb
 	make --no-print-directory handoff > build/flow/signoff/handoff.log 2>&1 || status=1; \
 	echo "handoff: $$(tail -n 1 build/flow/signoff/handoff.log)"; \
 	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/eco.odb) \
+	$(call own_check,antenna_strict.sh,--gds $(HANDOFF)/dbf.gds --odb $(OUT)/eco.odb --threads 4) \
 	$(call own_check,power_ratio.sh,--odb $(OUT)/eco.odb --views $(HANDOFF)) \
 	exit $$status
 

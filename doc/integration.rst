@@ -221,11 +221,13 @@ limits of what was checked stand:
   the block's 5% derate in their input checks.
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the kit provides.
-- The kit's antenna deck in a stricter form, which also counts a driver that
-  only a higher metal joins, marks three SRAM input gates on the release GDS:
-  two inputs of ``steering/coef[1]`` at cumulative ratios of 202 and 204 and
-  one of ``corner_turn/ct[1]`` at 243, against 200. The kit's own deck and
-  sign-off pass them, because the SRAM abstracts carry no antenna values. A
-  diode beside each of these pins is the fix.
+- The kit's antenna deck in its stricter form, which counts a driver only
+  from the layer that joins it, lists 34 standard-cell input gates between
+  cumulative ratios of 150 and 192.4 against 200, and no SRAM input above 150
+  (release 1.0.1 run). The flow's own antenna check reads the same standard-
+  cell gates below 200. In release 1.0 it had marked three SRAM inputs above
+  200, because the flow's check left out the metal inside the SRAM that its
+  LEF gives for each input; the specification (Antenna protection) gives the
+  cause and the diodes that the ECO stage adds.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).
