@@ -38,14 +38,50 @@ set ::clock_tree_built 1
 read_sdc $::env(DBF_SDC)
 report_worst_slack -max
 report_worst_slack -min
+
+# rst_n is asserted asynchronously and released through the block's own synchronizer,
+# so the model carries no arc for it and the hand-off SDC states how the SoC treats it
+set_false_path -from [get_ports rst_n]
+
+# output loads
+# The SDC's loads are the SoC's, which the model takes through the load axis of every
+# clock-to-output table. write_timing_model sets them aside, but OpenSTA keeps the
+# parasitics that it reduced with them, so every arc carried the SDC's load besides
+# the SoC's own. The loads are cleared and the parasitics read again.
+set_load 0 [all_outputs]
+read_spef $::env(DBF_OUT)/dbf_$corner.spef
+
+# clk driver
+# An ideal edge at clk made the tree up to 0.08 ns faster at the slow corner than in
+# the block's own timing, and every input's hold optimistic. The model is written with
+# clk driven as there, and the driver's own delay, which the SoC's clock brings to the
+# pin, is taken out of every arc below. Every port path goes through the register
+# tree, whose root is the farther load of clk and sees the larger change.
+proc clock_arrivals {} {
+  # the derates are symmetric, so the mean of early and late is the nominal arrival
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_nets clk]] {
+    foreach edge {rise fall} {
+      dict set arrivals [get_full_name $pin] $edge [expr {([get_property $pin arrival_max_$edge] + [get_property $pin arrival_min_$edge]) / 2}]
+    }
+  }
+  return $arrivals
+}
+set ideal [clock_arrivals]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+set driver {rise 0.0 fall 0.0}
+dict for {pin arrivals} [clock_arrivals] {
+  foreach edge {rise fall} {
+    set delay [expr {[dict get $arrivals $edge] - [dict get $ideal $pin $edge]}]
+    puts [format "clk driver to %s %s %.4f ns" $pin $edge $delay]
+    dict set driver $edge [expr {max([dict get $driver $edge], $delay)}]
+  }
+}
+
 set model $::env(DBF_OUT)/dbf_$corner.lib
 write_timing_model -library_name dbf_$corner -cell_name dbf $model
 
-# derates on the input checks
-# write_timing_model times the block without the SDC's derates, which made every
-# input's hold 0.19 ns better at the slow corner than flat timing shows. The setup
-# and hold arcs of each input are moved by the change of its required time when
-# the derates are taken off again.
+# required times at the inputs
 proc input_required {} {
   set required {}
   foreach port [all_inputs -no_clocks] {
@@ -62,6 +98,11 @@ proc input_required {} {
   }
   return $required
 }
+
+# write_timing_model times the block without the SDC's derates, which made every
+# input's hold 0.19 ns better at the slow corner than flat timing shows. The setup
+# and hold arcs of each input are moved by the change of its required time when
+# the derates are taken off again.
 set derated [input_required]
 foreach early_late {-early -late} {
   set_timing_derate $early_late -cell_delay 1.0
@@ -69,28 +110,67 @@ foreach early_late {-early -late} {
 }
 set nominal [input_required]
 
+# edges at the data inputs
+# The hold checks keep an ideal edge at every data input, which is their worst case
+# for any driver. The setup checks take the edge of the SDC's driver, as the block's
+# own timing does.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+set driven [input_required]
+
+# hold margin
+# Every input's hold check is made 10 ps longer and every clock-to-output delay 10 ps
+# shorter than the block's own timing gives, so that no hold check of the SoC against
+# the model is optimistic. The output delays cannot be split into early and late, so
+# the SoC's setup checks at its registers read 10 ps better in exchange.
+set hold_margin 0.010
+
 set file [open $model]
 set lines [split [read $file] "\n"]
 close $file
 set port ""
-set shifted 0
+set type ""
+set table ""
 set file [open $model w]
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
-    set side ""
+    set type ""
   } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-    set side [switch $type {setup_rising {list max} hold_rising {list min} default {list}}]
-  } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-  } elseif {[regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail] && $side ne ""
-            && [dict exists $derated $port $side $edge] && [dict exists $nominal $port $side $edge]} {
-    set change [expr {[dict get $nominal $port $side $edge] - [dict get $derated $port $side $edge]}]
-    if {$side eq "min"} {
-      set change [expr {-$change}]
+  } elseif {[regexp {^\s*(\w+)\((scalar|template_\d+)\)\s*\{} $line -> table]} {
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set edge [lindex [regexp -inline {rise|fall} $table] 0]
+    switch -glob -- $type,$table {
+      setup_rising,*_constraint - hold_rising,*_constraint {
+        set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+        if {![dict exists $derated $port $side $edge] || ![dict exists $nominal $port $side $edge]
+            || ![dict exists $driven $port $side $edge]} {
+          error "$port has a $type arc in $model but no required time in the block"
+        }
+        set change [expr {[dict get $nominal $port $side $edge] - [dict get $derated $port $side $edge]}]
+        if {$side eq "max"} {
+          set slower [expr {[dict get $nominal $port max $edge] - [dict get $driven $port max $edge]}]
+          set shift [expr {$change + $slower + [dict get $driver rise]}]
+        } else {
+          set shift [expr {-$change - [dict get $driver rise] + $hold_margin}]
+        }
+      }
+      rising_edge,cell_* {
+        set shift [expr {-[dict get $driver rise] - $hold_margin}]
+      }
+      *_clock_tree_path,cell_* {
+        set shift [expr {-[dict get $driver $edge]}]
+      }
+      rising_edge,*_transition {
+        set shift 0.0
+      }
+      default {
+        error "no rule for the $table table of $type at $port in $model"
+      }
     }
-    set line [format "%s%.5f%s" $head [expr {$value + $change}] $tail]
-    incr shifted
+    set values [lmap value [split $values ","] {format %.5f [expr {[string trim $value] + $shift}]}]
+    set line "$head[join $values ,]$tail"
   }
   puts $file $line
 }
 close $file
-puts "moved $shifted input checks of $model"
+puts [format "input checks and clock-to-output arcs of %s moved, clk driver %.4f ns, hold margin %.3f ns" \
+  $model [dict get $driver rise] $hold_margin]
