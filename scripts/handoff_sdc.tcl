@@ -27,10 +27,38 @@ close $file
 set output [open $::env(DBF_OUT)/dbf_${mode}_$corner.sdc w]
 puts $output "# $mode mode at the $corner corner, with the port delays counted from the clock edge at the clk pin"
 set references {}
+set model "dbf_$corner/dbf"
+set derates 0
+set reset_written 0
 foreach line $lines {
   if {[regexp {^(#|current_design)} $line] || $line eq ""} {
     continue
   }
+
+  # rst_n is asserted asynchronously and released through the block's synchronizer,
+  # and the model carries no arc for it, so the block's bound on the path to the
+  # synchronizer gives way to a false path at the top
+  if {[regexp {^set_(max_delay|false_path) .*\[get_ports \{rst_n\}\]} $line]} {
+    if {!$reset_written} {
+      puts $output "set_false_path -from \[get_ports {rst_n}\]"
+      set reset_written 1
+    }
+    continue
+  }
+
+  # The model's checks carry the block's derates and its delays do not, so the block's
+  # derates go to the model's delays alone. The SoC's own derates apply elsewhere and
+  # must not reach the model's checks.
+  if {[regexp {^set_timing_derate} $line]} {
+    if {![regexp {^set_timing_derate (-early|-late) ([0-9.]+)$} $line -> early_late value]} {
+      error "no rule for the derate line '$line' of $::env(DBF_SDC)"
+    }
+    puts $output "set_timing_derate $early_late -cell_delay $value \[get_lib_cells {$model}\]"
+    puts $output "set_timing_derate $early_late -cell_check 1.0 \[get_lib_cells {$model}\]"
+    incr derates
+    continue
+  }
+
   if {![regexp {^set_(input|output)_delay (\S+) (.*) -(min|max) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> \
           direction delay clock side options reference ports]} {
     puts $output $line
@@ -49,6 +77,9 @@ close $output
 file delete $block_sdc
 if {[llength $references] == 0} {
   error "no port delay of $::env(DBF_SDC) names a reference register"
+}
+if {$derates != 2} {
+  error "$::env(DBF_SDC) gives $derates derate lines, not one early and one late"
 }
 
 dict for {reference arrivals} $references {
