@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: scripts/own/handoff_check.sh [--views DIR] [--odb FILE] [--fault wrong_corner]
+# usage: scripts/own/handoff_check.sh [--views DIR] [--odb FILE] [--fault wrong_corner|derate_treatment]
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -21,7 +21,7 @@ fail() {
 }
 
 case "$fault" in
-  ""|wrong_corner) ;;
+  ""|wrong_corner|derate_treatment) ;;
   *) fail "unknown fault $fault" ;;
 esac
 command -v openroad > /dev/null || fail "openroad not found"
@@ -42,16 +42,28 @@ for corner in slow fast; do
     sram="$sram build/flow/lib/${macro}_${macro_suffix[$corner]}.lib"
   done
   model=$views/dbf_$corner.lib
-  if [ "$fault" = wrong_corner ] && [ $corner = fast ]; then
-    model=$views/dbf_slow.lib
-  fi
-  for file in $kit/lef/sg13g2_tech.lef $views/dbf.lef $model $views/dbf_func_$corner.sdc $views/dbf_$corner.spef \
+  sdc=$views/dbf_func_$corner.sdc
+  for file in $kit/lef/sg13g2_tech.lef $views/dbf.lef $model $sdc $views/dbf_$corner.spef \
       $odb constraints/dbf_func.sdc $cells $sram; do
     [ -s "$file" ] || fail "no $file"
   done
 
+  # the slow model in the fast top, with the derates of the SDC renamed to it
+  if [ "$fault" = wrong_corner ] && [ $corner = fast ]; then
+    model=$views/dbf_slow.lib
+    sdc=$out/dbf_func_fast_slow_model.sdc
+    sed 's#get_lib_cells {dbf_fast/#get_lib_cells {dbf_slow/#' $views/dbf_func_fast.sdc > $sdc
+  fi
+
+  # the hand-off SDC without its derates for the model, as an SoC that leaves them out
+  if [ "$fault" = derate_treatment ]; then
+    sdc=$out/dbf_func_${corner}_untreated.sdc
+    grep -v "^set_timing_derate .*get_lib_cells" $views/dbf_func_$corner.sdc > $sdc
+    cmp -s $sdc $views/dbf_func_$corner.sdc && fail "$views/dbf_func_$corner.sdc has no derates for the model to leave out"
+  fi
+
   DBF_SIDE=top DBF_LIBS="$cells" DBF_TABLE=$out/top_$corner.txt DBF_TECH_LEF=$kit/lef/sg13g2_tech.lef \
-    DBF_LEF=$views/dbf.lef DBF_MODEL=$model DBF_SDC=$views/dbf_func_$corner.sdc DBF_WORK=$out \
+    DBF_LEF=$views/dbf.lef DBF_MODEL=$model DBF_SDC=$sdc DBF_WORK=$out \
     timeout 600 openroad -exit -no_init -threads 2 scripts/own/handoff_check.tcl > $out/top_$corner.log 2>&1 \
     || fail "the top at the $corner corner did not run, see $out/top_$corner.log"
   DBF_SIDE=flat DBF_LIBS="$cells $sram" DBF_TABLE=$out/flat_$corner.txt DBF_ODB=$odb \
