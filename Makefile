@@ -264,10 +264,15 @@ define view
 
 endef
 
-handoff: $(OUT)/eco.odb
-	@mkdir -p $(HANDOFF)
+# the abstract of the routed block before the ECO, which the ECO must leave as it was
+FINAL_ABSTRACT = $(WORK)/handoff/dbf_final.lef
+
+handoff: $(OUT)/eco.odb $(OUT)/final.odb
+	@mkdir -p $(HANDOFF) $(dir $(FINAL_ABSTRACT))
 	cp $(OUT)/eco.gds $(HANDOFF)/dbf.gds
 	$(call view,lef,,scripts/handoff_layout.tcl)
+	$(call view,lef_final,DBF_ODB=$(OUT)/final.odb DBF_LEF=$(FINAL_ABSTRACT),scripts/handoff_layout.tcl)
+	tclsh scripts/compare_abstracts.tcl $(FINAL_ABSTRACT) $(HANDOFF)/dbf.lef
 	$(call view,netlist,DBF_LIBS="$(TYP_LIBS)",scripts/handoff_netlist.tcl)
 	$(foreach corner,slow typ fast,$(call view,$(corner),DBF_CORNER=$(corner) DBF_LIBS="$(CORNER_LIBS_$(corner))" \
 		DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1,scripts/handoff_corner.tcl))

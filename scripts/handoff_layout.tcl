@@ -1,4 +1,4 @@
-# usage: DBF_ODB=... DBF_OUT=DIR openroad -exit -no_init scripts/handoff_layout.tcl
+# usage: DBF_ODB=... DBF_OUT=DIR [DBF_LEF=FILE] openroad -exit -no_init scripts/handoff_layout.tcl
 
 read_db $::env(DBF_ODB)
 set block [ord::get_db_block]
@@ -92,7 +92,7 @@ if {$loose > 0} {
 # abstract
 # the bloated abstract also blocks all of TopMetal1, which holds nothing but the
 # supply pins, so that obstruction is dropped and the SoC may route between them
-set lef $::env(DBF_OUT)/dbf.lef
+set lef [expr {[info exists ::env(DBF_LEF)] ? $::env(DBF_LEF) : "$::env(DBF_OUT)/dbf.lef"}]
 write_abstract_lef -bloat_occupied_layers $lef.full
 set file [open $lef.full]
 set lines [split [read $file] "\n"]
