@@ -69,6 +69,7 @@ proc clock_arrivals {} {
 }
 set ideal [clock_arrivals]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
+puts [format "clk transition %.3f ns" [get_property [sta::get_port_pin [get_ports clk]] slew_max]]
 set driver {rise 0.0 fall 0.0}
 dict for {pin arrivals} [clock_arrivals] {
   foreach edge {rise fall} {
