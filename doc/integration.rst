@@ -42,21 +42,84 @@ scaled for each corner.
 Each timing model is written in an OpenROAD session that has only its own
 corner loaded, because a session with several corners gives the fast model the
 slow corner's clock-to-output times. The models come from the functional SDC
-without its driving cells, which would otherwise be counted into every arc and
-again by the SoC's own drivers. The model writer times the block without the
-SDC's 5% derates, so the setup and hold arcs of every input are afterwards
-moved by what the derates cost that input. The ``clk`` pin is taken with an
-ideal slew, while the block's own timing drives it through sg13g2_buf_4.
-Setup and hold at the ports then agree with flat timing of the block to
-within 0.067 ns at the slow corner and 0.023 ns at the fast one (release
-run). Where
-they differ, the models' input checks are slightly pessimistic for setup and
-optimistic for hold.
+without the drivers of the data inputs and without the output loads, which the
+SoC's own drivers and loads replace. Three corrections follow, each measured in
+the block's own timing at the model's corner:
+
+- ``clk`` is driven through sg13g2_buf_4 as in the block's own timing, because
+  the edge rate at the pin sets the delay of the first buffers of the tree.
+  The driver's own delay is then taken out of every arc, since the SoC's clock
+  brings its own to the pin.
+- The model writer times the block without the SDC's 5% derates, so the setup
+  and hold checks of every input are moved by what the derates cost that input.
+- The setup checks take the edge of sg13g2_buf_4 at each data input, as the
+  block's own timing does. The hold checks keep an ideal edge there, which is
+  their worst case for any driver.
+
+Every hold check of the models is then made 10 ps longer, and every
+clock-to-output delay 10 ps shorter, than the block's own timing gives. No
+hold check against the models is therefore optimistic, neither at the block's
+inputs nor at the SoC's registers that take its outputs. A Liberty delay
+serves early and late paths alike, so the SoC's setup checks at those
+registers read 10 ps better in exchange.
+
+The models hold for the edge of sg13g2_buf_4 at ``clk``, a transition of
+0.184 ns at the slow corner, 0.111 ns at the typical one and 0.071 ns at the
+fast one (release 1.0 database, ``make handoff`` of commit 872d7cc). A
+slower edge delays the register tree and shortens the hold slack at the
+inputs, which the models' fixed checks cannot show, so the SoC's clock must
+reach the pin at least as fast.
+
+The hand-off check (verification manual, Own checks) places each model in a
+top of its own and compares the worst slack through every port with flat
+timing of the block. Top minus flat, where a negative figure is pessimistic
+(release 1.0 database, hand-off check of commit 872d7cc):
+
+=======  =====================  =====================
+corner   setup                  hold
+=======  =====================  =====================
+slow     -0.042 to +0.004 ns    -0.056 to -0.010 ns
+fast     -0.010 to +0.005 ns    -0.026 to -0.006 ns
+=======  =====================  =====================
+
+The models of release 1.0 took an ideal edge at ``clk``, which left their
+register tree 0.08 ns early at the slow corner, and their clock-to-output arcs
+counted the SDC's output loads besides the SoC's. Their input hold checks were
+up to 0.067 ns optimistic at the slow corner and 0.013 ns at the fast one, and
+the hold at their outputs up to 0.017 ns at the fast one (release 1.0
+database, hand-off check of commit 96d3709).
+
+The models' setup and hold checks contain the block's 5% derate, and their
+clock-to-output delays are nominal. The SoC must therefore derate the models'
+delays by exactly the block's 5% and their checks not at all, whatever it
+derates elsewhere, so that the block's on-chip variation is counted once.
+OpenSTA takes the derate of a library cell before the global one. The hand-off
+SDC of each corner has no global derate and carries these lines instead (here
+the slow corner):
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 0.9500 [get_lib_cells {dbf_slow/dbf}]
+   set_timing_derate -early -cell_check 1.0 [get_lib_cells {dbf_slow/dbf}]
+   set_timing_derate -late -cell_delay 1.0500 [get_lib_cells {dbf_slow/dbf}]
+   set_timing_derate -late -cell_check 1.0 [get_lib_cells {dbf_slow/dbf}]
+
+An SoC that does not read the hand-off SDC must give the same lines for the
+library cell of its instance. The hand-off check times its top with a global
+derate of 8% on delays and checks and these lines, and flat timing with the
+same 8% outside the block and the block's 5% inside. Without the lines, the
+SoC's derate shortens the models' hold checks, and every input's hold check
+reads optimistic at both corners, by up to 0.112 ns at the slow one (release
+1.0 database, hand-off check of commit 872d7cc with its fault
+``derate_treatment``).
 
 The abstract blocks Metal1 to Metal5 over the whole block. TopMetal1 carries
 only the VDD and VSS pins, so it has no obstruction and the SoC may route
 between the stripes. TopMetal2 does not appear. ``make handoff`` fails if the
 written abstract says otherwise, or if a signal pin is off its edge or layer.
+It also writes the abstract of the routed block before the ECO stage and fails
+on any difference between the two in size, pins or obstructions, because an
+ECO must leave the abstract as it was.
 
 In the block's own SDC the port delays count from the clock arrival at a
 register near the mean of the tree, which the SoC cannot name once the block
@@ -65,10 +128,18 @@ the ``clk`` pin instead, with that register's arrival at the corner added, so
 the SoC reads the file of the corner it times. The input budget of 3.0 ns of
 ``s_axis_*`` is an input delay of 5.617 ns at the slow corner (release run).
 
-``rst_n`` is bounded inside the block by a ``set_max_delay`` that ignores
-clock latency. The model's arc for it counts from the clock and reads about
-2.2 ns better than that bound, so the SoC must time ``rst_n`` as an
-asynchronous input.
+``rst_n`` has no arc in the models. It is asserted asynchronously and
+released through the block's two-flop synchronizer, so the SoC need not time
+it against ``clk``. Inside the block the path from the pin to the synchronizer
+is bound by a ``set_max_delay`` of 7.52 ns that ignores clock latency, and
+flat timing meets it with 7.046 ns to spare at the slow corner and 7.338 ns at
+the fast one (release 1.0 database, hand-off check of commit 872d7cc). The
+hand-off SDC declares ``rst_n`` false in place of that bound
+(``set_false_path -from [get_ports {rst_n}]``), and the SoC must declare the
+path to the ``rst_n`` pin of its instance false in the same way. A glitch on
+``rst_n`` can reset the block, so the SoC must drive it free of glitches. The
+models of release 1.0 carried a setup arc for ``rst_n`` counted from the
+clock, which read about 2.2 ns better than the block's bound.
 
 Pins and routing
 ----------------
@@ -171,8 +242,8 @@ mid-stream loses every result in flight and ends an output packet without
 `m_axis_tlast`, so the receiver must discard a packet cut short this way. A
 configuration packet cut off by reset is not completed, and the SRAMs keep
 their contents. After release, `s_axis_tready` first rises at the third edge,
-and a beat offered from the release transfers at the fourth. The SoC must time
-`rst_n` as an asynchronous input (Views).
+and a beat offered from the release transfers at the fourth. The models carry
+no arc for `rst_n`, and the SoC treats it as asynchronous (Views).
 
 Streams at the ports
 --------------------
@@ -217,8 +288,11 @@ Open items
 The block is signed off, and no item of the specification is open. These
 limits of what was checked stand:
 
-- The hand-off check does not compare `rst_n` (Views), and the models carry
-  the block's 5% derate in their input checks.
+- The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
+  clock edge at the pin makes their input hold checks optimistic.
+- Setup checks against the models read up to 5 ps better than flat timing at
+  the outputs, because the clock-to-output delays carry the hold margin
+  (Views).
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the kit provides.
 - The kit's antenna deck in a stricter form, which also counts a driver that

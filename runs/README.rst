@@ -25,6 +25,7 @@ E4     ECO on run 4         +0.031     0        +0.061   0         0         0  
 8      GDS, timing only     +0.551     0        +0.023   0         0         0          620,543 (59.8%)        `run-8.rst`_
 9      GDS, timing only     +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
 R1     release, sign-off    +0.734     0        +0.087   0         0         0          594,566 (58.4%)        README
+H1     hand-off views, R1                                                                                      `handoff-models.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -38,3 +39,4 @@ R1     release, sign-off    +0.734     0        +0.087   0         0         0  
 .. _eco-run4.rst: eco-run4.rst
 .. _run-8.rst: run-8.rst
 .. _run-9.rst: run-9.rst
+.. _handoff-models.rst: handoff-models.rst
