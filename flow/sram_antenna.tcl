@@ -87,8 +87,9 @@ proc sram_antenna_ratios {block lef_dir} {
       set worst_layer none
       dict for {layer figures} [dict get $report $key] {
         lassign $figures ratio required
-        # the cumulative limit is 200 until a diffusion joins the net
-        if {$required <= 200.0 && $ratio + $pin_internal > $worst} {
+        # a metal layer's cumulative limit is 200 until a diffusion joins the
+        # net; cut layers give a limit of 0 here and are left out
+        if {$required > 0.0 && $required <= 200.0 && $ratio + $pin_internal > $worst} {
           set worst [expr {$ratio + $pin_internal}]
           set worst_layer $layer
         }
