@@ -65,7 +65,7 @@ registers read 10 ps better in exchange.
 
 The models hold for the edge of sg13g2_buf_4 at ``clk``, a transition of
 0.184 ns at the slow corner, 0.111 ns at the typical one and 0.071 ns at the
-fast one (release 1.0 database, ``make handoff`` of commit 872d7cc). A
+fast one (release run). A
 slower edge delays the register tree and shortens the hold slack at the
 inputs, which the models' fixed checks cannot show, so the SoC's clock must
 reach the pin at least as fast.
@@ -73,7 +73,7 @@ reach the pin at least as fast.
 The hand-off check (verification manual, Own checks) places each model in a
 top of its own and compares the worst slack through every port with flat
 timing of the block. Top minus flat, where a negative figure is pessimistic
-(release 1.0 database, hand-off check of commit 872d7cc):
+(release run):
 
 =======  =====================  =====================
 corner   setup                  hold
@@ -133,7 +133,7 @@ released through the block's two-flop synchronizer, so the SoC need not time
 it against ``clk``. Inside the block the path from the pin to the synchronizer
 is bound by a ``set_max_delay`` of 7.52 ns that ignores clock latency, and
 flat timing meets it with 7.046 ns to spare at the slow corner and 7.338 ns at
-the fast one (release 1.0 database, hand-off check of commit 872d7cc). The
+the fast one (release run). The
 hand-off SDC declares ``rst_n`` false in place of that bound
 (``set_false_path -from [get_ports {rst_n}]``), and the SoC must declare the
 path to the ``rst_n`` pin of its instance false in the same way. A glitch on
@@ -200,7 +200,7 @@ arrival at                       slow             typical          fast
 ===============================  ===============  ===============  ===============
 registers, mean                  2.49 ns          1.57 ns          1.06 ns
 SRAM clock pins                  1.13 to 1.55 ns  not reported     0.44 to 0.59 ns
-least SRAM lead on registers     1.016 ns         not reported     0.496 ns
+least SRAM lead on registers     1.017 ns         not reported     0.496 ns
 port registers, from their mean  0.365 ns         not reported     0.215 ns
 ===============================  ===============  ===============  ===============
 
@@ -297,11 +297,12 @@ limits of what was checked stand:
   nearest that the kit provides.
 - The kit's antenna deck in its stricter form, which counts a driver only
   from the layer that joins it, lists 34 standard-cell input gates between
-  cumulative ratios of 150 and 192.4 against 200, and no SRAM input above 150
-  (release 1.0.1 run). The flow's own antenna check reads the same standard-
-  cell gates below 200. In release 1.0 it had marked three SRAM inputs above
-  200, because the flow's check left out the metal inside the SRAM that its
-  LEF gives for each input; the specification (Antenna protection) gives the
-  cause and the diodes that the ECO stage adds.
+  cumulative ratios of 150 and 192.4 against 200, and no SRAM input from 150
+  (release run). The flow's own antenna check reads those gates below 200 as
+  well. On the GDS of release 1.0 the deck had marked three SRAM inputs above
+  200, which the flow's check passed because it leaves out the metal inside
+  the SRAM that the SRAM's LEF gives for each input. The specification
+  (Antenna protection) gives the figures and the diodes that the ECO stage
+  now adds.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).

@@ -1,5 +1,69 @@
+Release notes
+=============
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of `dbf` is built from commit 400dee8, and its records and
+documents follow in the commits after it. It is the routed block of release 1.0
+with antenna diodes at nine SRAM inputs, added by the ECO stage, and with
+hand-off models that are never optimistic on hold. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of commit 400dee8 rebuilt the
+block from RTL and ended ``SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the release bars met and every
+own check passing (63 minutes at eight threads). A second clean checkout
+of 400dee8 wrote runs/signoff.csv with ``--record`` from an identical netlist,
+and runs/release-1.0.1.rst is the run record. The commits after 400dee8
+change documents and records only.
+
+What changed
+~~~~~~~~~~~~
+
+- The ECO stage adds an sg13g2_antennanp in front of every SRAM input whose
+  cumulative antenna ratio, with the SRAM's own metal between pin and gate,
+  reaches 140 (specification, Antenna protection). Nine diodes went in, no
+  other cell moved and seven nets were routed again. The kit's antenna deck in
+  its stricter form lists no SRAM input from 150, against three above 200 in
+  1.0 (worst 242.7).
+- ``make signoff`` runs that stricter deck on the hand-off GDS
+  (``scripts/own/antenna_strict.sh``).
+- The Liberty models take the ``clk`` edge of the block's own timing, count
+  the output loads once and give every hold check 10 ps of margin, so that no
+  hold check is optimistic against flat timing. ``rst_n`` has no arc, and the
+  hand-off SDC declares it false and derates the model's cell by the block's
+  5% alone (integration notes, Views).
+- The hand-off check fails on any optimistic hold and times both sides under
+  an SoC derate. ``make handoff`` compares the abstract after the ECO stage
+  with the one before it.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL (frozen at commit 78a20e7), the netlist's function, the outline, the
+pins, the power grid and the LEF abstract, which ``make handoff`` found equal
+to that of the routed database before the ECO stage. Every cell of 1.0 stands
+where it stood.
+
+Figures
+~~~~~~~
+
+=====================================  ==========================================
+figure                                 release run
+=====================================  ==========================================
+setup slack, slow corner               +0.737 ns
+hold slack, fast corner                +0.086 ns
+port register skew, clock pin slew     0.322 ns, 57 ps at typical
+macro clock lead, slow and fast        1.017 ns, 0.496 ns
+static IR drop                         0.12%
+idle-to-load ratio                     12.10% slow, 12.20% typical, 12.09% fast
+cells                                  31,011 synthesized, 38,483 placed
+outline, utilization                   1,720.74 x 1,147.16 um, 58.4% routed
+DRC, LVS                               0 markers, clean
+antenna, stricter deck                 no gate from 200, no SRAM input from 150
+hand-off models against flat timing    worst 0.056 ns, no optimistic hold check
+=====================================  ==========================================
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of `dbf` is commit 1475740, the four-lane beamformer of the
 specification, hardened flat on IHP SG13G2 at 133 MHz and signed off at every
@@ -14,7 +78,7 @@ ended ``SIGNOFF PASS dbf: 30 passed`` with the release bars met and the same
 own-check figures.
 
 Contents
---------
+~~~~~~~~
 
 - RTL of `dbf` (rtl/), its self-checking testbench (tb/), the bit-exact model
   and the bench vectors that it generates (model/, tests/cases/).
@@ -28,7 +92,7 @@ Contents
   (scripts/own/), and the run records (runs/).
 
 Figures
--------
+~~~~~~~
 
 =====================================  ==========================================
 figure                                 release run
@@ -46,25 +110,26 @@ DRC, LVS                               0 markers, clean
 =====================================  ==========================================
 
 Open items
-----------
+~~~~~~~~~~
 
-No target is open and signoff/pending is empty. The limits of what was
-checked are listed in the integration notes (Open items) and the README.
-Among them, a stricter form of the kit's antenna deck marks three SRAM input
+No target was open and signoff/pending was empty. Among the limits of what
+was checked, a stricter form of the kit's antenna deck marked three SRAM input
 gates at cumulative ratios of 202 to 243 against 200, which the kit's own deck
-and sign-off pass.
+and sign-off passed. Release 1.0.1 clears them.
 
 Rebuilding
 ----------
 
-From a clean checkout, with the tools that the README lists:
+Each release rebuilds from a clean checkout of its commit, with the tools that
+the README lists, into build/:
 
-==================================  ==============================================
-command                             result
-==================================  ==============================================
-``scripts/ci.sh``                   the CI checks, about 8 minutes
-``make signoff``                    the block to GDS, the ECO stage, sign-off, the
-                                    hand-off views and the own checks, about 68
-                                    minutes at eight threads
-``make handoff``                    the hand-off views in build/dbf/handoff/
-==================================  ==============================================
+=======  ==========  ======================================================
+release  commit      command
+=======  ==========  ======================================================
+1.0.1    400dee8     ``make signoff SIGNOFF_ARGS=--release``, about 63 minutes
+1.0      1475740     ``make signoff SIGNOFF_ARGS=--release``, about 60 minutes
+=======  ==========  ======================================================
+
+``make signoff`` builds every stage from RTL to the ECO stage, runs sign-off,
+writes the hand-off views (``make handoff``, into build/dbf/handoff/) and runs
+the own checks. ``scripts/ci.sh`` runs the CI checks in about 8 minutes.

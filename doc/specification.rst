@@ -533,9 +533,9 @@ Three readings of the rule differ on the SRAM inputs:
   The SRAM LEF gives every input the metal inside the macro between its pin
   and its gate (ANTENNAPARTIALMETALAREA on Metal2, with a cumulative ratio of
   ANTENNAMAXAREACAR), and the check adds none of it. That metal is a ratio of
-  55.4 on a corner-turn address pin, 62.7 on a coefficient address pin, 20.8
-  on the read enable and 9.8 on a data or mask input, so the check reads every
-  SRAM input short by that much.
+  9.4 to 70.2 on the address inputs, 9.8 on a data input, 4.5 on a mask input
+  and 15 to 22 on the clock and control inputs, so the check reads every SRAM
+  input short by that much.
 - The kit's deck counts a driver's diffusion as protection at every layer once
   any metal joins it, and then holds the gate to 20,000 (Ant.e). A driven net
   therefore never fails Ant.b there, even where the driver is only joined on
@@ -545,20 +545,25 @@ Three readings of the rule differ on the SRAM inputs:
   reading that the block is held to.
 
 On release 1.0 the stricter deck marked three SRAM inputs that the flow's check
-passed. The figures are ratios to the gate area of 0.20085 um2 that both give,
+passed. Their figures per layer, from ``check_antennas -verbose`` on the routed
+database and from the deck's markers on the GDS, are ratios to the gate area
+of 0.20085 um2 that both give,
 and each net is driven by an sg13g2_buf_4 (diffusion 1.41 um2) that the route
 joins only on the layer named last.
 
-=====================  ==========  ======  ======  ======  ======  ==========  ==============
-input                  reading     Metal1  Metal2  Metal3  Metal4  worst sum   driver joined
-=====================  ==========  ======  ======  ======  ======  ==========  ==============
-ct[1] ``A_ADDR[6]``    flow        \-        4.55  182.41  (15.34)  186.96     Metal4
-ct[1] ``A_ADDR[6]``    deck        0.91     59.42  182.41   \-      242.73     Metal4
-coef[1] ``A_DIN[60]``  flow        \-        9.44  179.54    4.75   193.73     Metal5
-coef[1] ``A_DIN[60]``  deck        0.91     18.71  179.54    4.75   203.91     Metal5
-coef[1] ``A_DIN[49]``  flow        \-        8.36  179.06    4.54   191.97     Metal5
-coef[1] ``A_DIN[49]``  deck        0.91     17.63  179.06    4.54   202.15     Metal5
-=====================  ==========  ======  ======  ======  ======  ==========  ==============
+=====================  ========  =======  =======  =======  ========  =========  =============
+input                  reading   Metal1   Metal2   Metal3   Metal4    worst sum  driver joined
+=====================  ========  =======  =======  =======  ========  =========  =============
+ct[1] ``A_ADDR[6]``    flow      \-       4.55     182.41   (15.34)   186.96     Metal4
+ct[1] ``A_ADDR[6]``    deck      0.91     59.42    182.41   \-        242.73     Metal4
+coef[1] ``A_DIN[60]``  flow      \-       9.44     179.54   4.75      193.73     Metal5
+coef[1] ``A_DIN[60]``  deck      0.91     18.71    179.54   4.75      203.91     Metal5
+coef[1] ``A_DIN[49]``  flow      \-       8.36     179.06   4.54      191.97     Metal5
+coef[1] ``A_DIN[49]``  deck      0.91     17.63    179.06   4.54      202.15     Metal5
+=====================  ========  =======  =======  =======  ========  =========  =============
+
+A figure in brackets is joined by then to a diffusion, so it counts towards no
+limit of 200.
 
 The Metal3 and Metal4 figures agree, and the Metal1 and Metal2 figures differ
 by the pin's ANTENNAMAXAREACAR (55.4 and 9.8) to within 0.4. The ECO stage
@@ -567,7 +572,8 @@ the one that joins a diffusion, which matched the stricter deck to within 0.3
 on the three inputs. Every SRAM input whose ratio reaches 140 by that sum gets
 an sg13g2_antennanp diode in the first free row in front of its pin. The
 margin to 200 covers the difference between the two readings, and the
-stricter deck's own report starts at 150.
+stricter deck's own report starts at 150. In release 1.0.1 nine inputs took a
+diode, and the stricter deck lists no SRAM input from 150.
 
 RTL freeze
 ----------

@@ -397,7 +397,9 @@ seen to fail on the bad input named in the table.
        gates from 150 up are listed with their ratios on Metal1 to Metal5 and,
        given ``--odb``, the SRAM and its nearest input pin (by position, not
        traced). On the GDS of release 1.0 the deck took 9.1 minutes on two
-       threads.
+       threads. In the release run of 1.0.1 it passed with 34 standard-cell
+       gates listed between 150 and 192.4 and no SRAM input (7.6 and 8.3 minutes
+       on four threads in the release and record runs).
      - The GDS of release 1.0, with SRAM input gates at cumulative ratios of
        242.7 (``corner_turn/ct[1]``), 203.9 and 202.1 (``steering/coef[1]``).
        ``--lyrdb`` with copies of a report that are truncated, empty or

@@ -26,6 +26,7 @@ E4     ECO on run 4         +0.031     0        +0.061   0         0         0  
 9      GDS, timing only     +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
 R1     release, sign-off    +0.734     0        +0.087   0         0         0          594,566 (58.4%)        README
 H1     hand-off views, R1                                                                                      `handoff-models.rst`_
+R2     release 1.0.1        +0.737     0        +0.086   0         0         0          594,615 (58.4%)        `release-1.0.1.rst`_
 =====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -40,3 +41,4 @@ H1     hand-off views, R1                                                       
 .. _run-8.rst: run-8.rst
 .. _run-9.rst: run-9.rst
 .. _handoff-models.rst: handoff-models.rst
+.. _release-1.0.1.rst: release-1.0.1.rst
