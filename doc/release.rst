@@ -13,7 +13,9 @@ block from RTL and ended ``SIGNOFF PASS dbf: 30 passed; not applicable: frozen, 
 own check passing (63 minutes at eight threads). A second clean checkout
 of 400dee8 wrote runs/signoff.csv with ``--record`` from an identical netlist,
 and runs/release-1.0.1.rst is the run record. The commits after 400dee8
-change documents and records only.
+change documents and records only. ``make signoff SIGNOFF_ARGS=--release`` on
+a clean checkout of commit 5bf57a3, which carries the record, rebuilt an
+identical netlist and passed again, with the recorded figures met.
 
 What changed
 ~~~~~~~~~~~~

@@ -30,6 +30,12 @@ figures below come from these runs (the release run), which agree. The commits a
 and this file, and nothing that the build reads. The RTL is frozen at commit
 78a20e7.
 
+Commit 5bf57a3, which carries the record, was then checked the same way:
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of it rebuilt an
+identical netlist and ended `SIGNOFF PASS dbf: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`, with the recorded figures met and every own
+check passing with the same figures (63 minutes).
+
 | target | limit | release run |
 |---|---|---|
 | clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV | setup +0.737 ns, hold +0.259 ns |
