@@ -260,6 +260,7 @@ signoff: $(OUT)/eco.odb
 	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \
 	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/dbf/parasitics) \
+	$(call own_check,clock_loads.sh,--odb $(OUT)/eco.odb) \
 	make --no-print-directory handoff > build/flow/signoff/handoff.log 2>&1 || status=1; \
 	echo "handoff: $$(tail -n 1 build/flow/signoff/handoff.log)"; \
 	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/eco.odb) \

@@ -1,6 +1,8 @@
 # usage: DBF_ODB=... DBF_SDC=... DBF_SLOW_LIBS=... DBF_TYP_LIBS=... DBF_FAST_LIBS=...
-#   (DBF_SPEF_DIR=DIR | DBF_ESTIMATE=placement|global_routing) openroad -exit -no_init scripts/report_clock_tree.tcl
+#   (DBF_SPEF_DIR=DIR | DBF_ESTIMATE=placement|global_routing) [DBF_CLOCK_CSV=FILE]
+#   openroad -exit -no_init scripts/report_clock_tree.tcl
 # DIR holds dbf_slow.spef, dbf_typ.spef and dbf_fast.spef extracted from the same database.
+# FILE takes the table of the clock gates.
 
 source [file join [file dirname [info script]] .. flow clock_lead.tcl]
 source [file join [file dirname [info script]] clock_network.tcl]
@@ -90,24 +92,33 @@ puts [format "clock network: %d cells, %.1f um2" $all $all_area]
 
 # levels from clk
 # a level is a cell of the clock network between the clock port and a pin
+# an empty driver name stands for the clock port
 set level_of {}
-set pending [list [list [get_nets [[[$block findBTerm clk] getNet] getName]] 0]]
+set cell_level {}
+set parent_of {}
+set driver_of_pin {}
+set driven {}
+set pending [list [list [get_nets [[[$block findBTerm clk] getNet] getName]] 0 ""]]
 set nets {}
 while {[llength $pending]} {
-  lassign [lindex $pending 0] net level
+  lassign [lindex $pending 0] net level driver
   set pending [lrange $pending 1 end]
   lappend nets $net
+  dict lappend driven $driver $net
   foreach load [get_pins -of_objects $net -filter "direction == input"] {
     set cell [$load instance]
     set name [plain_name $cell]
     if {[dict exists $roles $name]} {
+      dict set parent_of $name $driver
+      dict set cell_level $name $level
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         if {[$output net] ne "NULL"} {
-          lappend pending [list [$output net] [expr {$level + 1}]]
+          lappend pending [list [$output net] [expr {$level + 1}] $name]
         }
       }
     } else {
       dict set level_of [plain_name $load] $level
+      dict set driver_of_pin [plain_name $load] $driver
     }
   }
 }
@@ -144,28 +155,36 @@ puts ""
 puts "clock nets: $clock_nets, of which $marked have signal type CLOCK and $routed are routed"
 
 # wire length by layer, or as half perimeter before routing
+proc wire_by_layer {decoder wire} {
+  set lengths {}
+  $decoder begin $wire
+  set previous ""
+  while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$operation == $odb::dbWireDecoder_POINT || $operation == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne ""} {
+        dict incr lengths [[$decoder getLayer] getName] \
+          [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    } elseif {$operation in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    }
+  }
+  return $lengths
+}
+
+set decoder [odb::new_dbWireDecoder]
 if {$routed} {
-  set decoder [odb::new_dbWireDecoder]
   set lengths {}
   foreach net $nets {
     set wire [[sta::sta_to_db_net $net] getWire]
     if {$wire eq "NULL"} {
       continue
     }
-    $decoder begin $wire
-    set previous ""
-    while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$operation == $odb::dbWireDecoder_POINT || $operation == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint] 0 1]
-        if {$previous ne ""} {
-          dict incr lengths [[$decoder getLayer] getName] \
-            [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        }
-        set previous $point
-      } elseif {$operation in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-          $odb::dbWireDecoder_VWIRE]} {
-        set previous ""
-      }
+    dict for {layer length} [wire_by_layer $decoder $wire] {
+      dict incr lengths $layer $length
     }
   }
   set total 0
@@ -226,6 +245,7 @@ foreach corner {slow fast} {
     }
     dict set arrival [plain_name $pin] $time
   }
+  dict set arrivals $corner $arrival
   set times [lsort -real [dict values $arrival]]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   puts [format "insertion delay at %-4s mean %.3f ns, from %.3f to %.3f ns, spread %.3f ns" $corner $mean \
@@ -255,4 +275,394 @@ foreach corner {slow fast} {
   puts [format "  worst setup path to each of %d register endpoints from a register:" $paths]
   puts [format "    launch clock later by up to %.3f ns (%s to %s)" {*}$late]
   puts [format "    capture clock later by up to %.3f ns (%s to %s)" {*}$early]
+}
+
+# clock groups
+# A unit is the first level of the hierarchy that holds registers, a lane
+# without its generate scope's instance name. Tree buffers named after a unit's
+# net, such as clkbuf_3_0_0_calibrate/clk_m2, stay at the top level.
+set units {}
+foreach cell $registers {
+  if {[regexp {^([^/.]+)[/.]} [plain_name $cell] -> unit]} {
+    dict set units $unit 1
+  }
+}
+
+proc unit_of {name} {
+  if {[regexp {^([^/.]+)[/.]} $name -> unit] && [dict exists $::units $unit]} {
+    return $unit
+  }
+  return top
+}
+
+proc center_of {inst} {
+  set box [[sta::sta_to_db_inst $inst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set location_of {}
+dict for {name entry} $roles {
+  dict set location_of $name [center_of [lindex $entry 1]]
+}
+foreach cell $registers {
+  dict set location_of [plain_name $cell] [center_of $cell]
+}
+
+set unrouted 0
+set wire_of {}
+foreach net $nets {
+  set db_net [sta::sta_to_db_net $net]
+  set wire [$db_net getWire]
+  if {$wire ne "NULL"} {
+    dict set wire_of [get_full_name $net] [tcl::mathop::+ 0 {*}[dict values [wire_by_layer $decoder $wire]]]
+  } else {
+    set box [$db_net getTermBBox]
+    dict set wire_of [get_full_name $net] [expr {[$box dx] + [$box dy]}]
+    incr unrouted
+  }
+}
+
+set gates {}
+dict for {name entry} $roles {
+  if {[lindex $entry 0] eq "gate"} {
+    lappend gates $name
+  }
+}
+if {![llength $gates]} {
+  utl::error FLW 953 "no clock gates in the clock network"
+}
+
+# each register under its nearest gate, or under clk when no gate is above it
+set registers_of {}
+set depth_of {}
+set path_of {}
+foreach cell $registers {
+  set name [plain_name $cell]
+  set above [dict get $driver_of_pin [dict get $clock_pin_of $name]]
+  set path {}
+  set gate ""
+  while {$above ne ""} {
+    set role [lindex [dict get $roles $above] 0]
+    if {$role eq "gate" && $gate eq ""} {
+      set gate $above
+      dict set depth_of $name [llength $path]
+    } elseif {$role ni {tree delay chain gate}} {
+      utl::error FLW 954 "register $name is reached through $above, a clock cell of role $role"
+    }
+    lappend path $above
+    set above [dict get $parent_of $above]
+  }
+  dict set path_of $name $path
+  dict lappend registers_of $gate $name
+}
+
+# every clock cell below a gate down to the next gate
+set children {}
+dict for {name driver} $parent_of {
+  dict lappend children $driver $name
+}
+proc subtree {gate} {
+  set cells {}
+  set pending [expr {[dict exists $::children $gate] ? [dict get $::children $gate] : {}}]
+  while {[llength $pending]} {
+    set name [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[lindex [dict get $::roles $name] 0] eq "gate"} {
+      continue
+    }
+    lappend cells $name
+    if {[dict exists $::children $name]} {
+      lappend pending {*}[dict get $::children $name]
+    }
+  }
+  return $cells
+}
+
+proc nets_below {drivers} {
+  set found {}
+  foreach driver $drivers {
+    if {[dict exists $::driven $driver]} {
+      foreach net [dict get $::driven $driver] {
+        dict set found [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc span {values} {
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+
+# figures of a group of registers: count, box, centroid, distance from the root
+# cell, units, buffers, levels, wire and insertion delay at slow and fast
+proc group_figures {label members cells depths nets root} {
+  if {![llength $members]} {
+    utl::error FLW 955 "no registers in the group $label"
+  }
+  set dbu $::dbu
+  set xs [lmap name $members {lindex [dict get $::location_of $name] 0}]
+  set ys [lmap name $members {lindex [dict get $::location_of $name] 1}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - $left) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - $bottom) / double($dbu)}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set distance ""
+  if {$root ne ""} {
+    lassign [dict get $::location_of $root] root_x root_y
+    set distance [expr {abs($root_x / double($dbu) - $x) + abs($root_y / double($dbu) - $y)}]
+  }
+  set units [lsort -dictionary -unique [lmap name $members {unit_of $name}]]
+  set buffers 0
+  foreach name $cells {
+    if {[lindex [dict get $::roles $name] 0] ni {gate load}} {
+      incr buffers
+    }
+  }
+  set wire 0
+  foreach net $nets {
+    incr wire [dict get $::wire_of $net]
+  }
+  set figures [list registers [llength $members] width $width height $height x $x y $y distance $distance \
+    units $units buffers $buffers levels [list [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]] \
+    wire [expr {$wire / double($dbu)}]]
+  foreach corner {slow fast} {
+    dict set figures $corner [span [lmap name $members {dict get $::arrivals $corner [dict get $::clock_pin_of $name]}]]
+  }
+  return $figures
+}
+
+proc group_line {name unit figures} {
+  dict with figures {
+    set line [format "%-*s %-*s %5d %7.1f x %7.1f %7.1f %7.1f %7s %5d %5d %3d %3d %9.1f" \
+      $::name_width $name $::unit_width $unit $registers $width $height $x $y \
+      [expr {$distance eq "" ? "-" : [format %.1f $distance]}] [llength $units] $buffers {*}$levels $wire]
+    foreach corner {slow fast} {
+      append line [format "  %6.3f %6.3f %6.3f" {*}[dict get $figures $corner]]
+    }
+    if {[llength $units] > 1} {
+      append line "  spread: [join $units {, }]"
+    }
+  }
+  return $line
+}
+
+proc group_heading {title} {
+  set layout "%-*s %-*s %5s %17s %15s %7s %5s %5s %7s %9s  %20s  %20s"
+  puts [format $layout $::name_width "" $::unit_width "" "" "register box um" "centroid um" "" "" "" levels "" \
+    "insertion at slow ns" "insertion at fast ns"]
+  set delays [format "%6s %6s %6s" min mean max]
+  puts [format $layout $::name_width $title $::unit_width unit regs [format "%7s   %7s" width height] \
+    [format "%7s %7s" x y] "dist um" units bufs [format "%3s %3s" min max] "wire um" $delays $delays]
+}
+
+if {$routed} {
+  set wire_kind "routed length, $unrouted nets without wire by the half perimeter of their pins"
+} else {
+  set wire_kind "half perimeter of the nets' pins, not routed"
+}
+
+set rows {}
+foreach gate $gates {
+  if {![dict exists $registers_of $gate]} {
+    utl::error FLW 955 "no registers in the group $gate"
+  }
+  set members [dict get $registers_of $gate]
+  set cells [subtree $gate]
+  set figures [group_figures $gate $members $cells [lmap name $members {dict get $depth_of $name}] \
+    [nets_below [concat $gate $cells]] $gate]
+  lappend rows [list [unit_of $gate] $gate $figures]
+}
+set rows [lsort -dictionary -index 1 $rows]
+set rows [lsort -dictionary -index 0 $rows]
+
+set name_width [tcl::mathfunc::max 17 {*}[lmap row $rows {string length [lindex $row 1]}]]
+set unit_width [tcl::mathfunc::max 4 {*}[lmap row $rows {string length [lindex $row 0]}]]
+puts ""
+puts "clock gates: [llength $gates], registers below them through buffers, wire as $wire_kind"
+puts "levels are buffers from the gate's output to a register, insertion delay is the register clock arrival in ns"
+group_heading gate
+foreach row $rows {
+  puts [group_line [lindex $row 1] [lindex $row 0] [lindex $row 2]]
+}
+
+# ungated, port and all registers, counted from clk
+set port_registers {}
+foreach pin [port_register_clock_pins] {
+  set name [plain_name [$pin instance]]
+  if {![dict exists $path_of $name]} {
+    utl::error FLW 956 "port register $name is not among the register clock pins"
+  }
+  lappend port_registers $name
+}
+set ungated [expr {[dict exists $registers_of ""] ? [dict get $registers_of ""] : {}}]
+set groups [list "ungated registers" $ungated "port registers" $port_registers "all registers" [dict keys $path_of]]
+puts ""
+puts "register groups, levels are clock cells from clk to a register"
+group_heading group
+foreach {label members} $groups {
+  set cells [lsort -unique [concat {*}[lmap name $members {dict get $path_of $name}]]]
+  set figures [group_figures $label $members $cells [lmap name $members {llength [dict get $path_of $name]}] \
+    [nets_below [concat [list ""] $cells]] ""]
+  puts [group_line $label - $figures]
+}
+
+# macro chains
+puts ""
+puts "macro clock chains, stages are clock cells from clk, wire from the root buffer's output, which the chains share"
+puts [format "%-36s %6s %9s %9s %9s" macro stages "wire um" "slow ns" "fast ns"]
+if {![llength $macro_pins]} {
+  utl::error FLW 957 "no macro clock pins found"
+}
+set macros [lsort -dictionary -index 0 [lmap pin $macro_pins {list [plain_name [$pin instance]] $pin}]]
+foreach {macro pin} [concat {*}$macros] {
+  set cells {}
+  set above [dict get $driver_of_pin [plain_name $pin]]
+  while {$above ne ""} {
+    lappend cells $above
+    set above [dict get $parent_of $above]
+  }
+  set wire 0
+  foreach net [nets_below $cells] {
+    incr wire [dict get $wire_of $net]
+  }
+  set times {}
+  foreach corner {slow fast} {
+    set time [clock_arrival $pin $corner]
+    if {$time eq ""} {
+      utl::error FLW 952 "no clock arrival at [plain_name $pin] at the $corner corner"
+    }
+    lappend times $time
+  }
+  puts [format "%-36s %6d %9.1f %9.3f %9.3f" $macro [llength $cells] [expr {$wire / double($dbu)}] {*}$times]
+}
+
+# top tree, from clk down to the gates and the ungated registers
+set top_cells {}
+set top_gates {}
+set pending [dict get $children ""]
+while {[llength $pending]} {
+  set name [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set role [lindex [dict get $roles $name] 0]
+  if {$role eq "gate"} {
+    lappend top_gates $name
+    continue
+  }
+  if {$role in {chain load}} {
+    continue
+  }
+  lappend top_cells $name
+  if {[dict exists $children $name]} {
+    lappend pending {*}[dict get $children $name]
+  }
+}
+if {![llength $top_gates] || ![llength $ungated]} {
+  utl::error FLW 958 "the top tree reaches [llength $top_gates] gates and [llength $ungated] ungated registers"
+}
+
+set served {}
+foreach name [dict keys $path_of] {
+  foreach cell [dict get $path_of $name] {
+    dict set served $cell 1
+  }
+}
+set idle {}
+foreach name $top_cells {
+  if {![dict exists $served $name]} {
+    lappend idle $name
+  }
+}
+
+set gates_at {}
+set ungated_at {}
+foreach gate $top_gates {
+  dict incr gates_at [dict get $cell_level $gate]
+}
+foreach name $ungated {
+  dict incr ungated_at [dict get $level_of [dict get $clock_pin_of $name]]
+}
+set levels [lsort -integer -unique [concat [dict keys $gates_at] [dict keys $ungated_at]]]
+set wire 0
+foreach net [nets_below [concat [list ""] $top_cells]] {
+  incr wire [dict get $wire_of $net]
+}
+puts ""
+puts [format "top tree: %d buffers, %d of them above no gate or register, %d gates and %d ungated registers at %d to %d levels from clk" \
+  [llength $top_cells] [llength $idle] [llength $top_gates] [llength $ungated] \
+  [lindex $levels 0] [lindex $levels end]]
+puts [format "top tree wire: %.1f um, the clock port's net included (%s)" [expr {$wire / double($dbu)}] $wire_kind]
+foreach name $idle {
+  puts "  above no gate or register: $name ([[[sta::sta_to_db_inst [lindex [dict get $roles $name] 1]] getMaster] getName])"
+}
+foreach corner {slow fast} {
+  set times {}
+  foreach gate $top_gates {
+    set pin [get_pins -of_objects [lindex [dict get $roles $gate] 1] -filter "lib_pin_name == CLK"]
+    set time [clock_arrival $pin $corner]
+    if {$time eq ""} {
+      utl::error FLW 952 "no clock arrival at $gate/CLK at the $corner corner"
+    }
+    lappend times $time
+  }
+  puts [format "gate clock pins at %-4s min %.3f, mean %.3f, max %.3f ns" $corner {*}[span $times]]
+}
+puts "levels from clk to a gate's clock pin or an ungated register:"
+puts [format "  %6s %6s %8s" level gates ungated]
+foreach level $levels {
+  puts [format "  %6d %6d %8d" $level [expr {[dict exists $gates_at $level] ? [dict get $gates_at $level] : 0}] \
+    [expr {[dict exists $ungated_at $level] ? [dict get $ungated_at $level] : 0}]]
+}
+
+# spread gates
+set mixed {}
+set wide {}
+foreach row $rows {
+  lassign $row unit gate figures
+  if {[llength [dict get $figures units]] > 1} {
+    lappend mixed "$gate ([join [dict get $figures units] {, }])"
+  }
+  if {[dict get $figures width] + [dict get $figures height] > 400} {
+    lappend wide [format "%s (%.1f x %.1f um)" $gate [dict get $figures width] [dict get $figures height]]
+  }
+}
+puts ""
+puts [format "spread gates: %d of %d with registers in more than one unit, %d with a register box above 400 um half perimeter" \
+  [llength $mixed] [llength $rows] [llength $wide]]
+foreach line $mixed {
+  puts "  more than one unit: $line"
+}
+foreach line $wide {
+  puts "  above 400 um: $line"
+}
+
+# per-gate table for later analysis
+if {[info exists ::env(DBF_CLOCK_CSV)]} {
+  set file [open $::env(DBF_CLOCK_CSV) w]
+  puts $file [join {gate unit registers box_width_um box_height_um centroid_x_um centroid_y_um distance_um units unit_names
+    buffers levels_min levels_max wire_um wire_kind slow_min_ns slow_mean_ns slow_max_ns fast_min_ns fast_mean_ns fast_max_ns} ,]
+  foreach row $rows {
+    lassign $row unit gate figures
+    set fields [list $gate $unit [dict get $figures registers]]
+    foreach key {width height x y distance} {
+      lappend fields [format %.2f [dict get $figures $key]]
+    }
+    lappend fields [llength [dict get $figures units]] [join [dict get $figures units] " "] [dict get $figures buffers] \
+      {*}[dict get $figures levels] [format %.2f [dict get $figures wire]] [expr {$routed ? "routed" : "half perimeter"}]
+    foreach corner {slow fast} {
+      lappend fields {*}[lmap time [dict get $figures $corner] {format %.4f $time}]
+    }
+    puts $file [join [lmap field $fields {
+      if {[regexp {[,"]} $field]} {
+        string cat \" [string map {\" \"\"} $field] \"
+      } else {
+        set field
+      }
+    }] ,]
+  }
+  close $file
+  puts "per-gate table written to $::env(DBF_CLOCK_CSV)"
 }
