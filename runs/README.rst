@@ -8,34 +8,35 @@ standard-cell area without fill, with the utilization of the core by cells and
 macros in brackets. Figures of a run with a sign-off are sign-off's own. Where no whole sign-off
 ran, DRC is the detailed router's count.
 
-=====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
-run    stage reached        WNS (ns)   TNS      hold     overflow  DRC       antenna    area (um2)             record
-=====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
-T1     synthesis, 4 and 8                                                                                      `trial-synthesis.rst`_
-T2     placement, 4 lanes   +0.145     0        -0.28                                   516,034 (54.3%)        `trial-placement.rst`_
-T3     clock tree (trial)   +0.05      0        +0.03                                                          `clock-tree.rst`_
-1      GDS, sign-off        -0.886     -18.94   +0.002   0         0         0          575,533 (57.4%)        `run-1.rst`_
-2      GDS, timing only     -0.291     -1.168   -0.055   0         0         0          579,858 (57.6%)        `run-2.rst`_
-3      GDS, sign-off        -0.355     -1.521   +0.012   0         0         0          582,618 (57.8%)        `run-3.rst`_
-4      GDS, sign-off        +0.024     0        +0.057   0         0         0          587,359 (58.0%)        `run-4.rst`_
-5      stopped at routing                                                                                      `run-4.rst`_
-6      stopped at routing                                                                                      `run-4.rst`_
-7      GDS, timing only     -0.651     -16.5    +0.056   0         0         0          590,919 (58.2%)        `run-7.rst`_
-E4     ECO on run 4         +0.031     0        +0.061   0         0         0          587,413 (58.0%)        `eco-run4.rst`_
-8      GDS, timing only     +0.551     0        +0.023   0         0         0          620,543 (59.8%)        `run-8.rst`_
-9      GDS, timing only     +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
-R1     release, sign-off    +0.734     0        +0.087   0         0         0          594,566 (58.4%)        README
-H1     hand-off views, R1                                                                                      `handoff-models.rst`_
-R2     release 1.0.1        +0.737     0        +0.086   0         0         0          594,615 (58.4%)        `release-1.0.1.rst`_
-H2     hand-off views, R2                                                                                      `handoff-models.rst`_
-P1     power baseline, R2                                                                                      `power-baseline.rst`_
-C1     clock tree, trial    +0.556     0        +0.032   0         0         0          562,531 (56.7%)        `clock-power-trials.rst`_
-C2     clock tree, trial                                                                                       `clock-power-trials.rst`_
-C3     clock tree, trial    +0.649     0        +0.045   0         0         0          556,335 (56.4%)        `clock-power-trials.rst`_
-10     GDS, sign-off        +0.235     0        +0.019   0         0         0          556,476 (56.4%)        `clock-power-trials.rst`_
-11     record, 1.1          +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
-R3     release 1.1          +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
-=====  ===================  =========  =======  =======  ========  ========  =========  =====================  ==================================
+=====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
+run    stage reached           WNS (ns)   TNS      hold     overflow  DRC       antenna    area (um2)             record
+=====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
+T1     synthesis, 4 and 8                                                                                         `trial-synthesis.rst`_
+T2     placement, 4 lanes      +0.145     0        -0.28                                   516,034 (54.3%)        `trial-placement.rst`_
+T3     clock tree (trial)      +0.05      0        +0.03                                                          `clock-tree.rst`_
+1      GDS, sign-off           -0.886     -18.94   +0.002   0         0         0          575,533 (57.4%)        `run-1.rst`_
+2      GDS, timing only        -0.291     -1.168   -0.055   0         0         0          579,858 (57.6%)        `run-2.rst`_
+3      GDS, sign-off           -0.355     -1.521   +0.012   0         0         0          582,618 (57.8%)        `run-3.rst`_
+4      GDS, sign-off           +0.024     0        +0.057   0         0         0          587,359 (58.0%)        `run-4.rst`_
+5      stopped at routing                                                                                         `run-4.rst`_
+6      stopped at routing                                                                                         `run-4.rst`_
+7      GDS, timing only        -0.651     -16.5    +0.056   0         0         0          590,919 (58.2%)        `run-7.rst`_
+E4     ECO on run 4            +0.031     0        +0.061   0         0         0          587,413 (58.0%)        `eco-run4.rst`_
+8      GDS, timing only        +0.551     0        +0.023   0         0         0          620,543 (59.8%)        `run-8.rst`_
+9      GDS, timing only        +0.734     0        +0.087   0         0         0          594,566 (58.4%)        `run-9.rst`_
+R1     release, sign-off       +0.734     0        +0.087   0         0         0          594,566 (58.4%)        README
+H1     hand-off views, R1                                                                                         `handoff-models.rst`_
+R2     release 1.0.1           +0.737     0        +0.086   0         0         0          594,615 (58.4%)        `release-1.0.1.rst`_
+H2     hand-off views, R2                                                                                         `handoff-models.rst`_
+P1     power baseline, R2                                                                                         `power-baseline.rst`_
+C1     clock tree, trial       +0.556     0        +0.032   0         0         0          562,531 (56.7%)        `clock-power-trials.rst`_
+C2     clock tree, trial                                                                                          `clock-power-trials.rst`_
+C3     clock tree, trial       +0.649     0        +0.045   0         0         0          556,335 (56.4%)        `clock-power-trials.rst`_
+10     GDS, sign-off           +0.235     0        +0.019   0         0         0          556,476 (56.4%)        `clock-power-trials.rst`_
+11     record, 1.1             +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
+R3     release 1.1             +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
+K1     clock tree report, 1.1                                                                                     `clock-tree-1.1.rst`_
+=====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
 .. _trial-placement.rst: trial-placement.rst
@@ -53,3 +54,4 @@ R3     release 1.1          +0.235     0        +0.019   0         0         0  
 .. _power-baseline.rst: power-baseline.rst
 .. _clock-power-trials.rst: clock-power-trials.rst
 .. _release-1.1.rst: release-1.1.rst
+.. _clock-tree-1.1.rst: clock-tree-1.1.rst
