@@ -145,7 +145,7 @@ $(OUT)/eco.odb: $(STAMPS)/eco
 		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
-	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|instances|antenna|port)" $(ECO_WORK)/eco.log
+	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
 	cp $(ECO_WORK)/eco.def $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(OUT)/eco.gds

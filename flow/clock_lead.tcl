@@ -16,6 +16,11 @@ proc clock_arrival {pin corner} {
   return $latest
 }
 
+# the timer's pin of a database pin
+proc timer_pin {term} {
+  return [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
 proc is_buffer {cell} {
   set master [get_property $cell ref_name]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -121,13 +126,13 @@ proc register_mean_arrival {corner} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# A late register is hung from the nearest net up its branch that the clock
-# reaches at least lift before the mean at the slow corner, or else from the
-# earliest net on the branch if that gains the lift. The branch is climbed
-# through buffers alone, so the register stays behind the same clock gate. A
-# register within 100 um of the new net's driver joins that net, and one
-# farther away takes an sg13g2_buf_4 beside it. Returns the nets that changed.
-proc hang_port_register {pin mean lift name} {
+# A late clock pin is hung from the nearest net up its branch that the clock
+# reaches by limit at the slow corner, or else from the earliest net on the
+# branch if that gains at least least. The branch is climbed through buffers
+# alone, so a register stays behind the same clock gate. A pin within reach
+# of the new net's driver joins that net, and one farther away takes an
+# sg13g2_buf_4 beside it. Returns the nets that changed.
+proc hang_clock_pin {pin limit least reach name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set term [sta::sta_to_db_pin $pin]
@@ -148,23 +153,23 @@ proc hang_port_register {pin mean lift name} {
       break
     }
     set net [[$driver findITerm A] getNet]
-    set time [clock_arrival [get_pins [$driver getName]/A] slow]
+    set time [clock_arrival [timer_pin [$driver findITerm A]] slow]
     set loads [llength [lsearch -all [lmap load [$net getITerms] {$load isInputSignal}] 1]]
     if {$time eq "" || $loads >= 8} {
       continue
     }
-    if {$time <= $mean - $lift} {
+    if {$time <= $limit} {
       set target $net
     } elseif {$time < $earliest_time} {
       set earliest $net
       set earliest_time $time
     }
   }
-  if {$target eq "" && $earliest ne "" && $earliest_time <= $arrival - $lift} {
+  if {$target eq "" && $earliest ne "" && $earliest_time <= $arrival - $least} {
     set target $earliest
   }
   if {$target eq ""} {
-    utl::report [format "port register %s at %.3f ns: no earlier net on its branch" [get_full_name $pin] $arrival]
+    utl::report [format "clock pin %s at %.3f ns: no earlier net on its branch" [get_full_name $pin] $arrival]
     return {}
   }
 
@@ -181,7 +186,7 @@ proc hang_port_register {pin mean lift name} {
     set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
   }
   $term disconnect
-  if {$distance < 100} {
+  if {$distance < $reach} {
     $term connect $target
     set touched [list $old $target]
     set how "joined"
@@ -197,9 +202,151 @@ proc hang_port_register {pin mean lift name} {
     set touched [list $old $target $branch]
     set how "hung from"
   }
-  utl::report [format "port register %s at %.3f ns against a mean of %.3f ns: %s %s, %.0f um away" \
-    [get_full_name $pin] $arrival $mean $how [$target getName] $distance]
+  utl::report [format "clock pin %s at %.3f ns: %s %s, %.0f um away" \
+    [get_full_name $pin] $arrival $how [$target getName] $distance]
   return $touched
+}
+
+# a register on a port path is hung so that it arrives lift before the mean
+proc hang_port_register {pin mean lift name} {
+  return [hang_clock_pin $pin [expr {$mean - $lift}] $lift 100 $name]
+}
+
+# A buffer of the clock network whose registers have all been hung from
+# earlier nets drives nothing but still switches. Such buffers are removed with
+# their nets, up the branch. Returns the nets that lost a load and still stand.
+proc remove_unloaded_clock_buffers {} {
+  set block [ord::get_db_block]
+  set touched {}
+  set found 1
+  while {$found} {
+    set unloaded {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+      }
+      set driver ""
+      set loads 0
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } elseif {[$term isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver ne "" && $loads == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        lappend unloaded [list $driver $net]
+      }
+    }
+    set found [llength $unloaded]
+    foreach pair $unloaded {
+      lassign $pair driver net
+      set input [[$driver findITerm A] getNet]
+      utl::report "clock buffer [$driver getName] drives nothing: removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if {$input ne "NULL"} {
+        dict set touched [$input getName] 1
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# clock groups
+# the registers of a clock gate or of an ungated group, by the gate's or the
+# group buffer's name: {root pin, register clock pins}
+proc group_roots {} {
+  set roots {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+      lappend roots [$inst findITerm CLK]
+    } elseif {[string match dbf_free_clock_*_buffer [$inst getName]]} {
+      lappend roots [$inst findITerm A]
+    }
+  }
+  return $roots
+}
+
+proc group_clock_pins {root} {
+  set pins {}
+  set nets [list [[[$root getInst] getFirstOutput] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend pins [timer_pin $term]
+      }
+    }
+  }
+  return $pins
+}
+
+proc group_means {groups} {
+  sta::redirect_string_begin
+  report_worst_slack -max
+  sta::redirect_string_end
+  set means {}
+  dict for {name group} $groups {
+    set pins [lindex $group 1]
+    set times [lmap pin $pins {clock_arrival $pin slow}]
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+proc report_groups {means stage} {
+  set values [lsort -real [dict values $means]]
+  utl::report [format "clock groups %s: %d, means from %.3f to %.3f ns, median %.3f ns at slow" $stage \
+    [llength $values] [lindex $values 0] [lindex $values end] [lindex $values [expr {[llength $values] / 2}]]]
+  set order [lsort -real -stride 2 -index 1 $means]
+  foreach {name mean} [concat [lrange $order 0 5] [lrange $order end-5 end]] {
+    utl::report [format "  %-50s %.3f ns" $name $mean]
+  }
+}
+
+proc clock_groups {} {
+  set groups {}
+  foreach root [group_roots] {
+    set pins [group_clock_pins $root]
+    if {[llength $pins]} {
+      dict set groups [[$root getInst] getName] [list $root $pins]
+    }
+  }
+  return $groups
+}
+
+# stages sg13g2_buf_2 in front of a root pin, beside it
+proc pad_clock_pin {term stages name} {
+  set block [ord::get_db_block]
+  lassign [[$term getInst] getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set input [$term getNet]
+    set net [odb::dbNet_create $block ${name}_$stage]
+    $net setSigType CLOCK
+    $term disconnect
+    $term connect $net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_${stage}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+  }
 }
 
 # spread of the port registers' arrivals about the mean of all registers

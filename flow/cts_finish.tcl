@@ -17,93 +17,61 @@ proc add_buffer {master name x y input output} {
   return $inst
 }
 
-# clock leaves
-# a subtree root with more than eight loads is over the Liberty fanout limit, and a
-# leaf whose registers lie far apart sees too much slew at its far end. Such a net
-# is split in halves across its longer side until each part has at most eight
-# loads within 120 um, and each part gets a copy of the buffer at its centre.
-set leaf_span [expr {120 * $dbu}]
+# group balance
+# The groups (the registers of a clock gate or of an ungated group) differ in
+# depth and wire, so their mean arrivals at the slow corner spread over about
+# 0.7 ns once the tree is built. They are balanced on the timer to the 80th
+# percentile of the means: a group more than 0.08 ns later is hung from an
+# earlier net up the top tree, and an earlier one gets sg13g2_buf_2 stages in
+# front of its root, until its mean lies within 0.08 ns of the target.
+set_propagated_clock [all_clocks]
+set groups [clock_groups]
+global_connect
+estimate_parasitics -placement
+set means [group_means $groups]
+report_groups $means "before"
+set values [lsort -real [dict values $means]]
+set target [lindex $values [expr {int([llength $values] * 0.8)}]]
 
-proc leaf_parts {loads span} {
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= 8 && $width + $height <= $span} {
-    return [list $loads]
+set hung 0
+dict for {name mean} $means {
+  if {$mean > $target + 0.08} {
+    set root [timer_pin [lindex [dict get $groups $name] 0]]
+    set arrival [clock_arrival $root slow]
+    if {[llength [hang_clock_pin $root [expr {$arrival - ($mean - $target)}] 0.08 300 dbf_group_clock_$hung]]} {
+      incr hung
+    }
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [leaf_parts [lrange $sorted 0 [expr {$half - 1}]] $span] [leaf_parts [lrange $sorted $half end] $span]]
 }
+remove_unloaded_clock_buffers
+global_connect
+estimate_parasitics -placement
+set means [group_means $groups]
+report_groups $means "after hanging $hung"
 
-# a copy of a buffer adds a load to the net above it, so the nets are searched
-# again until nothing is split
-for {set pass 0} {$pass < 4} {incr pass} {
-  set split_nets 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+set padded 0
+set padded_groups 0
+set stage_delay 0.12
+for {set pass 0} {$pass < 3} {incr pass} {
+  set added 0
+  dict for {name mean} $means {
+    set stages [expr {int(($target - $mean) / $stage_delay + 0.5)}]
+    if {$mean >= $target - 0.08 || $stages < 1} {
       continue
     }
-    set driver ""
-    set loads {}
-    set leaf 1
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      } elseif {[$term isInputSignal]} {
-        lassign [[$term getInst] getLocation] x y
-        lappend loads [list $x $y $term]
-        if {[[$term getMTerm] getName] ne "CLK"} {
-          set leaf 0
-        }
-      }
-    }
-    if {$driver eq "" || [llength $loads] < 2} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set master [[$buffer getMaster] getName]
-    if {![string match sg13g2_buf_* $master]} {
-      continue
-    }
-    set parts [leaf_parts $loads [expr {$leaf ? $leaf_span : 1e12}]]
-    if {[llength $parts] == 1} {
-      continue
-    }
-    set part 0
-    foreach members $parts {
-      set x [expr {round(([tcl::mathop::+ {*}[lmap load $members {lindex $load 0}]]) / double([llength $members]))}]
-      set y [expr {round(([tcl::mathop::+ {*}[lmap load $members {lindex $load 1}]]) / double([llength $members]))}]
-      if {$part == 0} {
-        if {$leaf} {
-          $buffer setLocation $x $y
-        }
-      } else {
-        # a net split again in a later pass already has parts of these numbers
-        set suffix $part
-        while {[$block findNet "[$net getName]_part$suffix"] ne "NULL" || [$block findInst "[$buffer getName]_part$suffix"] ne "NULL"} {
-          incr suffix
-        }
-        set branch [odb::dbNet_create $block "[$net getName]_part$suffix"]
-        $branch setSigType CLOCK
-        add_buffer $master "[$buffer getName]_part$suffix" $x $y [[$buffer findITerm A] getNet] $branch
-        foreach load $members {
-          set term [lindex $load 2]
-          $term disconnect
-          $term connect $branch
-        }
-      }
-      incr part
-    }
-    incr split_nets
-    utl::report "clock net [$net getName]: [llength $loads] loads in [llength $parts] parts"
+    pad_clock_pin [lindex [dict get $groups $name] 0] $stages dbf_group_pad_[incr padded_groups]
+    incr padded $stages
+    incr added
   }
-  utl::report "clock nets split in pass $pass: $split_nets"
-  if {$split_nets == 0} {
+  if {!$added} {
     break
   }
+  global_connect
+  estimate_parasitics -placement
+  set means [group_means $groups]
+  report_groups $means "after padding pass $pass"
 }
+utl::report "clock groups hung from earlier nets: $hung, padding stages: $padded"
 
 # macro clock tree
 # a root buffer beside the clock pin drives a chain of buffers to each macro, with
@@ -171,14 +139,14 @@ global_connect
 # early macro clock
 # the register tree is delayed at its root, one buffer at a time, until every
 # macro leads its earliest neighbour register by the margin at both corners. The
-# aim is 0.3 ns (slow) and 0.15 ns (fast) above the specification's 0.8 and 0.4,
-# since the routed chain to the farthest macro came out that much slower than
-# this placement estimate in run 4.
+# aim is 0.3 ns (slow) and 0.22 ns (fast) above the specification's 0.8 and 0.4,
+# since the routed chain to the farthest macro came out up to 0.26 ns (slow)
+# and 0.14 ns (fast) slower than this placement estimate (run 4, release 1.1).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set lead_slow 1.1
-set lead_fast 0.55
+set lead_fast 0.62
 for {set step 0} {$step < 16} {incr step} {
   set worst_slow 99
   set worst_fast 99
@@ -256,6 +224,7 @@ foreach pin [port_register_clock_pins] {
     incr hung
   }
 }
+remove_unloaded_clock_buffers
 global_connect
 estimate_parasitics -placement
 utl::report "port registers hung from earlier nets: $hung"

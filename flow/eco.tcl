@@ -165,17 +165,87 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# group balance
+# Routing moves the groups that the tree step balanced, since clock nets
+# detour around the macros: in the first routed build of this tree the groups'
+# means came out 0.70 ns apart at the slow corner, with those west of the
+# corner-turn banks the latest. With sign-off's parasitics, each group's mean
+# is brought within 0.08 ns of the median of the means, in stages of about
+# 0.12 ns over up to four passes. A later group first loses padding stages in front
+# of its root, and is hung from an earlier net once it has none. An earlier
+# group gets more stages. The edited nets take their placement estimate, the
+# rest keep the extracted parasitics.
+proc reestimate {touched work} {
+  global_connect
+  estimate_parasitics -placement
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner [file join $work routed_$corner.spef]
+  }
+  est::set_parasitics_src placement
+  set block [ord::get_db_block]
+  estimate_nets [lmap name [lsort -unique $touched] {expr {[$block findNet $name] ne "NULL" ? [sta::find_net $name] : [continue]}}]
+}
+
+set groups [clock_groups]
+set means [group_means $groups]
+report_groups $means "routed"
+set values [lsort -real [dict values $means]]
+set target [lindex $values [expr {[llength $values] / 2}]]
+set touched {}
+set group_edits 0
+set stage_delay 0.12
+for {set pass 0} {$pass < 4} {incr pass} {
+  set edits 0
+  dict for {name mean} $means {
+    set term [lindex [dict get $groups $name] 0]
+    set stages [expr {max(1, int(abs($mean - $target) / $stage_delay))}]
+    if {abs($mean - $target) <= 0.08} {
+      continue
+    }
+    if {$mean < $target} {
+      lappend touched [[$term getNet] getName]
+      pad_clock_pin $term $stages eco_group_pad_[incr group_edits]
+      incr edits
+      continue
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match *group_pad* [[$driver getInst] getName]]} {
+        break
+      }
+      set input [[[$driver getInst] findITerm A] getNet]
+      lappend touched [[$term getNet] getName] [$input getName]
+      $term disconnect
+      $term connect $input
+      incr edits
+    }
+    if {$stage == 0} {
+      set root [timer_pin $term]
+      set arrival [clock_arrival $root slow]
+      set changed [hang_clock_pin $root [expr {$arrival - ($mean - $target)}] 0.08 300 eco_group_clock_[incr group_edits]]
+      lappend touched {*}[lmap net $changed {$net getName}]
+      incr edits [llength $changed]
+    }
+  }
+  if {!$edits} {
+    break
+  }
+  lappend touched {*}[lmap net [remove_unloaded_clock_buffers] {$net getName}]
+  reestimate $touched $work
+  set means [group_means $groups]
+  report_groups $means "after balance pass $pass"
+}
+
 # port registers
 # Routing moves the arrivals that the tree step balanced, so a register on a
 # port path that the clock now reaches more than 0.3 ns after the registers'
 # mean at the slow corner (derated, as read here) is hung from an earlier net
-# of its branch again. This comes first, because the resizer refuses to repair
-# after edits made outside it (EST-0104) until every net is estimated again:
-# the nets are estimated, sign-off's parasitics read again, and the changed
-# nets take their placement estimate.
+# of its branch again. The clock edits come first, because the resizer refuses
+# to repair after edits made outside it (EST-0104) until every net is
+# estimated again: the nets are estimated, sign-off's parasitics read again,
+# and the changed nets take their placement estimate.
 set mean [register_mean_arrival slow]
 report_port_registers $mean "before"
-set touched {}
 set hung 0
 foreach pin [port_register_clock_pins] {
   set arrival [clock_arrival $pin slow]
@@ -184,18 +254,13 @@ foreach pin [port_register_clock_pins] {
   }
   set changed [hang_port_register $pin $mean 0.2 eco_port_clock_$hung]
   if {[llength $changed]} {
-    lappend touched {*}$changed
+    lappend touched {*}[lmap net $changed {$net getName}]
     incr hung
   }
 }
-if {[llength $touched]} {
-  global_connect
-  estimate_parasitics -placement
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner [file join $work routed_$corner.spef]
-  }
-  est::set_parasitics_src placement
-  estimate_nets [lmap net [lsort -unique $touched] {sta::find_net [$net getName]}]
+lappend touched {*}[lmap net [remove_unloaded_clock_buffers] {$net getName}]
+if {$hung} {
+  reestimate $touched $work
   report_port_registers [register_mean_arrival slow] "after hanging $hung"
 }
 
@@ -308,7 +373,7 @@ if {[sta::worst_slack_scene [scene slow] max] < 0} {
 # only while setup keeps 0.1 ns; repair takes the rest. With the smaller clock
 # buffers the branches differ more at the slow corner than at the fast one, and
 # a scan path between two gated branches came out 6 ps from missing there.
-set hold_margin 0.03
+set hold_margin 0.08
 set hold_scenes {slow typ fast}
 set missed [lmap path [find_timing_paths -path_delay min -scenes $hold_scenes -slack_max $hold_margin -group_path_count 10000 -endpoint_path_count 1] {
   get_property $path endpoint

@@ -33,6 +33,14 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
     }
   }
 
+  # clock wires
+  # The platform's clock wire figure (2.5 ohm/um) is a generic one, while the
+  # tree's long nets route on Metal3 to Metal5 at the extraction's 0.44 ohm/um.
+  # In release 1.1 the branches with the longest wires came out up to 0.6 ns
+  # earlier after routing than the tree step's estimate had them, which
+  # doubled the skew that the tree step had balanced.
+  set_wire_rc -corner $corner -clock -resistance 4.4e-4 -capacitance [expr {1.448e-4 * $factor}]
+
   # via resistance
   # sign-off extracts 20 ohm a cut from Via1 to Via4, ten times the platform's
   # figure, and a long net climbs to Metal4 or Metal5 and back

@@ -67,3 +67,16 @@ reason = "outside reset pin, released through dbf_reset_sync"
 
 [power]
 mode = "func"
+
+# release 1.2 targets that sign-off measures
+[[goal]]
+figure = "power_mw"
+max = 40.644
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.5
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
