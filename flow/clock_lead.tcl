@@ -214,7 +214,9 @@ proc hang_port_register {pin mean lift name} {
 
 # A buffer of the clock network whose registers have all been hung from
 # earlier nets drives nothing but still switches. Such buffers are removed with
-# their nets, up the branch. Returns the nets that lost a load and still stand.
+# their nets, up the branch. A cell without an output (an antenna diode that
+# global routing put on the net) is no load: it goes with the net. Returns the
+# nets that lost a load and still stand.
 proc remove_unloaded_clock_buffers {} {
   set block [ord::get_db_block]
   set touched {}
@@ -227,22 +229,30 @@ proc remove_unloaded_clock_buffers {} {
       }
       set driver ""
       set loads 0
+      set diodes {}
       foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
           set driver [$term getInst]
         } elseif {[$term isInputSignal]} {
-          incr loads
+          if {![llength [lsearch -all [lmap pin [[$term getInst] getITerms] {$pin isOutputSignal}] 1]]} {
+            lappend diodes [$term getInst]
+          } else {
+            incr loads
+          }
         }
       }
       if {$driver ne "" && $loads == 0 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        lappend unloaded [list $driver $net]
+        lappend unloaded [list $driver $net $diodes]
       }
     }
     set found [llength $unloaded]
-    foreach pair $unloaded {
-      lassign $pair driver net
+    foreach entry $unloaded {
+      lassign $entry driver net diodes
       set input [[$driver findITerm A] getNet]
       utl::report "clock buffer [$driver getName] drives nothing: removed"
+      foreach diode $diodes {
+        odb::dbInst_destroy $diode
+      }
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
       if {$input ne "NULL"} {

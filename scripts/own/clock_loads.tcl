@@ -62,7 +62,8 @@ if {![dict size $cells]} {
 
 # Dummy loads from the tree builder (clkload*) are load cells with their output
 # left open by design, so they are counted as loads and never as drivers. One
-# whose output is connected is checked like any other clock cell.
+# whose output is connected is checked like any other clock cell. A cell with
+# no output at all, such as an antenna diode, takes no clock and is no load.
 set dummy_loads 0
 set faults {}
 set names {}
@@ -86,7 +87,8 @@ dict for {name entry} $cells {
     } else {
       set loads 0
       foreach term [$net getITerms] {
-        if {[$term getId] != [$output getId] && [$term isInputSignal]} {
+        if {[$term getId] != [$output getId] && [$term isInputSignal] &&
+            [llength [lsearch -all [lmap pin [[$term getInst] getITerms] {$pin isOutputSignal}] 1]]} {
           incr loads
         }
       }
