@@ -215,8 +215,10 @@ proc hang_port_register {pin mean lift name} {
 # A buffer of the clock network whose registers have all been hung from
 # earlier nets drives nothing but still switches. Such buffers are removed with
 # their nets, up the branch. A cell without an output (an antenna diode that
-# global routing put on the net) is no load: it goes with the net. Returns the
-# nets that lost a load and still stand.
+# global routing put on the net) is no load, and moves to the net above. The
+# diode is kept, because the global router's antenna repair still holds it and
+# crashed once it was destroyed. Returns the nets that lost a load and still
+# stand.
 proc remove_unloaded_clock_buffers {} {
   set block [ord::get_db_block]
   set touched {}
@@ -251,7 +253,12 @@ proc remove_unloaded_clock_buffers {} {
       set input [[$driver findITerm A] getNet]
       utl::report "clock buffer [$driver getName] drives nothing: removed"
       foreach diode $diodes {
-        odb::dbInst_destroy $diode
+        foreach term [$diode getITerms] {
+          if {[$term getNet] eq $net} {
+            $term disconnect
+            $term connect $input
+          }
+        }
       }
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $net
