@@ -4,16 +4,16 @@ dbf,bench_idle_end_ns,324774
 dbf,bench_idle_start_ns,260008
 dbf,bench_load_end_ns,260008
 dbf,bench_load_start_ns,13690
-dbf,cell_area_um2,556547
+dbf,cell_area_um2,538904
 dbf,core_area_um2,1.90924e+06
 dbf,die_area_um2,1.97396e+06
 dbf,excepted_endpoints,6
 dbf,exceptions,5
-dbf,hold_slack_ns,0.018911
+dbf,hold_slack_ns,0.055581
 dbf,max_delays_ns,7.52
 dbf,period_ns,7.52
-dbf,power_mw,40.6442
-dbf,setup_slack_ns,0.23456
+dbf,power_mw,38.1104
+dbf,setup_slack_ns,0.798449
 dbf,synth_cells,31011
 dbf,timed_endpoints,15880
-dbf,wire_length_um,1.44989e+06
+dbf,wire_length_um,1.39355e+06
