@@ -1,4 +1,5 @@
-# usage: python3 scripts/layout_image.py [--highlight REGEX] DEF PNG LEF [LEF ...]
+# usage: python3 scripts/layout_image.py [--highlight REGEX] [--mark REGEX] DEF PNG LEF [LEF ...]
+# --highlight takes instance names, --mark master names
 import re
 import sys
 
@@ -7,8 +8,12 @@ import klayout.lay as lay
 
 arguments = sys.argv[1:]
 highlight = None
-if arguments[0] == "--highlight":
-    highlight = re.compile(arguments[1])
+mark = None
+while arguments[0] in ("--highlight", "--mark"):
+    if arguments[0] == "--highlight":
+        highlight = re.compile(arguments[1])
+    else:
+        mark = re.compile(arguments[1])
     arguments = arguments[2:]
 design, picture, lefs = arguments[0], arguments[1], arguments[2:]
 
@@ -31,7 +36,7 @@ pins = re.search(r"PINS \d+ ;(.*?)END PINS", text, re.S).group(1)
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("dbf")
-names = ["die", "macro", "cell", "pin", "highlight"]
+names = ["die", "macro", "cell", "pin", "highlight", "mark"]
 layers = {name: layout.layer(number, 0) for number, name in enumerate(names, 1)}
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
@@ -53,7 +58,10 @@ for match in re.finditer(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)
     is_macro = master.startswith("RM_")
     kind = "macro" if is_macro else "cell"
     drawn = box
-    if highlight and highlight.search(name):
+    if mark and mark.search(master):
+        kind = "mark"
+        drawn = box.enlarged(6.0, 6.0)
+    elif highlight and highlight.search(name):
         kind = "highlight"
         drawn = box.enlarged(3.0, 3.0)
     top.shapes(layers[kind]).insert(drawn)
@@ -79,7 +87,7 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
 styles = {"die": (0x000000, 0xffffff, 1), "macro": (0x404040, 0xa0a0a0, 0), "cell": (0x2050a0, 0x2050a0, 0),
-          "pin": (0xd02020, 0xd02020, 0), "highlight": (0xe08000, 0xe08000, 0)}
+          "pin": (0xd02020, 0xd02020, 0), "highlight": (0xe08000, 0xe08000, 0), "mark": (0x108010, 0x108010, 0)}
 for number, name in enumerate(names, 1):
     frame, fill, dither = styles[name]
     properties = lay.LayerPropertiesNode()
