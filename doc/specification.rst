@@ -431,53 +431,165 @@ registers.
 Clock tree
 ----------
 
-The tree is built in three parts. The seven macros' clock pins are taken off
-the clock net before clock tree synthesis, so the tree builder balances only
-the registers and the clock gates. Each clock gate drives a subtree of its own,
-so every gate stands at the root of its branch. After the tree is built, each
-macro is fed from the root by a chain of buffers with the same number of stages
-for every macro, and delay buffers at the root of the register tree add
-latency until every macro leads each register around it by the margins below.
-A register around a macro is one that drives a macro input or takes its read
-data.
+The clock tree is built by the flow's own scripts at the tree step, and the
+tool's tree builder is not run. It has four parts:
+
+- a top tree from the clock port to every clock gate and every group of
+  ungated registers,
+- a subtree below each gate and each group,
+- a chain of buffers from the root to each of the seven macros,
+- delay buffers at the root of the register tree, which set the macro clock
+  lead.
+
+The groups are balanced on the timer once the tree is built and again on the
+routed database. The tree builder's tree of release 1.1 had 1,431 buffers
+and 126 dummy loads for 3,437 registers behind 85 clock gates, a
+separate H-tree below every gate and one across the die for the 167 ungated
+registers, a buffer every 100 um, 11 to 17 levels, 148 mm of clock wire and
+38.3 pF at the typical corner, and 1.55 ns of skew across registers at the
+slow corner. Its figures, gate by gate, are in the run record of the 1.1
+clock tree (run K1).
+
+Plan
+~~~~
+
+Each decision is listed with the figure of the 1.1 tree that called for it,
+its expected effect and its risk. The trials behind it were judged at the
+tree step with the power report and the clock tree report (run record of the
+clock tree trials).
+
+==========================  ===============================  ==========================  ==========================
+decision                    cause in the 1.1 figures         expected effect             risk
+==========================  ===============================  ==========================  ==========================
+gates stay where placed,    every gate within 133 um of      none needed                 none
+none cloned                 the centre of its registers;
+                            no gate's registers in more
+                            than one unit, and the 38 wide
+                            boxes are single regions
+gates of one enable not     62 enables for 85 gates; four    merging them saved          a netlist change for
+merged                      small gates lie near a larger    0.01 mW (trial D10)         nothing measurable
+                            gate of their enable
+ungated registers in 15     167 ungated registers on one     each group built and        none
+groups of at most 32        tree 15 levels deep across the   balanced like a gated one;
+within 250 um               die; its west branch held the    port registers at the mean
+                            latest registers (3.85 ns)       by construction
+top tree of halves, equal   the gates stood 6 to 16 cells    64 buffers, seven cells     long upper nets; checked
+depth, at most four sinks   down a 205-buffer top tree and   from the port to every      by slew and by the
+a leaf                      were reached from 1.46 to        gate or group               balance after routing
+                            2.83 ns (routed, slow)
+subtree leaves of at most   the Liberty fanout limit of 8    about 430 leaves at least;  clock pin slew: 105 ps at
+eight within 100 um,        holds on clock nets; 1,226       767 subtree buffers         the tree step against 150
+sg13g2_buf_2                buffers below the gates          against 1,226               (limit at the typical
+                                                                                         corner)
+branches of at most eight,  H-trees of two-way branches      one to three buffers below  wide branches on one
+sg13g2_buf_8 over 150 um,   and a buffer every 100 um        the gate for every group    buffer
+sg13g2_buf_4 below
+balance on the timer to     the tree builder's delay         group means within 0.08 ns  padding costs power
+the 80th percentile of the  buffers left the groups 0.75 ns  of the target; 109 padding  (about 0.2 mW)
+group means                 apart at the tree step           stages
+clock wires estimated at    the branches with long wires     the tree step's balance     none; the ECO balance
+0.44 ohm/um                 came out up to 0.6 ns earlier    holds after routing         corrects what remains
+                            after routing than estimated
+balance again in the ECO    detours around the macros move   skew across registers       the edited nets take a
+stage, extracted            the groups after routing         within 0.73 ns at slow      placement estimate
+                                                                                         until sign-off
+port registers not hung     0.68 ns late, hung at two        within 0.13 ns of the mean  none; the steps stay as a
+                            stages in 1.1                    at the tree step            guard and hang none
+macro lead aim 1.1 ns       0.437 ns at the fast corner      at least 0.45 ns at fast    slow lead higher than
+(slow) and 0.62 ns (fast)   against 0.4, with an aim of                                  needed (1.59 ns)
+                            0.55 ns
+hold repair to 0.08 ns in   +0.019 ns at the fast corner     at least +0.05 ns at every  more hold cells than with
+the ECO stage               with a margin of 0.03 ns         corner and in scan shift    the smaller margin
+==========================  ===============================  ==========================  ==========================
+
+Levels
+~~~~~~
+
+From the clock port a register is reached through the delay buffers of the
+macro lead, seven cells of the top tree, the padding stages of its group, its
+gate and one to three buffers below it. Each buffer's size follows from what
+it drives:
+
+=====================================  ==============  ===================================
+stage                                  cell            drives
+=====================================  ==============  ===================================
+macro lead delay, at the port          sg13g2_buf_4    the next delay buffer or the trunk
+top tree trunk, at the port            sg13g2_buf_8    the top tree's root
+top tree, net over 400 um              sg13g2_buf_8    two halves, or four gates or groups
+top tree, net up to 400 um             sg13g2_buf_4    the same
+padding stage                          sg13g2_buf_2    one gate or group buffer
+ungated group                          sg13g2_buf_8    up to eight branches or leaves
+gate root, beside the gate             sg13g2_buf_8    up to eight branches or leaves
+branch over 150 um                     sg13g2_buf_8    up to eight branches or leaves
+branch up to 150 um                    sg13g2_buf_4    the same
+leaf                                   sg13g2_buf_2    up to eight registers within 100 um
+=====================================  ==============  ===================================
+
+A leaf is clustered from the register farthest from the centre of those left,
+which takes its nearest neighbours while they fit in eight and 100 um (half
+perimeter). Every register of a group sits the same number of buffers below
+its gate. A gate whose registers fit in one leaf drives that leaf directly.
+
+Balance
+~~~~~~~
+
+At the tree step, with the placement estimate at the slow corner, each group's
+mean arrival is brought within 0.08 ns of the 80th percentile of the means. A
+later group's root is hung from an earlier net of the top tree, joining it
+directly within 300 um of its driver and through an sg13g2_buf_4 beyond, and
+an earlier group gets sg13g2_buf_2 stages in front of its root. Balancing to
+the median instead hung 44 groups from far nets in place of 14 and left the
+means 0.45 ns apart in place of 0.26 (trials D3 and D4). The estimate takes
+clock wires at 0.44 ohm/um, the extracted figure of the routing layers, where
+the platform's figure of 2.5 ohm/um made the long branches of the 1.1 tree
+look up to 0.6 ns slower than they were after routing.
+
+Routing still moves the groups, because clock nets detour around the macros,
+so the ECO stage balances them again with sign-off's parasitics: each group's
+mean is brought within 0.08 ns of the median. A later group first loses
+padding stages and is hung from an earlier net once it has none, and an
+earlier one gets more stages. A buffer left without loads by either step is
+removed with its net, and an antenna diode on that net moves to the net
+above, because the global router's antenna repair still holds it.
+
+Registers on port paths must lie within 0.5 ns of the registers' mean clock
+arrival at every corner, because the port budgets count from that mean. With
+the groups balanced they lie within 0.13 ns of it at the tree step. A port
+register more than 0.15 ns after the mean at the tree step, or 0.3 ns in the
+ECO stage, would be hung from an earlier net of its own branch.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+Each macro is fed from a root buffer beside the clock port by a chain of
+sg13g2_buf_4 with the same number of stages for every macro and at most
+400 um between them. The macros then see about the same latency, made of
+buffer delay that scales between corners as the register tree does. Delay
+buffers at the root of the register tree then add latency until every macro
+leads each register around it by the aim. A register around a macro is one
+that drives a macro input or takes its read data.
 
 The lead is sized from the macros' input hold. The largest DIN hold at the
 slow corner is 1.09 ns at the expected slews, of which a lead of 0.8 ns leaves
 0.29 ns to the register's clock-to-output and the path delay, and at the fast
-corner 0.41 ns of hold leaves 0.01 ns at a lead of 0.4 ns. The flow sets the
-lead from placement estimates and aims 0.3 ns (slow) and 0.15 ns (fast) above
-the margins, because the routed chain to the farthest macro came out 0.26 ns
-and 0.14 ns slower than its estimate (run 4). The lead is then measured on the
-routed database with sign-off's extracted parasitics. A lead of 0.8 ns gives that time to the read path, whose DOUT register
-then has 7.52 - 5.55 + 0.8 - 0.23 = 2.54 ns less its setup at the slow corner
-with the derate, and takes it from the paths into the macros, which have
-7.52 - 0.8 - 0.65 - 0.23 = 5.84 ns after the launching register at most.
+corner 0.41 ns of hold leaves 0.01 ns at a lead of 0.4 ns. The aim is 1.1 ns
+(slow) and 0.62 ns (fast) on the placement estimate, because the routed chain
+to the farthest macro came out up to 0.26 ns (slow) and 0.14 ns (fast) slower
+than its estimate (run 4, release 1.1). The lead is measured on the routed
+database with sign-off's extracted parasitics. A lead of 0.8 ns gives that
+time to the read path, whose DOUT register then has 7.52 - 5.55 + 0.8 - 0.23
+= 2.54 ns less its setup at the slow corner with the derate, and takes it from
+the paths into the macros, which have 7.52 - 0.8 - 0.65 - 0.23 = 5.84 ns after
+the launching register at most.
 
-The fanout of every clock net is at most 8, which is the kit's Liberty limit.
-After the tree is built, a net with more loads, or a leaf whose registers
-spread over more than 120 um (half perimeter), is split in halves across its
-longer side, each half behind a copy of its buffer. A leaf that spread its
-registers far apart gave 163 ps of clock slew at the typical corner (run 4),
-over the 150 ps limit.
+Hold repair
+~~~~~~~~~~~
 
-Every tree buffer is an sg13g2_buf_4, both in the branches and in the buffers
-that drive the registers. A leaf carries at most eight register clock pins
-(24 fF) and the wire of a 60 um cluster, which an sg13g2_buf_4 drives well
-inside the slew limit. Up to release 1.0.1 the tree builder chose its own
-buffers and took sg13g2_buf_16 for all of them, which held the worst clock pin
-to 57 ps but cost 39% of the standard-cell power under load (Power section).
-
-Registers on port paths must lie within 0.5 ns of the registers' mean clock
-arrival at every corner, because the port budgets count from that mean. The
-smaller buffers make the tree slower and its branches less even, and the
-ungated registers of the input stage, on the deepest branch, came out up to
-0.66 ns late. After the tree is built, a port register that arrives more than
-0.15 ns after the mean (placement estimate, slow corner) is therefore hung
-from an earlier net of its own branch, through an sg13g2_buf_4 beside it. The
-branch is climbed through buffers alone, so the register stays behind its own
-clock gate. The ECO stage does the same on the routed database with sign-off's
-parasitics for every port register more than 0.3 ns late, and a register
-within 100 um of the earlier net's driver joins that net without a buffer.
+The ECO stage repairs hold at all three corners to 0.08 ns on the extracted
+parasitics, where 1.1 repaired to 0.03 ns and met +0.019 ns at sign-off. With
+the skew across registers back near that of release 1.0.1 (0.73 ns, 270 hold
+cells), about 300 hold cells were expected. The record run has 182,
+because the skew came out at 0.314 ns.
 
 Power
 -----
@@ -515,9 +627,9 @@ tree or at the leaves      the longest wires                     leaves), 11.3 m
 buffer spacing and         1,419 tree buffers for 3,437          about 1% (100 um        port register spread grew    not taken
 cluster diameter           registers and 85 gates, 439 of them   cluster diameter and    by 0.19 ns at the tree step
                            with two loads and 144 with one       200 um spacing)
-depth below the clock      every clock gate drives an H-tree     not tried               the tree builder balances    not taken in 1.1
-gates                      of its own, two to five levels deep                           the gated branches; a tree
-                                                                                         of the project's own needs
+depth below the clock      every clock gate drives an H-tree     9.46 to 6.64 mW with    the tree builder balances    taken in 1.2, with the
+gates                      of its own, two to five levels deep   the tree of release     the gated branches; a tree   balance on the timer
+                                                                 1.2 (trial D11)         of the project's own needs   (Clock tree)
                                                                                          its own balancing
 delay buffers for the      3 sg13g2_buf_4 at the register root,  none                    macro clock lead             no lever; the slower
 macro clock lead           0.04 mW                                                                                    tree needs none
@@ -546,6 +658,12 @@ earlier net at the tree step and again in the ECO stage (Clock tree section).
 Hold repair adds more cells than before, because the branches differ more in
 delay, and the register clock pins see up to 129 ps at the typical corner
 against 57 before, within the 150 ps limit.
+
+Release 1.2 built the tree to the plan in the Clock tree section, with leaves
+of sg13g2_buf_2 and about a third fewer clock cells than 1.1. The clock
+network under load at the typical corner fell from 9.36 to 6.575 mW, and
+sign-off's workload power from 40.64 to 38.110 mW, while the skew across
+registers fell from 1.55 to 0.314 ns and no register is hung on its own.
 
 Performance
 -----------
