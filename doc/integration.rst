@@ -73,19 +73,19 @@ reach the pin at least as fast.
 The hand-off check (verification manual, Own checks) places each model in a
 top of its own and compares the worst slack through every port with flat
 timing of the block, at the slow, typical and fast corners. Top minus flat,
-where a negative figure is pessimistic (release 1.1 views, release run):
+where a negative figure is pessimistic (release 1.2 views, release run):
 
-=======  =====================  =====================
-corner   setup                  hold
-=======  =====================  =====================
-slow     -0.030 to +0.004 ns    -0.043 to -0.009 ns
-typ      -0.015 to +0.004 ns    -0.031 to -0.007 ns
-fast     -0.006 to +0.004 ns    -0.024 to -0.006 ns
-=======  =====================  =====================
+======  ===================  ===================
+corner  setup                hold
+======  ===================  ===================
+slow    -0.050 to +0.012 ns  -0.042 to -0.010 ns
+typ     -0.029 to +0.012 ns  -0.026 to -0.010 ns
+fast    -0.017 to +0.012 ns  -0.019 to -0.010 ns
+======  ===================  ===================
 
-No hold check against the models is optimistic at any corner. Release 1.0.1's
-views, compared the same way, gave -0.056 to -0.010 ns of hold at the slow
-corner and were not optimistic either.
+No hold check against the models is optimistic at any corner. The views of
+releases 1.0.1 and 1.1, compared the same way, gave -0.056 to -0.010 ns and
+-0.043 to -0.009 ns of hold at the slow corner and were not optimistic either.
 
 The models of release 1.0 took an ideal edge at ``clk``, which left their
 register tree 0.08 ns early at the slow corner, and their clock-to-output arcs
@@ -134,14 +134,14 @@ register near the mean of the tree, which the SoC cannot name once the block
 is a Liberty cell. The hand-off SDC gives each delay against the clock edge at
 the ``clk`` pin instead, with that register's arrival at the corner added, so
 the SoC reads the file of the corner it times. The input budget of 3.0 ns of
-``s_axis_*`` is an input delay of 5.617 ns at the slow corner (release run).
+``s_axis_*`` is an input delay of 5.952 ns at the slow corner (release run).
 
 ``rst_n`` has no arc in the models. It is asserted asynchronously and
 released through the block's two-flop synchronizer, so the SoC need not time
 it against ``clk``. Inside the block the path from the pin to the synchronizer
 is bound by a ``set_max_delay`` of 7.52 ns that ignores clock latency, and
-flat timing meets it with 7.046 ns to spare at the slow corner and 7.338 ns at
-the fast one (release run). The
+flat timing met it with 7.046 ns to spare at the slow corner and 7.338 ns at
+the fast one in release 1.1, and the path does not pass the clock tree. The
 hand-off SDC declares ``rst_n`` false in place of that bound
 (``set_false_path -from [get_ports {rst_n}]``), and the SoC must declare the
 path to the ``rst_n`` pin of its instance false in the same way. A glitch on
@@ -188,7 +188,7 @@ Supplies
 The supply pins are the block's TopMetal1 stripes, VDD and VSS, which the SoC
 joins from TopMetal2. Metal5 stripes carry them down over every SRAM to its
 Metal4 supply pins, and Metal1 rails to the rows. With the supply applied at
-the TopMetal1 stripes, the static drop inside the block is 0.12% (1.4 mV) at the
+the TopMetal1 stripes, the static drop inside the block is 0.11% (1.3 mV) at the
 worst rail (release run, limit 3%). The SoC's grid above adds its own drop, so the
 3% of the specification is shared between the two levels.
 
@@ -196,25 +196,27 @@ Clock
 -----
 
 `clk` enters on the south edge and drives two trees. The register tree is
-built of sg13g2_buf_4 by the tree builder, with each clock gate at the root of
-its own branch. The seven SRAMs hang on a separate chain of buffers from a
-root beside the pin, so that they are clocked early: every SRAM's clock leads
-the earliest register around it by at least 0.8 ns at the slow corner and
-0.4 ns at the fast one (specification, Clock tree). Insertion delays from the
-`clk` pin (release run, extracted):
+built by the flow to the plan in the specification (Clock tree): a top tree
+of halves from the pin to every clock gate and every group of ungated
+registers, and below each of them a tree of at most eight loads a net, with
+the groups balanced on the timer. The seven SRAMs hang on a separate chain of
+buffers from a root beside the pin, so that they are clocked early: every
+SRAM's clock leads the earliest register around it by at least 0.8 ns at the
+slow corner and 0.4 ns at the fast one. Insertion delays from the `clk` pin
+(record run, extracted):
 
 =============================  ===============  ============  ===============
 arrival at                     slow             typical       fast
 =============================  ===============  ============  ===============
-registers, mean                2.69 ns          1.64 ns       1.07 ns
-SRAM clock pins                1.13 to 1.63 ns  not reported  0.44 to 0.61 ns
-least SRAM lead on registers   1.040 ns         not reported  0.437 ns
-port registers, from the mean  0.307 ns         0.176 ns      0.121 ns
+registers, mean                2.81 ns          1.74 ns       1.14 ns
+SRAM clock pins                0.92 to 1.39 ns  not reported  0.38 to 0.54 ns
+least SRAM lead on registers   1.403 ns         not reported  0.612 ns
+port registers, from the mean  0.135 ns         not reported  not reported
 =============================  ===============  ============  ===============
 
-The skew across all registers is 1.55 ns at the slow corner, against
-0.73 ns in release 1.0.1, because the smaller buffers make the branches
-differ more. Clock pin slew is at most 129 ps at the typical corner.
+The skew across all registers is 0.314 ns at the slow corner (1.55 ns in
+release 1.1, 0.73 ns in 1.0.1), and clock pin slew is at most 105.9 ps at the
+typical corner.
 
 Timing budgets
 --------------
@@ -290,21 +292,21 @@ configuration arrives. Standard cells are counted apart from the SRAMs, whose
 power is given beside them. The clock network is every cell whose output
 carries the clock: tree buffers, clock gates and the macro clock chains.
 
-=======  ========  ===================  =======  ===================  ================
-corner   load      of it clock network  idle     of it clock network  SRAMs under load
-=======  ========  ===================  =======  ===================  ================
-slow     36.36 mW  7.57 mW (20.8%)      3.18 mW  2.39 mW (75.2%)      7.38 mW
-typical  44.11 mW  9.36 mW (21.2%)      3.87 mW  2.91 mW (75.2%)      8.57 mW
-fast     54.21 mW  11.48 mW (21.2%)     4.67 mW  3.50 mW (74.9%)      11.33 mW
-=======  ========  ===================  =======  ===================  ================
+=======  =========  ===================  ========  ===================  ================
+corner   load       of it clock network  idle      of it clock network  SRAMs under load
+=======  =========  ===================  ========  ===================  ================
+slow     33.830 mW  5.342 mW (15.8%)     2.812 mW  2.032 mW (72.3%)     7.382 mW
+typical  40.986 mW  6.575 mW (16.0%)     3.456 mW  2.504 mW (72.5%)     8.571 mW
+fast     50.478 mW  7.990 mW (15.8%)     4.192 mW  3.020 mW (72.0%)     11.333 mW
+=======  =========  ===================  ========  ===================  ================
 
 The idle-to-load ratio of standard-cell power, as the idle-ratio check takes
-it with an ideal clock, is 8.81% at the slow corner, 8.82% at the typical one
-and 8.58% at the fast one (limit 15% at each corner). Between frames every
+it with an ideal clock, is 8.38% at the slow corner, 8.47% at the typical one
+and 8.29% at the fast one (limit 15% at each corner). Between frames every
 pipeline clock gate is closed, so what is left at idle is the clock tree up to
-the gates, the few ungated registers and leakage. Sign-off reads 40.644 mW for
-the whole workload run at the typical corner, SRAMs included, of which 7.871
-mW in the clock network, against 52.442 mW and 19.678 mW for release 1.0.1.
+the gates, the few ungated registers and leakage. Sign-off reads 38.110 mW for
+the whole workload run at the typical corner, SRAMs included, of which
+5.603 mW in the clock network, against 40.644 mW and 7.871 mW for release 1.1.
 
 Open items
 ----------
@@ -320,7 +322,7 @@ limits of what was checked stand:
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the kit provides.
 - The kit's antenna deck in its stricter form, which counts a driver only
-  from the layer that joins it, lists 36 standard-cell input gates between
+  from the layer that joins it, lists 39 standard-cell input gates between
   cumulative ratios of 150 and 190.6 against 200, and no SRAM input from 150
   (release run). The flow's own antenna check reads those gates below 200 as
   well. On the GDS of release 1.0 the deck had marked three SRAM inputs above
@@ -330,11 +332,6 @@ limits of what was checked stand:
   now adds.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).
-- Hold slack is +0.019 ns at the fast corner and +0.024 ns at the slow one
-  (release 1.0.1: +0.086 and +0.259), and the least SRAM clock lead at the
-  fast corner is 0.437 ns against 0.4. The smaller clock buffers make the
-  tree's branches differ more, so the SoC's own hold margin at the block's
-  ports should not count on more than the models give.
-- Two clock tree buffers drive nothing, because every register on their
-  leaves was hung from an earlier net (run record of release 1.1). They
-  switch with the clock and take 8.4 uW together at the typical corner.
+- Hold slack is +0.056 ns at the fast corner and in scan shift,
+  against the 0.05 ns that release 1.2 set out to keep. The SoC's own hold
+  margin at the block's ports should not count on more than the models give.

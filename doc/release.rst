@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of `dbf` is built from commit ec85030, and its records and
+documents follow in the commits after it. It is a drop-in replacement for
+release 1.1 whose clock tree is built to a plan, with the skew and the timing
+margins that the smaller tree of 1.1 had given up. The RTL, the netlist's
+function, the outline, the pins and the LEF abstract are those of 1.0.1 and
+1.1. ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+ec85030 ended ``SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`` with every own check passing, and wrote
+runs/signoff.csv. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout
+of commit 4eca3e5, which carries that record, rebuilt the block from RTL with
+an identical netlist (``eco.v`` equal byte for byte) and ended ``SIGNOFF PASS
+dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults`` with the
+recorded figures met and every own check passing, at the same figures (61
+minutes at eight threads). runs/release-1.2.rst is the run record.
+
+What changed
+~~~~~~~~~~~~
+
+- The tree step builds the clock tree itself and no longer runs the tool's
+  tree builder: ungated registers in 15 groups, a subtree of at most eight
+  loads a net below every gate and group, with sg13g2_buf_2 leaves, and a
+  top tree of halves at the same depth to every gate and group
+  (specification, Clock tree).
+- The groups are balanced on the timer at the tree step and again in the ECO
+  stage on the extracted parasitics, by padding stages or by hanging a
+  group's root from an earlier net. No register is hung on its own.
+- Clock wires are estimated at the extraction's 0.44 ohm/um, where the
+  platform's figure (2.5 ohm/um) made long branches look slow at the tree
+  step.
+- The ECO stage repairs hold to 0.08 ns at every corner, and a clock buffer
+  left without loads is removed. The own check ``clock_loads.sh`` fails on
+  any clock cell that drives nothing.
+- The clock tree report gives every gate's registers, their box and centre,
+  the subtree's buffers, levels and wire and its insertion delay, and the
+  same for the ungated and port registers, the macro chains and the top tree.
+- Sign-off holds the power, setup and hold targets as goals.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL (frozen at commit 78a20e7), the bench and its cases, the
+constraints, the floorplan, the power grid, the pins, the macro clock chains
+and the abstract, which ``make handoff`` found equal to that of release
+1.0.1. Placement up to the clock tree is that of 1.1 (the same database).
+Every clock gate of the RTL is kept.
+
+Figures
+~~~~~~~
+
+===================================  ====================================  ===============================
+figure                               release run                           release 1.1
+===================================  ====================================  ===============================
+workload power, sign-off             38.110 mW                             40.644 mW
+clock network, load window, typical  6.575 mW                              9.362 mW
+skew across registers, slow          0.314 ns                              1.549 ns
+setup slack, slow / typical / fast   +0.798 / +2.124 / +2.606 ns           +0.235 / +1.883 / +2.452 ns
+hold slack, slow / typical / fast    +0.220 / +0.106 / +0.056 ns           +0.024 / +0.044 / +0.019 ns
+scan shift hold                      +0.056 ns                             +0.019 ns
+port register skew, clock pin slew   0.135 ns, 105.9 ps at typical         0.307 ns, 129 ps
+macro clock lead, slow and fast      1.403 ns, 0.612 ns                    1.040 ns, 0.437 ns
+clock cells without loads            none                                  two buffers
+static IR drop                       0.11%                                 0.07%
+idle-to-load ratio                   8.38% / 8.47% / 8.29%                 8.81% / 8.82% / 8.58%
+cells                                31,011 synthesized, 37,781 placed     31,011, 38,804
+clock network cells                  1,103                                 1,678
+hold cells                           182                                   540
+outline, utilization                 1,720.74 x 1,147.16 um, 55.5% routed  the same, 56.4%
+DRC, LVS                             0 markers, clean                      the same
+antenna, stricter deck               no gate from 200, worst 190.6         no gate from 200, worst 190.6
+hand-off models against flat timing  worst 0.050 ns, none optimistic       worst 0.043 ns, none optimistic
+===================================  ====================================  ===============================
+
+The idle ratios are at the slow, typical and fast corners.
+
+Rebuilding
+~~~~~~~~~~
+
+Each release is rebuilt from a clean checkout of its commit with ``make
+signoff SIGNOFF_ARGS=--release``, which compares its figures with the
+runs/signoff.csv of that commit:
+
+=======  ========  ===================================================
+release  commit    record in that commit
+=======  ========  ===================================================
+1.0      1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
+1.0.1    5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
+1.1      ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
+1.2      4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
+=======  ========  ===================================================
+
 Release 1.1
 -----------
 
@@ -70,21 +163,6 @@ hand-off models against flat timing   worst 0.043 ns, none optimistic       wors
 The idle ratios are at the slow, typical and fast corners. Hold margins and the
 fast macro clock lead are smaller than in 1.0.1, and two tree buffers drive
 nothing (run record, What stands).
-
-Rebuilding
-~~~~~~~~~~
-
-Each release is rebuilt from a clean checkout of its commit with ``make
-signoff SIGNOFF_ARGS=--release``, which compares its figures with the
-runs/signoff.csv of that commit:
-
-=======  ========  ===================================================
-release  commit    record in that commit
-=======  ========  ===================================================
-1.0      1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
-1.0.1    5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
-1.1      ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
-=======  ========  ===================================================
 
 Release 1.0.1
 -------------

@@ -36,6 +36,12 @@ C3     clock tree, trial       +0.649     0        +0.045   0         0         
 11     record, 1.1             +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
 R3     release 1.1             +0.235     0        +0.019   0         0         0          556,547 (56.4%)        `release-1.1.rst`_
 K1     clock tree report, 1.1                                                                                     `clock-tree-1.1.rst`_
+D1-11  clock tree, trials                                                                                         `clock-tree-trials.rst`_
+12     GDS, timing only        +0.594     0        +0.081   0         0         0          542,966 (55.7%)        `clock-tree-trials.rst`_
+13     record, 1.2, rejected   +0.798     0        +0.056   0         0         0          538,928 (55.5%)        `release-1.2.rst`_
+14     stopped in the ECO                                                                                         `release-1.2.rst`_
+15     record, 1.2             +0.798     0        +0.056   0         0         0          538,904 (55.5%)        `release-1.2.rst`_
+R4     release 1.2             +0.798     0        +0.056   0         0         0          538,904 (55.5%)        `release-1.2.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -55,3 +61,5 @@ K1     clock tree report, 1.1                                                   
 .. _clock-power-trials.rst: clock-power-trials.rst
 .. _release-1.1.rst: release-1.1.rst
 .. _clock-tree-1.1.rst: clock-tree-1.1.rst
+.. _clock-tree-trials.rst: clock-tree-trials.rst
+.. _release-1.2.rst: release-1.2.rst
