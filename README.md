@@ -158,7 +158,7 @@ KLayout and Python 3 with NumPy.
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
 | `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs) into build/dbf/eco.odb and eco.gds |
-| `make signoff` | every stage as needed, then `signoff run signoff/dbf.toml`, the hand-off views and the own checks (63 minutes from a clean checkout) |
+| `make signoff` | every stage as needed, then `signoff run signoff/dbf.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads, release 1.2) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
 | `make power-report REPORT_DB=... [REPORT_VIEWS=DIR]` | power of the workload's load and idle windows at three corners, by group (clock network and its parts, registers, logic, hold cells, diodes, SRAMs) and by unit, from a gate-level run of the database's netlist; without `REPORT_VIEWS` the parasitics are estimated (`REPORT_ESTIMATE=placement` or `global_routing`), so a database from before routing serves too (5 minutes) |
 | `make clock-tree-report REPORT_DB=... [REPORT_VIEWS=DIR]` | clock buffers and gates by cell size, levels from `clk` to the register clock pins, clock wire by layer, clock net capacitance, clock pin slew at typical, insertion delay and skew at the slow and fast corners, and a table of every clock gate's registers and subtree, the ungated and port registers, the macro chains and the top tree |
