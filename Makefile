@@ -1,28 +1,38 @@
-LANES ?= 4
+# DESIGN is dbf (four lanes) or dbf8 (the eight-lane derivative, a top module
+# around dbf with its own outline)
+DESIGN ?= dbf
+LANES = 4
 NUM_CORES = 8
 export TMPDIR = /tmp
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-
-ifeq ($(LANES),4)
-OUT = build/dbf
+ifeq ($(DESIGN),dbf8)
+DESIGN_FILE = designs/dbf8.json
+FLOW_SETTINGS = flow/config.mk flow/dbf8.mk
+OUT = build/dbf8
+WORK = build/flow/work-dbf8
+FLOW_LOGS = build/flow/dbf8
 else
-OUT = build/flow/lanes$(LANES)
+DESIGN_FILE = design.json
+FLOW_SETTINGS = flow/config.mk
+OUT = build/dbf
+WORK = build/flow/work-lanes4
+FLOW_LOGS = build/flow
 endif
-WORK = build/flow/work-lanes$(LANES)
-RESULTS = $(WORK)/results/ihp-sg13g2/dbf/base
-LOGS = $(WORK)/logs/ihp-sg13g2/dbf/base
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+RESULTS = $(WORK)/results/ihp-sg13g2/$(DESIGN)/base
+LOGS = $(WORK)/logs/ihp-sg13g2/$(DESIGN)/base
 STAMPS = $(WORK)/stamps
 KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+	DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_SETTINGS)) PROJECT_ROOT=$(CURDIR) \
 	RTL_FILES="$(RTL_FILES)" LANES=$(LANES) WORK_HOME=$(CURDIR)/$(WORK) NUM_CORES=$(NUM_CORES)
 
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all synth floorplan place cts grt route final eco clock-report path-report clock-tree-report power-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+.PHONY: all sram-views synth floorplan place cts grt route final eco clock-report path-report congestion-map clock-tree-report power-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
@@ -40,27 +50,29 @@ build/flow/lib/%.lib: $(KIT)/lib/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
+sram-views: $(MACRO_LIBS)
+
 # synthesis
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/config.mk constraints/dbf_func.sdc,LANES=$(LANES))
+	$(call stamp,$(RTL_FILES) $(FLOW_SETTINGS) constraints/dbf_func.sdc,LANES=$(LANES))
 
 $(OUT)/synth.v: $(STAMPS)/synth $(MACRO_LIBS)
-	$(if $(strip $(RTL_FILES)),,$(error design.json lists no RTL files))
+	$(if $(strip $(RTL_FILES)),,$(error $(DESIGN_FILE) lists no RTL files))
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@mkdir -p $(@D)
 	cp $(RESULTS)/1_2_yosys.v $@
 
 synth: $(OUT)/synth.v
 
-# cells by unit at both legal lane counts
+# cells by unit of dbf and dbf8
 count-cells:
-	$(MAKE) synth LANES=4
-	$(MAKE) synth LANES=8
-	tclsh scripts/count_cells.tcl build/dbf/synth.v build/flow/lanes8/synth.v
+	$(MAKE) synth DESIGN=dbf
+	$(MAKE) synth DESIGN=dbf8
+	tclsh scripts/count_cells.tcl build/dbf/synth.v build/dbf8/synth.v
 
 # floorplan, macros, pins, scan replacement and power grid
 $(STAMPS)/floorplan: $(OUT)/synth.v FORCE
-	$(call stamp,$(OUT)/synth.v flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/synth.v $(FLOW_SETTINGS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/tracks.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/floorplan.odb: $(STAMPS)/floorplan
 	$(ORFS) do-floorplan
@@ -70,7 +82,7 @@ floorplan: $(OUT)/floorplan.odb
 
 # placement, scan stitching and setup repair
 $(STAMPS)/place: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb $(FLOW_SETTINGS) flow/placement_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/placed.odb: $(STAMPS)/place
 	$(ORFS) do-place
@@ -81,7 +93,7 @@ place: $(OUT)/placed.odb
 
 # clock tree, early macro clocks, and repair with the SDC read again
 $(STAMPS)/cts: $(OUT)/placed.odb FORCE
-	$(call stamp,$(OUT)/placed.odb flow/config.mk flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/placed.odb $(FLOW_SETTINGS) flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/cts.odb: $(STAMPS)/cts
 	$(ORFS) do-cts
@@ -127,8 +139,8 @@ final: $(OUT)/final.odb
 # engineering change on the routed database
 # sign-off's parasitics are extracted from the routed database in a session of
 # their own, because extraction drops the router's patches from the wires
-ECO_WORK = build/flow/eco
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/dbf/eco
+ECO_WORK = $(FLOW_LOGS)/eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/$(DESIGN)/eco
 ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 	DBF_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -138,7 +150,7 @@ $(STAMPS)/eco: $(OUT)/final.odb FORCE
 	$(call stamp,$(OUT)/final.odb flow/eco.tcl flow/sram_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
-	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/dbf/eco
+	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
 	echo 'read_db $(OUT)/final.odb; source flow/signoff_parasitics.tcl; write_signoff_parasitics $(ECO_WORK)/routed.spef $(ECO_WORK)/routed' | \
 		$(ECO_ENV) $(OPENROAD) > $(ECO_WORK)/extract.log 2>&1 || { cat $(ECO_WORK)/extract.log; exit 1; }
 	$(ECO_ENV) DBF_ODB=$(OUT)/final.odb DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) \
@@ -158,7 +170,7 @@ eco: $(OUT)/eco.odb
 SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MACRO_LIBS))
 FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MACRO_LIBS))
 OPENROAD = openroad -exit -no_init -threads 4
-CHECKS = build/flow/checks
+CHECKS = $(FLOW_LOGS)/checks
 
 define check_placed
 	$(3) DBF_ODB=$(OUT)/placed.odb DBF_SDC=$(2) DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
@@ -216,12 +228,18 @@ clock-tree-report: $(REPORT_DB) $(MACRO_LIBS)
 		$(OPENROAD) scripts/report_clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 || { cat $(CHECKS)/clock_tree.log; exit 1; }
 	cat $(CHECKS)/clock_tree.log
 
+# routing demand against capacity from the global router's map and guides
+congestion-map: $(OUT)/grt.odb
+	@mkdir -p $(CHECKS)
+	openroad -python -no_splash -no_init scripts/congestion_map.py --png $(CHECKS)/congestion.png \
+		$(RESULTS)/5_1_grt.odb $(RESULTS)/route.guide
+
 # the workload's load and idle windows by group and unit at three corners
 power-report: $(REPORT_DB)
-	scripts/power_report.sh --odb $(REPORT_DB) $(if $(REPORT_VIEWS),--views $(REPORT_VIEWS),--estimate $(REPORT_ESTIMATE))
+	scripts/power_report.sh --design $(DESIGN) --odb $(REPORT_DB) $(if $(REPORT_VIEWS),--views $(REPORT_VIEWS),--estimate $(REPORT_ESTIMATE))
 
 # flow slack at global routing beside sign-off's, on sign-off's ten worst setup endpoints
-SIGNOFF_OUT ?= build/signoff/dbf
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 CORRELATION_PARASITICS ?= flow/parasitics.tcl
 CORRELATION_ENV = PLATFORM_DIR=$(KIT) DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 	DBF_PARASITICS=$(CORRELATION_PARASITICS) DBF_SIGNOFF=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C
@@ -236,35 +254,35 @@ correlation:
 	cat $(CHECKS)/correlation.log $(CHECKS)/correlation_placed.log
 
 early: $(OUT)/placed.odb
-	signoff run signoff/dbf.toml --early $(OUT)/placed.odb --out build/flow/early -j 4
+	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(FLOW_LOGS)/early -j 4
 
 ci-flow: check-placed check-floorplan early
 
 # whole sign-off run and the project's own checks
-# the run takes hours, so its log and the own checks' logs stay in build/flow/signoff
+# the run takes hours, so its log and the own checks' logs stay in $(FLOW_LOGS)/signoff
 SIGNOFF_ARGS ?=
 
 define own_check
-if [ -e scripts/own/$(1) ]; then ./scripts/own/$(1) $(2) > build/flow/signoff/$(1).log 2>&1 || status=1; echo "$(1): $$(tail -n 1 build/flow/signoff/$(1).log)"; fi;
+if [ -e scripts/own/$(1) ]; then ./scripts/own/$(1) --design $(DESIGN) $(2) > $(FLOW_LOGS)/signoff/$(1).log 2>&1 || status=1; echo "$(1): $$(tail -n 1 $(FLOW_LOGS)/signoff/$(1).log)"; fi;
 endef
 
 signoff: $(OUT)/eco.odb
-	@mkdir -p build/flow/signoff
+	@mkdir -p $(FLOW_LOGS)/signoff
 	status=0; \
-	signoff run signoff/dbf.toml -j 8 -D build=$(OUT) $(SIGNOFF_ARGS) > build/flow/signoff/run.log 2>&1 || status=1; \
-	tail -n 1 build/flow/signoff/run.log; \
-	make --no-print-directory check-floorplan > build/flow/signoff/check_floorplan.log 2>&1 || status=1; \
-	echo "check_floorplan: $$(tail -n 1 build/flow/signoff/check_floorplan.log)"; \
+	signoff run signoff/$(DESIGN).toml -j 8 -D build=$(OUT) $(SIGNOFF_ARGS) > $(FLOW_LOGS)/signoff/run.log 2>&1 || status=1; \
+	tail -n 1 $(FLOW_LOGS)/signoff/run.log; \
+	make --no-print-directory check-floorplan > $(FLOW_LOGS)/signoff/check_floorplan.log 2>&1 || status=1; \
+	echo "check_floorplan: $$(tail -n 1 $(FLOW_LOGS)/signoff/check_floorplan.log)"; \
 	$(call own_check,stall_phases.sh) \
 	$(call own_check,xcheck.sh) \
 	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \
-	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/dbf/parasitics) \
+	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/$(DESIGN)/parasitics) \
 	$(call own_check,clock_loads.sh,--odb $(OUT)/eco.odb) \
-	make --no-print-directory handoff > build/flow/signoff/handoff.log 2>&1 || status=1; \
-	echo "handoff: $$(tail -n 1 build/flow/signoff/handoff.log)"; \
+	make --no-print-directory handoff > $(FLOW_LOGS)/signoff/handoff.log 2>&1 || status=1; \
+	echo "handoff: $$(tail -n 1 $(FLOW_LOGS)/signoff/handoff.log)"; \
 	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/eco.odb) \
-	$(call own_check,antenna_strict.sh,--gds $(HANDOFF)/dbf.gds --odb $(OUT)/eco.odb --threads 4) \
+	$(call own_check,antenna_strict.sh,--gds $(HANDOFF)/$(DESIGN).gds --odb $(OUT)/eco.odb --threads 4) \
 	$(call own_check,power_ratio.sh,--odb $(OUT)/eco.odb --views $(HANDOFF)) \
 	exit $$status
 
@@ -285,16 +303,16 @@ endef
 
 # the abstract of the routed block before the ECO, which the ECO must leave as it was,
 # and that of release 1.0.1, which a later release must keep to stay a drop-in replacement
-FINAL_ABSTRACT = $(WORK)/handoff/dbf_final.lef
-RELEASE_ABSTRACT = signoff/reference/dbf_1.0.1.lef
+FINAL_ABSTRACT = $(WORK)/handoff/$(DESIGN)_final.lef
+RELEASE_ABSTRACT = $(if $(filter dbf,$(DESIGN)),signoff/reference/dbf_1.0.1.lef)
 
 handoff: $(OUT)/eco.odb $(OUT)/final.odb
 	@mkdir -p $(HANDOFF) $(dir $(FINAL_ABSTRACT))
-	cp $(OUT)/eco.gds $(HANDOFF)/dbf.gds
+	cp $(OUT)/eco.gds $(HANDOFF)/$(DESIGN).gds
 	$(call view,lef,,scripts/handoff_layout.tcl)
 	$(call view,lef_final,DBF_ODB=$(OUT)/final.odb DBF_LEF=$(FINAL_ABSTRACT),scripts/handoff_layout.tcl)
-	tclsh scripts/compare_abstracts.tcl $(FINAL_ABSTRACT) $(HANDOFF)/dbf.lef
-	tclsh scripts/compare_abstracts.tcl $(RELEASE_ABSTRACT) $(HANDOFF)/dbf.lef
+	tclsh scripts/compare_abstracts.tcl $(FINAL_ABSTRACT) $(HANDOFF)/$(DESIGN).lef
+	$(if $(RELEASE_ABSTRACT),tclsh scripts/compare_abstracts.tcl $(RELEASE_ABSTRACT) $(HANDOFF)/$(DESIGN).lef)
 	$(call view,netlist,DBF_LIBS="$(TYP_LIBS)",scripts/handoff_netlist.tcl)
 	$(foreach corner,slow typ fast,$(call view,$(corner),DBF_CORNER=$(corner) DBF_LIBS="$(CORNER_LIBS_$(corner))" \
 		DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1,scripts/handoff_corner.tcl))

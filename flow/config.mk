@@ -1,8 +1,8 @@
-export DESIGN_NAME = dbf
+export DESIGN_NAME ?= dbf
 export PLATFORM = ihp-sg13g2
 
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(PROJECT_ROOT)/$(file))
-export VERILOG_TOP_PARAMS = LANES $(LANES)
+export VERILOG_TOP_PARAMS ?= LANES $(LANES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dbf_func.sdc
 
 # the flow reads the functional SDC with scan_en and test_mode left free, so that
@@ -31,11 +31,11 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # floorplan
-export DBF_DIE_WIDTH = 1720.74
-export DBF_DIE_HEIGHT = 1147.16
+export DBF_DIE_WIDTH ?= 1720.74
+export DBF_DIE_HEIGHT ?= 1147.16
 export DBF_CORE_MARGIN = 10
 export DBF_MACRO_HALO = 10
-export DBF_PAIR_CHANNEL = 80
+export DBF_PAIR_CHANNEL ?= 80
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl

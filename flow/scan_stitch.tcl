@@ -1,6 +1,16 @@
 set block [ord::get_db_block]
 set chains $::env(DBF_SCAN_CHAINS)
 
+# placement regions
+# they steer global placement only, so that legalization, repair and the clock
+# tree put their cells where timing needs them
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {

@@ -1,0 +1,34 @@
+# the eight-lane derivative: the top module dbf8 around dbf with LANES = 8
+export DESIGN_NAME = dbf8
+export VERILOG_TOP_PARAMS =
+
+# outline
+# fixed once from the eight-lane trial at 53% starting utilization and 1.5 : 1,
+# so a later netlist moves only the utilization
+export DBF_DIE_WIDTH = 1872
+export DBF_DIE_HEIGHT = 1248
+
+# pair channels
+# at eight lanes the mouth of pair 1 also carries the input beats to the
+# configuration unit, and 80 um channels left global routing with overflow there
+export DBF_PAIR_CHANNEL = 90
+
+# stage reports
+# the stock per-stage timing reports are not read, and at this size each takes minutes
+export SKIP_REPORT_METRICS = 1
+
+# placement regions
+# global placement keeps each lane group under its coefficient macro and the
+# calibration between the CORDIC and the lane groups, and the regions are removed
+# after global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/placement_regions.tcl
+export DBF8_INPUT_STRIP = 100
+export DBF8_CORDIC_WIDTH = 250
+export DBF8_CALIBRATION_WIDTH = 450
+export DBF8_CALIBRATION_HEIGHT = 400
+
+# global routing
+# more rip-up rounds than the stock 30, for the crowded mouths of the pair channels
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+include $(PROJECT_ROOT)/flow/config.mk
