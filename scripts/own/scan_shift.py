@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# usage: scripts/own/scan_shift.py [--netlist FILE] [--fault scd|sce] [--chain N]
+# usage: scripts/own/scan_shift.py [--design NAME] [--netlist FILE] [--fault scd|sce] [--chain N]
 import argparse
+import json
 import os
 import re
 import shutil
@@ -11,7 +12,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import liberty_models
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), '..', '..'))
-OUT = os.path.join(ROOT, 'build', 'own', 'scan')
 CHAINS = 8
 PDK = os.environ.get('PDK_ROOT', '/nonexistent')
 STDCELL_LIB = f'{PDK}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib'
@@ -27,7 +27,8 @@ def fail(message):
 def run(command, log, timeout):
     with open(log, 'w') as handle:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout, cwd=OUT)
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,
+                                    cwd=os.path.dirname(log))
         except subprocess.TimeoutExpired:
             fail(f'{command[0]} timed out after {timeout} s, see {log}')
         except FileNotFoundError:
@@ -36,20 +37,28 @@ def run(command, log, timeout):
         fail(f'{command[0]} exit {result.returncode}, see {log}')
 
 
-def pick_netlist(given):
+def design_top(design):
+    path = 'design.json' if design == 'dbf' else f'designs/{design}.json'
+    if not os.path.exists(os.path.join(ROOT, path)):
+        fail(f'no {path} for design {design}')
+    with open(os.path.join(ROOT, path)) as handle:
+        return json.load(handle)['top']
+
+
+def pick_netlist(given, design, out):
     if given:
         return os.path.abspath(given), given
-    final = os.path.join(ROOT, 'build', 'dbf', 'final.v')
+    final = os.path.join(ROOT, 'build', design, 'final.v')
     if os.path.exists(final):
-        return final, 'build/dbf/final.v'
-    placed = os.path.join(ROOT, 'build', 'dbf', 'placed.odb')
+        return final, f'build/{design}/final.v'
+    placed = os.path.join(ROOT, 'build', design, 'placed.odb')
     if not os.path.exists(placed):
-        fail('neither build/dbf/final.v nor build/dbf/placed.odb exists')
-    script = os.path.join(OUT, 'write_netlist.tcl')
+        fail(f'neither build/{design}/final.v nor build/{design}/placed.odb exists')
+    script = os.path.join(out, 'write_netlist.tcl')
     with open(script, 'w') as handle:
-        handle.write(f'read_db {placed}\nwrite_verilog {OUT}/placed.v\n')
-    run(['openroad', '-exit', '-no_init', '-threads', '4', script], os.path.join(OUT, 'write_netlist.log'), 300)
-    return os.path.join(OUT, 'placed.v'), 'build/dbf/placed.odb'
+        handle.write(f'read_db {placed}\nwrite_verilog {out}/placed.v\n')
+    run(['openroad', '-exit', '-no_init', '-threads', '4', script], os.path.join(out, 'write_netlist.log'), 300)
+    return os.path.join(out, 'placed.v'), f'build/{design}/placed.odb'
 
 
 # netlist reading
@@ -187,19 +196,24 @@ def break_netlist(text, chains, kind, chain):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument('--design', default='dbf')
     parser.add_argument('--netlist')
     parser.add_argument('--fault', choices=['scd', 'sce'])
     parser.add_argument('--chain', type=int, default=3)
     options = parser.parse_args()
 
-    os.makedirs(OUT, exist_ok=True)
+    top = design_top(options.design)
+    out = os.path.join(ROOT, 'build', 'own', 'scan')
+    if options.design != 'dbf':
+        out = os.path.join(ROOT, 'build', 'own', options.design, 'scan')
+    os.makedirs(out, exist_ok=True)
     for path in (STDCELL_LIB, f'{SRAM_MODELS}/RM_IHPSG13_1P_core_behavioral_bm_bist.v', CLOCK_GATE_MODEL):
         if not os.path.exists(path):
             fail(f'{path} not found')
     if not shutil.which('iverilog'):
         fail('iverilog not found')
 
-    netlist, source = pick_netlist(options.netlist)
+    netlist, source = pick_netlist(options.netlist, options.design, out)
     text, instances, aliases = read_netlist(netlist)
     used = {cell for cell, _ in instances.values()}
     cells = liberty_models.read_cells([STDCELL_LIB], used)
@@ -207,7 +221,7 @@ def main():
     chains = trace_chains(instances, aliases, kinds, cells)
 
     if options.fault:
-        broken = os.path.join(OUT, f'fault-{options.fault}.v')
+        broken = os.path.join(out, f'fault-{options.fault}.v')
         with open(broken, 'w') as handle:
             handle.write(break_netlist(text, chains, options.fault, options.chain))
         netlist = broken
@@ -234,12 +248,12 @@ def main():
     # shift simulation
     # Flops get 0.1 ns from clock to Q, so that no flop sees its neighbour's new value however many clock buffers
     # lie ahead of it. The kit's own models update Q with the edge and are known to lose bits behind a clock tree.
-    models = os.path.join(OUT, 'cells.v')
+    models = os.path.join(out, 'cells.v')
     run([sys.executable, os.path.join(ROOT, 'scripts', 'own', 'liberty_models.py'), '--liberty', STDCELL_LIB,
          '--netlist', netlist, '--model', CLOCK_GATE_MODEL, '--q-delay', '0.1', '--output', models],
-        os.path.join(OUT, 'models.log'), 120)
+        os.path.join(out, 'models.log'), 120)
 
-    with open(os.path.join(OUT, 'chains.vh'), 'w') as handle:
+    with open(os.path.join(out, 'chains.vh'), 'w') as handle:
         handle.write(f'localparam LONGEST = {max(len(flops) for flops, _ in chains)};\n\n')
         handle.write('function integer chain_length(input integer chain);\n  case (chain)\n')
         for chain, (flops, _) in enumerate(chains):
@@ -252,17 +266,18 @@ def main():
 
     sram = [f'{SRAM_MODELS}/{name}.v' for name in sorted({cell for cell, _ in instances.values() if cell.startswith('RM_')})]
     sram.append(f'{SRAM_MODELS}/RM_IHPSG13_1P_core_behavioral_bm_bist.v')
-    run(['iverilog', '-g2012', '-DFUNCTIONAL', '-s', 'scan_shift_tb', '-I', OUT, '-o', 'scan_shift.vvp',
-         os.path.join(ROOT, 'scripts', 'own', 'scan_shift_tb.v'), netlist, models, CLOCK_GATE_MODEL] + sram,
-        os.path.join(OUT, 'compile.log'), 300)
-    run(['vvp', '-n', 'scan_shift.vvp'], os.path.join(OUT, 'simulation.log'), 300)
-    with open(os.path.join(OUT, 'simulation.log')) as handle:
+    run(['iverilog', '-g2012', '-DFUNCTIONAL', f'-DSCAN_TOP={top}', '-s', 'scan_shift_tb', '-I', out,
+         '-o', 'scan_shift.vvp', os.path.join(ROOT, 'scripts', 'own', 'scan_shift_tb.v'), netlist, models,
+         CLOCK_GATE_MODEL] + sram,
+        os.path.join(out, 'compile.log'), 300)
+    run(['vvp', '-n', 'scan_shift.vvp'], os.path.join(out, 'simulation.log'), 300)
+    with open(os.path.join(out, 'simulation.log')) as handle:
         lines = [line.rstrip() for line in handle if line.startswith(('chain', 'shift'))]
     for line in lines:
         print(line)
     verdict = [line for line in lines if line.startswith('shift')]
     if not verdict:
-        fail('no verdict in build/own/scan/simulation.log')
+        fail(f'no verdict in {os.path.relpath(out, ROOT)}/simulation.log')
 
     lengths = '/'.join(str(len(flops)) for flops, _ in chains)
     if structure_errors or not verdict[-1].startswith('shift pass'):

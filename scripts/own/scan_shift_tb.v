@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef SCAN_TOP
+`define SCAN_TOP dbf
+`endif
+
 module scan_shift_tb;
 
   `include "chains.vh"
@@ -20,7 +24,7 @@ module scan_shift_tb;
   // shift mode at 25 MHz
   always #20 clk = ~clk;
 
-  dbf dut (
+  `SCAN_TOP dut (
     .clk          (clk),
     .rst_n        (1'b1),
     .s_axis_tdata (48'd0),

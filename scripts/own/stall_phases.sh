@@ -1,13 +1,15 @@
 #!/bin/bash
-# usage: scripts/own/stall_phases.sh [--lanes 8|4] [--fault NAME]
+# usage: scripts/own/stall_phases.sh [--design NAME] [--lanes 8|4] [--fault NAME]
 # NAME is a patch in tests/unit/faults/, applied to a copy of rtl/ under build/own/.
 set -u
 cd "$(dirname "$0")/../.."
 
-lanes_list="8 4"
+design=dbf
+lanes_list=""
 fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --lanes) lanes_list="$2"; shift 2 ;;
     --fault) fault="$2"; shift 2 ;;
     *) echo "FAIL stall phases: unknown option $1"; exit 2 ;;
@@ -19,14 +21,21 @@ fail() {
   exit 1
 }
 
+# the unit bench has no top, so a design only chooses its lane counts
+out=build/own/stall
+case "$design" in
+  dbf) lanes_list="${lanes_list:-8 4}" ;;
+  dbf8) lanes_list="${lanes_list:-8}"; out=build/own/dbf8/stall ;;
+  *) fail "unknown design $design" ;;
+esac
+
 command -v iverilog > /dev/null || fail "iverilog not found"
 sram="${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 [ -f "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" ] || fail "no SRAM models under $sram"
 
-out=build/own/stall
 rtl=rtl
 if [ -n "$fault" ]; then
-  out=build/own/stall/fault-$fault
+  out=$out/fault-$fault
   rm -rf "$out"
   mkdir -p "$out"
   cp -r rtl "$out/rtl"

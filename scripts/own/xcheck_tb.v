@@ -1,5 +1,9 @@
 `timescale 1ns / 1ps
 
+`ifndef XCHECK_TOP
+`define XCHECK_TOP dbf
+`endif
+
 module xcheck_tb;
 
   parameter CYCLES = 3000;
@@ -20,7 +24,7 @@ module xcheck_tb;
   reg         m_axis_tready = 1'b0;
   wire [7:0]  scan_out;
 
-  dbf dut (
+  `XCHECK_TOP dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .s_axis_tdata (s_axis_tdata),
