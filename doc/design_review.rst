@@ -6,6 +6,14 @@ finding below was shown with a failing case and changed the plan. The last
 column names the testbench case (see the verification manual) or the run in
 runs/ that covers it.
 
+The eight-lane derivative ``dbf8`` was reviewed in the same way before work on
+it began, against the requirements and the released design: specification,
+trial synthesis and placement records, RTL, testbench, case generator and flow
+settings. Rows R13 to R17 are its findings. The steering mapping at eight
+lanes, the output stage's rate at 64 cycles a cell, the lane independence of
+the testbench and cases, the stall, frame change and reload, the throughput
+goal and the outline arithmetic were found to hold.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 30 18
@@ -132,3 +140,64 @@ runs/ that covers it.
      - The full bench (the ``workload`` idle gap for R2 and ``frame_change``
        for the configuration drain of R3), the stall unit bench at every
        phase for R1, mutants and coverage, and routed run 8.
+   * - R13
+     - The first ``dbf8`` floorplan left calibration, input and configuration
+       under COEF0, where they sit in ``dbf``, and added lanes 0 to 3 there.
+       These units are about 330,000 um2 of cells in a band of about
+       890 x 450 um, some 80% where the placer aims at 0.6. That is R5 again,
+       with an outline that may not move by more than 1%.
+     - serious
+     - Calibration and its coefficient registers move south-east of the pair
+       channel mouths, on the broadcast path between the two lane groups. The
+       floorplan starts from a density budget by region, derived from the
+       cells by unit.
+     - ``dbf8`` trial placement: density by region against the budget,
+       congestion map, layout picture, and the broadcast and coefficient
+       path groups.
+   * - R14
+     - The comment on ``cells`` in the ``dbf8`` limits called the setting a
+       ceiling, while the size check of sign-off allows 1.5 times the
+       setting (135,000 cells for 90,000).
+     - minor
+     - The comment now gives the setting as twice the planned size, which the
+       eight-lane trial synthesis corrected to about 44,700 cells, as for
+       ``dbf``, and notes that the check allows 1.5 times it.
+     - Size check of sign-off on the ``dbf8`` synthesis.
+   * - R15
+     - An outline sized from each new netlist moves the die with every
+       netlist change. An RTL fix that adds one register stage to the lane
+       results (about 28,000 um2) would take it outside the 1% window of the
+       limits. The ``dbf`` flow gives its outline as fixed figures.
+     - serious
+     - The ``dbf8`` outline is fixed once in its flow settings, at
+       1,872 x 1,248 um. A later netlist changes only the utilization, which
+       the floorplan check holds within one point of 53% at the start.
+     - Floorplan check in CI on the ``dbf8`` placement, and the die area and
+       aspect ratio goals of sign-off.
+   * - R16
+     - With CI running only the ``dbf8`` testbench, an exception, path group
+       or script pattern taken from ``dbf`` that matches nothing under the
+       wrapper (every instance path gains ``beamformer/``) would show only in
+       the sign-off run, which takes hours.
+     - serious
+     - CI runs for ``dbf8`` what it runs for ``dbf``: lock, design, bench,
+       coverage and mutants, the flow through global placement with its
+       checks, the early sign-off run, and the floorplan and scan check. A
+       pattern that matches nothing fails.
+     - CI on every landing (``scripts/ci.sh``).
+   * - R17
+     - The plan let the model's cycle estimate account for more than 64
+       cycles a cell against a limit of at most 64. The trial path groups had
+       none for the 400 bits of lane results that converge on the output
+       stage in the east. A placed slack "within 5% of the period" left the
+       sign of the slack open.
+     - minor
+     - At most 64 cycles a cell, as in the limits. A path group for the lane
+       results into the output stage. Placed setup slack no worse than
+       -0.38 ns before routing, with closure aiming at +0.5 ns.
+     - Throughput figure of the ``dbf8`` workload run (see the verification
+       manual) and the ``dbf8`` trial placement record.
+
+The ``dbf8`` trial placement record and the CI flow of ``dbf8``, which cover
+R13, R15, R16 and R17, did not exist yet when rows R13 to R17 were added. The
+throughput part of R17 is met (64 cycles a cell).

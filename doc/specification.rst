@@ -722,6 +722,95 @@ pins. Metal5 stripes cross every macro and join its Metal4 supply pins (VDD!,
 VDDARRAY! and VSS!) to TopMetal1. Signals use Metal1 to Metal5, and TopMetal2
 is left to the SoC. The static drop is at most 3% of the supply on each rail.
 
+Eight lanes
+~~~~~~~~~~~
+
+``dbf8`` holds the same RTL with ``LANES`` = 8 and keeps the floorplan of
+``dbf`` where it can: the corner-turn column on the west side, the
+coefficient macros along the north edge facing south, the output FIFO in the
+south-east corner, and the same pin edges. Its outline is 1,872 x 1,248 um
+(2,336,256 um2, 1.5 : 1), the floorplan step's sizing of the eight-lane trial,
+fixed in the flow settings of ``dbf8``. The floorplan step of the frozen RTL's
+``dbf8`` netlist counts 689,240 um2 of cells (scan flops and one tie a load
+included) and 520,250 um2 of macros, 53.2% of the 1,852 x 1,228 um core.
+
+At eight lanes lanes 0 to 3 read only COEF0 and lanes 4 to 7 only COEF1, so
+each group of four lanes is placed in the band under its own macro and no
+coefficient bus leaves its half of the die. The band under COEF0 is about
+926 x 441 um between the top of the column and the macro. Calibration, input
+and configuration logic sit there in ``dbf``, and together with lanes 0 to 3
+they would be about 319,000 um2 of cells in 400,000 um2 of rows (80%, against
+a placement density of 0.6). The calibration multiply therefore moves
+south-east of the pair channels' mouths, between the CORDIC and the two lane
+groups, where the broadcast sample starts from the middle of the die.
+
+The budget below gives each region its units, from the cells by unit at the
+floorplan step, before any placement. The last column is the trial placement
+(run P6 of the dbf8 trial placement record).
+
+==========================  ============  ======================================  ===========  ======  =======
+region                      rows (um2)    units                                   cells (um2)  budget  trial
+==========================  ============  ======================================  ===========  ======  =======
+band under COEF0            400,304       lanes 0 to 3, input, half the steering  189,608      47%     48.6%
+band under COEF1            406,612       lanes 4 to 7, half the steering         183,261      45%     46.7%
+pair channels               78,914        corner turn                             35,618       45%     50.8%
+column mouths and below     265,418       CORDIC, configuration, control          114,227      43%     53.0%
+calibration                 175,500       calibration multiply                    94,269       54%     54.1%
+east, above the FIFO        316,047       output stage                            71,961       23%     17.7%
+==========================  ============  ======================================  ===========  ======  =======
+
+The column mouths are the region between the column and x = 867 um, and the
+region below them reaches to x = 1,317 um under the calibration region. The
+CORDIC and the configuration unit fill the mouths to 60%, and the rest of the
+CORDIC lies below the calibration region.
+
+Global placement holds three groups in regions, which are removed again
+before legalization so that repair buffers and the clock tree are placed
+freely:
+
+==================  ==========================  ==============================================
+region              box (um)                    cells
+==================  ==========================  ==============================================
+lanes 0 to 3        204 to 936, 676 to 1,107    lanes 0 to 3, COEF0's read registers and gate
+lanes 4 to 7        936 to 1,862, 676 to 1,107  lanes 4 to 7, COEF1's read registers and gate
+calibration         867 to 1,317, 276 to 676    the calibration multiply
+==================  ==========================  ==============================================
+
+The west 194 um of the band under COEF0 is left to the input stage, beside
+the input pins. The read registers of each coefficient macro are held with
+its lanes because they follow their clock gate, and the gate's enable comes
+from the stall logic: without the region, COEF1's registers for lanes 6 and 7
+were placed up to 1.5 mm from the macro, beside the output stage (run P5).
+
+The pair channels are 90 um wide at eight lanes, against 80 um in ``dbf``, so
+the column is 655 um tall. The mouth of pair 1 carries the input beats to the
+configuration unit and the corner-turn write data besides the read data, and
+with 80 um channels global routing left six GCells of Metal3 and Metal5
+overflow there (run P2).
+
+Bus lengths at the trial placement, from each driver to its farthest load,
+traced through repair buffers (``scripts/report_buses.tcl``, run P6):
+
+=============================================  =========  =========  ============
+bus                                            mean (um)  max (um)   load spread
+=============================================  =========  =========  ============
+COEF0 read data to its registers               69         195
+COEF1 read data to its registers               88         203
+COEF0 registers to lanes 0 to 3                95         223        169 um
+COEF1 registers to lanes 4 to 7                80         238        167 um
+broadcast sample to the eight lanes            1,169      1,400      1,795 um
+lanes 0 to 3 results to the output stage       199        1,053      222 um
+lanes 4 to 7 results to the output stage       144        526        205 um
+=============================================  =========  =========  ============
+
+The broadcast sample and the lane results are registered at both ends, so
+each has a whole cycle for its wire. The path from the west lanes to the
+output stage is the longest bus of the block, up to 1,053 um, with 5.6 ns of
+setup slack at the trial placement.
+
+At global routing (run P6) Metal2 is 47.9% used, Metal3 41.6%, Metal4 10.4%
+and Metal5 12.2%, with no overflow.
+
 Antenna protection
 ------------------
 

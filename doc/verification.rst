@@ -416,3 +416,175 @@ seen to fail on the bad input named in the table.
 
 The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
 GATE or SCE while CLK is low, as the kit cell does.
+
+Eight lanes
+-----------
+
+``dbf8`` is the same RTL with ``LANES`` = 8 behind a top module ``dbf8``,
+which has the ports of ``dbf`` and holds it as ``beamformer``. Its testbench
+``tb/dbf8_tb.sv`` is ``tb/dbf_tb.sv`` with ``dbf8`` as the device under test
+and a first line that names its source. It is written by
+``scripts/generate_bench.py``, and CI fails when the committed file differs
+from what the script writes (``--check``). The testbench module keeps the name
+``dbf_tb``. ``designs/dbf8.json`` gives the same twelve runs on the same
+cases, judged through ``signoff/dbf8.toml``.
+
+The cases do not depend on the lane count, so no eight-lane copy of them is
+written. The model forms every beam as one sum over the 16 channels and has no
+lanes at all. The lanes decide only the cycle in which a beam is formed, and
+results leave in beam order at either count. Whatever depends on timing is
+kept out of the expected output: beats before a reset are checked as a prefix
+of their segment, and the configuration order check counts the beats still due
+against the FIFO and the output registers, which are the same at both counts.
+The ``holds``, ``fill`` and ``first`` patterns fail a run that does not meet
+their condition, and all three met it at eight lanes. The second reset of the
+``reset`` case still meets results leaving, because it comes about 2,050
+cycles after the last bin before it is complete, and a bin takes 4,096 cycles
+at eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - result for ``dbf8``
+     - run
+   * - testbench
+     - 12 of 12 runs pass, every beat bit-exact
+     - ``signoff run signoff/dbf8.toml --only
+       lock,design,bench,coverage,mutants``
+   * - throughput
+     - ``FIGURE cycles_per_cell 64`` (256 cells in 16,376 cycles), at most 64
+       allowed
+     - ``+case=workload`` of the same run
+   * - power windows
+     - load from 13,690 to 136,830 ns, idle until 263,170 ns
+     - ``+case=workload`` of the same run
+   * - coverage
+     - lines 99.7% (389 of 390), branches 98.7% (153 of 155)
+     - the same run
+   * - mutants
+     - 29 of 30 over all modules and 19 of 20 in control logic with
+       ``dbf_tb`` alone, 30 of 30 and 20 of 20 with the extra bench
+     - the same run
+   * - four-state reset
+     - no unknown control output in 3,000 cycles, 581 beats out, and a
+       failure at 7.52 ns with ``--fault out_valid_reset``
+     - ``scripts/own/xcheck.sh --design dbf8``
+   * - stall at every phase
+     - 192 trials, 53,248 reads in order
+     - ``scripts/own/stall_phases.sh --design dbf8``
+   * - scan shift
+     - 8 chains of 563 flops (4,504 scan flops), 300 bits through each, and
+       failures with ``--fault sce`` (280 wrong bits on chain 2) and
+       ``--fault scd`` (281 flops on no chain)
+     - ``scripts/own/scan_shift.py --design dbf8`` on the first ``dbf8``
+       placement (``build/dbf8/placed.odb``)
+
+``--design dbf8`` makes ``xcheck.sh`` and ``scan_shift.py`` read
+``designs/dbf8.json``, instantiate the top ``dbf8`` and take netlists from
+``build/dbf8``. ``stall_phases.sh`` tests the read paths alone, so
+``--design dbf8`` only limits it to 8 lanes, which the run for ``dbf`` also
+covers.
+
+The ``dbf8`` draw differs from that of ``dbf``. Two of its mutants are not
+reached by the cases in ``tests/cases`` and are caught by the extra bench
+alone (see Extra bench):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - mutant
+     - why the cases in ``tests/cases`` do not show it
+   * - bit 12 of the configuration index stuck at 0
+     - The index reaches 4,096 only in a packet whose start and length add
+       up to more than 4,096, and no case has one. A steering packet from
+       entry 2,047 with a length of 4,095 writes matrix 0 over again under
+       the mutant.
+   * - ``before_frame`` of the input stage never reset
+     - After a reset in mid-traffic, data without the start-of-frame mark
+       must be dropped. In the ``reset`` case the first beat after each reset
+       is a start of frame or a configuration header, so the flag never
+       matters there. Data without the mark straight after such a reset shows
+       the mutant.
+
+Extra bench
+-----------
+
+``dbf_extra_tb`` (``tb/dbf_extra_tb.sv``) is a second, smaller testbench of
+the same top. It drives ``s_axis`` from ``tests/cases/NAME/in.hex`` and
+compares every ``m_axis`` transfer with ``out.hex``, with the output always
+ready. The files have the layout given under Vectors, and the model writes
+them through ``model/gen_extra.py``. CI fails when the committed files differ
+from what the script writes (step ``extra_current``). The device under test is
+``dbf`` unless the define ``DUT_MODULE`` names another top with the same
+ports, and ``signoff/dbf8.toml`` sets ``DUT_MODULE=dbf8``. Both configurations
+list the bench under ``[[extra_bench]]``, so its runs count for coverage and
+mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - plusargs
+     - what the run covers
+   * - ``+case=long_packet``
+     - A steering packet from entry 2,047 with a length of 4,095, between two
+       frames of the same samples. The configuration index runs up to 6,141,
+       but only entry 2,047 exists, so the second frame must repeat the
+       first.
+   * - ``+case=data_after_reset``
+     - A reset in the middle of a bin while the bin before it is being
+       formed, then 100 data beats without the start-of-frame mark, which
+       must be dropped, and a frame at the reset values. The samples of that
+       frame lie within 32 of zero, because full-scale samples would saturate
+       at an output shift of 0.
+
+The bench checks data, extra and missing beats as ``dbf_tb`` does, and that
+``s_axis_tready`` and ``m_axis_tvalid`` are low at every rising edge with
+``rst_n`` low. A run fails when a beat is refused for 100,000 cycles, when no
+beat transfers for 40,000 cycles after the last input, and after 1,000,000
+cycles in all. ``+vectors=DIR`` reads the cases from ``DIR`` instead of
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - check
+     - result
+     - run
+   * - ``dbf8`` mutants
+     - 30 of 30 over all modules and 20 of 20 in control logic. Index bit 12
+       stuck at 0 (mutant 22) fails ``long_packet`` with 2,048 mismatches,
+       and ``before_frame`` never reset (mutant 91) fails
+       ``data_after_reset`` with 2,048 mismatches and 1,000 extra beats.
+       Every run passes without a mutant.
+     - ``signoff run signoff/dbf8.toml --only
+       lock,design,bench,coverage,mutants``
+   * - ``dbf`` mutants
+     - 29 of 30 and 19 of 20, the same as without the extra bench. The draw
+       contains neither mutant, and its two survivors are those described
+       under Mutants. Every run passes without a mutant.
+     - ``signoff run signoff/dbf.toml --only
+       lock,design,bench,coverage,mutants``
+   * - the same faults in ``dbf``
+     - Copies of ``dbf_cfg.v`` with a 12-bit index increment and of
+       ``dbf_in.v`` without the reset of ``before_frame`` fail the same runs
+       (2,048 mismatches, and 2,048 mismatches with 500 extra beats). The
+       other run passes with each copy.
+     - Verilator build of ``dbf_extra_tb`` with the copies in place of the
+       RTL files
+   * - bad input
+     - A copy of ``long_packet`` whose ``out.hex`` has bit 0 of beat 3,000
+       inverted fails with 1 mismatch.
+     - ``+case=long_packet +vectors=DIR``
+   * - coverage
+     - unchanged at both lane counts (lines 99.7%, branches 98.7%)
+     - the sign-off runs above
+
+Sign-off does not count an extra bench at a release. The release run's
+mutant figure for ``dbf8`` therefore still has these two survivors (29 of 30
+and 19 of 20), and each run without ``--release`` prints the figure of
+``dbf_tb`` alone as a note.

@@ -42,6 +42,11 @@ D1-11  clock tree, trials                                                       
 14     stopped in the ECO                                                                                         `release-1.2.rst`_
 15     record, 1.2             +0.798     0        +0.056   0         0         0          538,904 (55.5%)        `release-1.2.rst`_
 R4     release 1.2             +0.798     0        +0.056   0         0         0          538,904 (55.5%)        `release-1.2.rst`_
+P1     placement, dbf8                                                                                            `trial-placement-dbf8.rst`_
+P2     global routing, dbf8    +0.09      0                 6                                                     `trial-placement-dbf8.rst`_
+P3-4   global placement, dbf8                                                                                     `trial-placement-dbf8.rst`_
+P5     detailed routing, dbf8  +0.30      0        +0.08    0                                                     `trial-placement-dbf8.rst`_
+P6     global routing, dbf8    +0.33      0                 0                                                     `trial-placement-dbf8.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -63,3 +68,4 @@ R4     release 1.2             +0.798     0        +0.056   0         0         
 .. _clock-tree-1.1.rst: clock-tree-1.1.rst
 .. _clock-tree-trials.rst: clock-tree-trials.rst
 .. _release-1.2.rst: release-1.2.rst
+.. _trial-placement-dbf8.rst: trial-placement-dbf8.rst
