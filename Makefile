@@ -216,7 +216,7 @@ path-report: $(REPORT_DB)
 	cat $(CHECKS)/paths.log
 
 # clock tree and power of a database
-# REPORT_VIEWS names a folder of dbf_slow.spef, dbf_typ.spef and dbf_fast.spef
+# REPORT_VIEWS names a folder of NAME_slow.spef, NAME_typ.spef and NAME_fast.spef
 # extracted from it, else the parasitics are estimated as in the flow
 REPORT_VIEWS ?=
 REPORT_ESTIMATE ?= placement

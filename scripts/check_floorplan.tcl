@@ -1,7 +1,8 @@
-# usage: DBF_ODB=build/dbf/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: DBF_ODB=build/NAME/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 read_db $::env(DBF_ODB)
 set block [ord::get_db_block]
+set design [$block getName]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
@@ -21,14 +22,21 @@ proc microns {box} {
 }
 
 # flow settings
+# a derivative's own file is read after config.mk and overrides its defaults
 set settings {}
-set config [open [file join [file dirname [info script]] .. flow config.mk]]
-while {[gets $config line] >= 0} {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
-  }
+set files [list config.mk]
+if {$design ne "dbf"} {
+  lappend files $design.mk
 }
-close $config
+foreach file $files {
+  set config [open [file join [file dirname [info script]] .. flow $file]]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
+}
 proc setting {name} {
   global settings
   return [expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}]
@@ -39,13 +47,32 @@ proc setting {name} {
 # and the netlist changes since the outline was fixed
 set utilization_target 0.53
 set utilization_tolerance 0.01
-set aspect_target 1.5
-set width_target 1720.74
-set height_target 1147.16
-set area_limit 1974000.0
-set pair_channel 80.0
 set chains_target 8
 set halo [setting DBF_MACRO_HALO]
+
+# outlines as fixed at RTL freeze, with the window of the locked limits
+switch -- $design {
+  dbf {
+    set width_target 1720.74
+    set height_target 1147.16
+    set pair_channel 80.0
+    set aspect_rule {abs($aspect - 1.5) < 0.001}
+    set area_rule {$die_area <= 1974000.0}
+    set area_text "at most 1974000"
+  }
+  dbf8 {
+    set width_target 1872.0
+    set height_target 1248.0
+    set pair_channel 90.0
+    set aspect_rule {$aspect >= 1.45 && $aspect <= 1.55}
+    set area_rule {abs($die_area - 2336256.0) <= 0.01 * 2336256.0}
+    set area_text "within 1% of 2336256"
+  }
+  default {
+    puts "FAIL  no floorplan targets for the design $design"
+    exit 1
+  }
+}
 
 judge {[setting DBF_DIE_WIDTH] == $width_target && [setting DBF_DIE_HEIGHT] == $height_target} \
   "flow outline setting [setting DBF_DIE_WIDTH] x [setting DBF_DIE_HEIGHT] um"
@@ -60,14 +87,16 @@ lassign [microns [$block getCoreArea]] core_left core_bottom core_right core_top
 set die_width [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 set aspect [expr {$die_width / $die_height}]
-judge {abs($aspect - $aspect_target) < 0.001} [format "die %.2f x %.2f um, aspect ratio %.4f" $die_width $die_height $aspect]
+set die_area [expr {$die_width * $die_height}]
+judge $aspect_rule [format "die %.2f x %.2f um, aspect ratio %.4f" $die_width $die_height $aspect]
 judge {abs($die_width - $width_target) < 0.005 && abs($die_height - $height_target) < 0.005} \
   [format "die outline as fixed at RTL freeze, %.2f x %.2f um" $width_target $height_target]
-judge {$die_width * $die_height <= $area_limit} [format "die area %.0f um2, at most %.0f" [expr {$die_width * $die_height}] $area_limit]
+judge $area_rule [format "die area %.0f um2, %s" $die_area $area_text]
 
 # cells and macros
 set placed 0
 set cell_area 0.0
+set fill_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
@@ -80,6 +109,9 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
     set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_SPACER"} {
+      set fill_area [expr {$fill_area + $area}]
+    }
     if {[$inst isPlaced]} {
       incr placed
     }
@@ -87,14 +119,24 @@ foreach inst [$block getInsts] {
 }
 # tie cells are placed in the floorplan step already
 set placed [expr {$placed > [llength $cells] / 2}]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 if {!$placed} {
   judge {abs($utilization - $utilization_target) <= $utilization_tolerance} [format \
     "utilization at floorplan %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target 53 +- 1%%" \
     [expr {100 * $utilization}] $cell_area $macro_area $core_area]
-} else {
+} elseif {!$routed} {
   puts [format "INFO  utilization after placement %.1f%%" [expr {100 * $utilization}]]
+} else {
+  puts [format "INFO  utilization after routing %.1f%% without fill and decap cells (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    [expr {100 * ($cell_area - $fill_area + $macro_area) / $core_area}] [expr {$cell_area - $fill_area}] $macro_area $core_area]
 }
 
 proc pin_side {inst} {
@@ -271,7 +313,8 @@ foreach supply {VDD VSS} {
 }
 
 # scan chains
-# a chain is followed through the buffers that placement added
+# a chain is followed through the buffers that placement added and the delay
+# cells of hold repair in a later database
 proc successors {net} {
   set found {}
   foreach term [$net getITerms] {
@@ -279,9 +322,10 @@ proc successors {net} {
       continue
     }
     set inst [$term getInst]
+    set master [[$inst getMaster] getName]
     if {[[$term getMTerm] getName] eq "SCD"} {
       lappend found $inst
-    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       lappend found {*}[successors [[$inst getFirstOutput] getNet]]
     }
   }

@@ -1,7 +1,8 @@
-# usage: tclsh scripts/count_cells.tcl NETLIST [NETLIST ...]
+# usage: [DBF_DESIGN=NAME] tclsh scripts/count_cells.tcl NETLIST [NETLIST ...]
 
 set wrappers {dbf_sram_256x48 dbf_sram_256x64 dbf_sram_64x64 dbf_clock_gate dbf_reset_sync}
 set estimate 32000
+set design [expr {[info exists ::env(DBF_DESIGN)] ? $::env(DBF_DESIGN) : "dbf"}]
 
 proc base_name {module} {
   regsub {^\\?\$paramod\\} $module {} module
@@ -70,14 +71,20 @@ proc value {totals key} {
 foreach path $argv {
   set modules [read_netlist $path]
   set top ""
+  set outer ""
   foreach module [dict keys $modules] {
     if {[base_name $module] eq "dbf"} {
       set top $module
     }
+    if {[base_name $module] eq $design} {
+      set outer $module
+    }
   }
-  if {$top eq ""} {
-    puts stderr "$path: no module dbf"
-    exit 1
+  foreach {module name} [list $top dbf $outer $design] {
+    if {$module eq ""} {
+      puts stderr "$path: no module $name"
+      exit 1
+    }
   }
 
   set units {}
@@ -108,8 +115,21 @@ foreach path $argv {
       dict incr own $type
     }
   }
-  dict set units "dbf (top level)" $own
-  dict set copies "dbf (top level)" 1
+
+  # a derivative's own cells around dbf count with its top level
+  if {$outer ne $top} {
+    foreach entry [dict get $modules $outer] {
+      lassign $entry master instance
+      if {[dict exists $modules $master] && $master ne $top} {
+        puts stderr "$path: $design holds $master besides dbf"
+        exit 1
+      } elseif {[set type [kind $master]] ne ""} {
+        dict incr own $type
+      }
+    }
+  }
+  dict set units "$design (top level)" $own
+  dict set copies "$design (top level)" 1
 
   # wrappers as a unit of their own
   set wrapped {}
@@ -132,7 +152,7 @@ foreach path $argv {
   puts "$path"
   puts [format "%-18s %6s %8s %8s %8s %8s %7s" unit copies cells logic buffers ties flops]
   set sum {}
-  foreach unit {dbf_in dbf_cfg dbf_ctrl dbf_ctb dbf_mc dbf_cal dbf_lane dbf_coef dbf_out wrappers "dbf (top level)"} {
+  foreach unit [list dbf_in dbf_cfg dbf_ctrl dbf_ctb dbf_mc dbf_cal dbf_lane dbf_coef dbf_out wrappers "$design (top level)"] {
     if {![dict exists $units $unit]} {
       puts [format "%-18s %6s" $unit missing]
       continue

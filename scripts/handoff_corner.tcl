@@ -8,6 +8,7 @@ foreach lib $::env(DBF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DBF_ODB)
+set design [[ord::get_db_block] getName]
 
 # via resistance
 # the flow's wire settings leave 2 ohm on Via1 to Via4 in the database, so the
@@ -30,8 +31,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(DBF_RULES)
 set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
 adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-write_spef $::env(DBF_OUT)/dbf_$corner.spef
-read_spef $::env(DBF_OUT)/dbf_$corner.spef
+write_spef $::env(DBF_OUT)/${design}_$corner.spef
+read_spef $::env(DBF_OUT)/${design}_$corner.spef
 
 # timing view of the functional mode
 set ::clock_tree_built 1
@@ -49,7 +50,7 @@ set_false_path -from [get_ports rst_n]
 # parasitics that it reduced with them, so every arc carried the SDC's load besides
 # the SoC's own. The loads are cleared and the parasitics read again.
 set_load 0 [all_outputs]
-read_spef $::env(DBF_OUT)/dbf_$corner.spef
+read_spef $::env(DBF_OUT)/${design}_$corner.spef
 
 # clk driver
 # An ideal edge at clk made the tree up to 0.08 ns faster at the slow corner than in
@@ -79,8 +80,8 @@ dict for {pin arrivals} [clock_arrivals] {
   }
 }
 
-set model $::env(DBF_OUT)/dbf_$corner.lib
-write_timing_model -library_name dbf_$corner -cell_name dbf $model
+set model $::env(DBF_OUT)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # required times at the inputs
 proc input_required {} {

@@ -92,7 +92,7 @@ if {$loose > 0} {
 # abstract
 # the bloated abstract also blocks all of TopMetal1, which holds nothing but the
 # supply pins, so that obstruction is dropped and the SoC may route between them
-set lef [expr {[info exists ::env(DBF_LEF)] ? $::env(DBF_LEF) : "$::env(DBF_OUT)/dbf.lef"}]
+set lef [expr {[info exists ::env(DBF_LEF)] ? $::env(DBF_LEF) : "$::env(DBF_OUT)/[$block getName].lef"}]
 write_abstract_lef -bloat_occupied_layers $lef.full
 set file [open $lef.full]
 set lines [split [read $file] "\n"]

@@ -4,6 +4,7 @@ foreach lib $::env(DBF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DBF_ODB)
+set design [[ord::get_db_block] getName]
 
 # fill, decap and antenna cells stay in the layout only
 set physical {}
@@ -18,5 +19,5 @@ foreach library [[ord::get_db] getLibs] {
 }
 puts "left out: $physical"
 
-write_verilog -remove_cells $physical $::env(DBF_OUT)/dbf.v
-write_verilog -include_pwr_gnd -remove_cells $physical $::env(DBF_OUT)/dbf_pg.v
+write_verilog -remove_cells $physical $::env(DBF_OUT)/$design.v
+write_verilog -include_pwr_gnd -remove_cells $physical $::env(DBF_OUT)/${design}_pg.v

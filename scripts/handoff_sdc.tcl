@@ -7,13 +7,14 @@ foreach lib $::env(DBF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(DBF_ODB)
-read_spef $::env(DBF_OUT)/dbf_$corner.spef
+set design [[ord::get_db_block] getName]
+read_spef $::env(DBF_OUT)/${design}_$corner.spef
 
 set ::clock_tree_built 1
 read_sdc $::env(DBF_SDC)
 report_worst_slack -max
 report_worst_slack -min
-set block_sdc $::env(DBF_OUT)/dbf_${mode}_$corner.block.sdc
+set block_sdc $::env(DBF_OUT)/${design}_${mode}_$corner.block.sdc
 write_sdc -no_timestamp $block_sdc
 
 # port delays against the clk pin
@@ -24,10 +25,10 @@ write_sdc -no_timestamp $block_sdc
 set file [open $block_sdc]
 set lines [split [string map {"\\\n" ""} [read $file]] "\n"]
 close $file
-set output [open $::env(DBF_OUT)/dbf_${mode}_$corner.sdc w]
+set output [open $::env(DBF_OUT)/${design}_${mode}_$corner.sdc w]
 puts $output "# $mode mode at the $corner corner, with the port delays counted from the clock edge at the clk pin"
 set references {}
-set model "dbf_$corner/dbf"
+set model "${design}_$corner/$design"
 set derates 0
 set reset_written 0
 foreach line $lines {

@@ -12,11 +12,12 @@ power_dump() {
   grep -q "^POWER dumped" $1/$2_run.log || fail "no $2 dump, see $1/$2_run.log"
 }
 
-# gate-level simulation of a database's netlist with the bench's workload:
-# power_simulate ODB OUT writes OUT/design.odb, OUT/netlist.v, OUT/load.vcd and OUT/idle.vcd
+# gate-level simulation of a database's netlist with the design's bench and its workload:
+# power_simulate ODB OUT DESIGN writes OUT/design.odb, OUT/netlist.v, OUT/load.vcd and OUT/idle.vcd
 power_simulate() {
   local odb=$1
   local out=$2
+  local bench=tb/$3_tb.sv
   local tool
   for tool in openroad verilator python3; do
     command -v $tool > /dev/null || fail "$tool not found"
@@ -27,6 +28,7 @@ power_simulate() {
   local lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   [ -f "$lib" ] || fail "no $lib"
   [ -f "$odb" ] || fail "no $odb"
+  [ -f "$bench" ] || fail "no bench $bench"
 
   # one copy of the database serves the netlist and the power sessions
   mkdir -p $out
@@ -43,7 +45,7 @@ power_simulate() {
   # gate-level bench, rebuilt only when an input changed
   local root
   root=$(pwd)
-  local sources="$root/scripts/own/power_harness.sv $root/tb/dbf_tb.sv $path/netlist.v $path/cells.v
+  local sources="$root/scripts/own/power_harness.sv $root/$bench $path/netlist.v $path/cells.v
     $root/tests/unit/sg13g2_slgcp_1.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 

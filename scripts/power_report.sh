@@ -1,15 +1,17 @@
 #!/bin/bash
-# usage: scripts/power_report.sh --odb FILE (--views DIR | --estimate placement|global_routing) [--out DIR]
-# DIR of --views holds dbf_slow.spef, dbf_typ.spef and dbf_fast.spef extracted from the same database.
+# usage: scripts/power_report.sh [--design NAME] --odb FILE (--views DIR | --estimate placement|global_routing) [--out DIR]
+# DIR of --views holds NAME_slow.spef, NAME_typ.spef and NAME_fast.spef extracted from the same database.
 set -u
 cd "$(dirname "$0")/.."
 
+design=dbf
 odb=""
 views=""
 estimate=""
 out=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     --views) views="$2"; shift 2 ;;
     --estimate) estimate="$2"; shift 2 ;;
@@ -28,9 +30,9 @@ fail() {
 [ -z "$views" ] || [ -z "$estimate" ] || fail "--views and --estimate exclude each other"
 if [ -n "$views" ]; then
   for corner in slow typ fast; do
-    [ -s "$views/dbf_$corner.spef" ] || fail "no parasitics for the $corner corner ($views/dbf_$corner.spef)"
+    [ -s "$views/${design}_$corner.spef" ] || fail "no parasitics for the $corner corner ($views/${design}_$corner.spef)"
   done
-  parasitics="extracted, $views/dbf_{slow,typ,fast}.spef"
+  parasitics="extracted, $views/${design}_{slow,typ,fast}.spef"
   setting=DBF_POWER_VIEWS=$views
 else
   case "$estimate" in
@@ -43,10 +45,13 @@ else
   setting=DBF_POWER_ESTIMATE=$estimate
 fi
 command -v tclsh > /dev/null || fail "tclsh not found"
-[ -n "$out" ] || out=build/power/$(basename "$odb" .odb)
+if [ -z "$out" ]; then
+  out=build/power/$(basename "$odb" .odb)
+  [ "$design" = dbf ] || out=build/power/$design/$(basename "$odb" .odb)
+fi
 
 source scripts/power_common.sh
-power_simulate "$odb" $out
+power_simulate "$odb" $out $design
 power_sessions scripts/power_report.tcl $out $out/load.vcd $out/idle.vcd $setting
 power_windows $out
 

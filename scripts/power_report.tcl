@@ -5,19 +5,25 @@ source [file join [file dirname [info script]] clock_network.tcl]
 report_window
 set clock_cells [clock_network]
 
-# units are the top-level instances of the RTL, which hold every register
+# units are the top-level instances of the RTL of dbf, which hold every
+# register and which dbf8 holds below its instance beamformer
+set design [[ord::get_db_block] getName]
+set unit_pattern [format {^%s([^/]+)/} [dict get {dbf "" dbf8 beamformer/} $design]]
 set registers {}
 set units {}
 foreach cell [all_registers -cells] {
   set name [plain_name $cell]
   dict set registers $name 1
-  if {[regexp {^([^/]+)/} $name -> unit]} {
+  if {[regexp $unit_pattern $name -> unit]} {
     dict set units $unit 1
   }
 }
+if {![dict size $units]} {
+  utl::error FLW 944 "no register of $design matches the unit pattern $unit_pattern"
+}
 
 proc unit_of {name} {
-  if {[regexp {^([^/]+)/} $name -> unit] && [dict exists $::units $unit]} {
+  if {[regexp $::unit_pattern $name -> unit] && [dict exists $::units $unit]} {
     return $unit
   }
   return top

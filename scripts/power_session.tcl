@@ -38,7 +38,7 @@ if {[info exists ::env(DBF_POWER_ESTIMATE)]} {
   estimate_flow_parasitics $::env(DBF_POWER_ESTIMATE)
   set scene [lindex [sta::find_scenes $corner] 0]
 } else {
-  read_spef [file join $::env(DBF_POWER_VIEWS) dbf_$corner.spef]
+  read_spef [file join $::env(DBF_POWER_VIEWS) [[ord::get_db_block] getName]_$corner.spef]
   set scene [sta::cmd_scene]
 }
 

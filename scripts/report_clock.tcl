@@ -30,6 +30,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macros [lsort $macros]
+set width [tcl::mathfunc::max 40 {*}[lmap macro $macros {string length $macro}]]
 set failures 0
 
 proc worst_slack {args} {
@@ -43,7 +44,7 @@ proc worst_slack {args} {
 # macro clock lead
 # the specification asks 0.8 ns at the slow corner and 0.4 ns at the fast one
 set wanted {slow 0.8 fast 0.4}
-puts [format "%-40s %6s %9s %9s %7s %5s" macro corner "A_CLK ns" "first ns" "lead ns" regs]
+puts [format "%-*s %6s %9s %9s %7s %5s" $width macro corner "A_CLK ns" "first ns" "lead ns" regs]
 dict for {macro corners} [macro_leads $macros {slow fast}] {
   foreach corner {slow fast} {
     lassign [dict get $corners $corner] macro_time earliest lead count
@@ -51,13 +52,13 @@ dict for {macro corners} [macro_leads $macros {slow fast}] {
     if {$verdict ne ""} {
       incr failures
     }
-    puts [format "%-40s %6s %9.3f %9.3f %7.3f %5d%s" $macro $corner $macro_time $earliest $lead $count $verdict]
+    puts [format "%-*s %6s %9.3f %9.3f %7.3f %5d%s" $width $macro $corner $macro_time $earliest $lead $count $verdict]
   }
 }
 
 # hold at the macro pins
 puts ""
-puts [format "%-40s %14s %14s" macro "hold slow ns" "hold fast ns"]
+puts [format "%-*s %14s %14s" $width macro "hold slow ns" "hold fast ns"]
 foreach macro $macros {
   set pins {}
   foreach pin [get_pins -of_objects [get_cells $macro]] {
@@ -65,7 +66,7 @@ foreach macro $macros {
       lappend pins $pin
     }
   }
-  set line [format "%-40s" $macro]
+  set line [format "%-*s" $width $macro]
   foreach corner {slow fast} {
     append line [format " %14s" [worst_slack -path_delay min -scenes $corner -to $pins]]
   }

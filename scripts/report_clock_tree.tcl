@@ -1,7 +1,8 @@
 # usage: DBF_ODB=... DBF_SDC=... DBF_SLOW_LIBS=... DBF_TYP_LIBS=... DBF_FAST_LIBS=...
 #   (DBF_SPEF_DIR=DIR | DBF_ESTIMATE=placement|global_routing) [DBF_CLOCK_CSV=FILE]
 #   openroad -exit -no_init scripts/report_clock_tree.tcl
-# DIR holds dbf_slow.spef, dbf_typ.spef and dbf_fast.spef extracted from the same database.
+# DIR holds NAME_slow.spef, NAME_typ.spef and NAME_fast.spef extracted from the same database,
+# NAME being the database's block.
 # FILE takes the table of the clock gates.
 
 source [file join [file dirname [info script]] .. flow clock_lead.tcl]
@@ -16,9 +17,10 @@ foreach corner $corners {
   }
 }
 read_db $::env(DBF_ODB)
+set design [[ord::get_db_block] getName]
 if {[info exists ::env(DBF_SPEF_DIR)]} {
   foreach corner $corners {
-    read_spef -corner $corner [file join $::env(DBF_SPEF_DIR) dbf_$corner.spef]
+    read_spef -corner $corner [file join $::env(DBF_SPEF_DIR) ${design}_$corner.spef]
   }
 }
 set ::clock_tree_built 1
@@ -278,18 +280,23 @@ foreach corner {slow fast} {
 }
 
 # clock groups
-# A unit is the first level of the hierarchy that holds registers, a lane
-# without its generate scope's instance name. Tree buffers named after a unit's
-# net, such as clkbuf_3_0_0_calibrate/clk_m2, stay at the top level.
+# A unit is the first level of the hierarchy of dbf that holds registers, a
+# lane without its generate scope's instance name. dbf8 holds dbf as its
+# instance beamformer. Tree buffers named after a unit's net, such as
+# clkbuf_3_0_0_calibrate/clk_m2, stay at the top level.
+set unit_pattern [format {^%s([^/.]+)[/.]} [dict get {dbf "" dbf8 beamformer/} $design]]
 set units {}
 foreach cell $registers {
-  if {[regexp {^([^/.]+)[/.]} [plain_name $cell] -> unit]} {
+  if {[regexp $unit_pattern [plain_name $cell] -> unit]} {
     dict set units $unit 1
   }
 }
+if {![dict size $units]} {
+  utl::error FLW 959 "no register of $design matches the unit pattern $unit_pattern"
+}
 
 proc unit_of {name} {
-  if {[regexp {^([^/.]+)[/.]} $name -> unit] && [dict exists $::units $unit]} {
+  if {[regexp $::unit_pattern $name -> unit] && [dict exists $::units $unit]} {
     return $unit
   }
   return top
@@ -513,11 +520,12 @@ foreach {label members} $groups {
 # macro chains
 puts ""
 puts "macro clock chains, stages are clock cells from clk, wire from the root buffer's output, which the chains share"
-puts [format "%-36s %6s %9s %9s %9s" macro stages "wire um" "slow ns" "fast ns"]
 if {![llength $macro_pins]} {
   utl::error FLW 957 "no macro clock pins found"
 }
 set macros [lsort -dictionary -index 0 [lmap pin $macro_pins {list [plain_name [$pin instance]] $pin}]]
+set macro_width [tcl::mathfunc::max 36 {*}[lmap entry $macros {string length [lindex $entry 0]}]]
+puts [format "%-*s %6s %9s %9s %9s" $macro_width macro stages "wire um" "slow ns" "fast ns"]
 foreach {macro pin} [concat {*}$macros] {
   set cells {}
   set above [dict get $driver_of_pin [plain_name $pin]]
@@ -537,7 +545,7 @@ foreach {macro pin} [concat {*}$macros] {
     }
     lappend times $time
   }
-  puts [format "%-36s %6d %9.1f %9.3f %9.3f" $macro [llength $cells] [expr {$wire / double($dbu)}] {*}$times]
+  puts [format "%-*s %6d %9.1f %9.3f %9.3f" $macro_width $macro [llength $cells] [expr {$wire / double($dbu)}] {*}$times]
 }
 
 # top tree, from clk down to the gates and the ungated registers

@@ -21,18 +21,35 @@ if {[info exists ::env(DBF_CLOCK_TREE)]} {
 }
 read_sdc $::env(DBF_SDC)
 
+# instances of dbf, which dbf8 holds as beamformer
+# An empty selection would let report_checks report every path under the
+# group's name, so a pattern that matches nothing stops the report.
+set prefix [dict get {dbf "" dbf8 beamformer/} [[ord::get_db_block] getName]]
+
+proc cells {pattern} {
+  set found [get_cells -quiet -hierarchical $::prefix$pattern]
+  if {![llength $found]} {
+    utl::error FLW 960 "no cell matches $::prefix$pattern"
+  }
+  return $found
+}
+
 # path groups of the architecture
 set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
 set macro_inputs [get_pins -of_objects $macros -filter "direction == input"]
 set read_enables [get_pins -of_objects $macros -filter "lib_pin_name == A_REN || lib_pin_name == A_MEN"]
-set lanes [get_cells -hierarchical lanes*]
+if {[llength $macros] != 7 || [llength $read_enables] != 14} {
+  utl::error FLW 961 "[llength $macros] macros with [llength $read_enables] read enables, expected 7 with 14"
+}
+set lanes [cells lanes*]
 set groups [list \
   "stall into the macro read enables" [list -to $read_enables] \
   "macro read data" [list -from $macros] \
   "macro address, enables and write data" [list -to $macro_inputs] \
-  "broadcast sample to the lanes" [list -from [get_cells calibrate/broadcast_*] -to $lanes] \
-  "coefficient buses to the lanes" [list -from [get_cells steering/*] -to $lanes] \
-  "lane accumulator" [list -to [get_cells -hierarchical *beam_lane/sum_*]] \
+  "broadcast sample to the lanes" [list -from [cells calibrate/broadcast_*] -to $lanes] \
+  "coefficient buses to the lanes" [list -from [cells steering/*] -to $lanes] \
+  "lane accumulator" [list -to [cells *beam_lane/sum_*]] \
+  "lane results into the output stage" [list -from [cells *beam_lane/sum_*] -to [cells output_stage/*]] \
   "input ports" [list -from [all_inputs -no_clocks]] \
   "output ports" [list -to [all_outputs]] \
 ]

@@ -1,17 +1,19 @@
 #!/bin/bash
-# usage: scripts/own/antenna_strict.sh [--gds FILE] [--top NAME] [--odb FILE] [--threads N] [--report RATIO] [--lyrdb FILE]
+# usage: scripts/own/antenna_strict.sh [--design NAME] [--gds FILE] [--top NAME] [--odb FILE] [--threads N] [--report RATIO] [--lyrdb FILE]
 # --lyrdb judges a report that a run of the same deck wrote, and runs no deck.
 set -u
 cd "$(dirname "$0")/../.."
 
-gds=build/dbf/eco.gds
-top=dbf
+design=dbf
+gds=""
+top=""
 odb=""
 threads=2
 report=150
 lyrdb=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --gds) gds="$2"; shift 2 ;;
     --top) top="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
@@ -21,6 +23,8 @@ while [ $# -gt 0 ]; do
     *) echo "FAIL antenna strict: unknown option $1"; exit 2 ;;
   esac
 done
+gds=${gds:-build/$design/eco.gds}
+top=${top:-$design}
 
 fail() {
   echo "FAIL antenna strict: $*"
@@ -34,6 +38,7 @@ done
 [[ "$report" =~ ^[0-9]+(\.[0-9]+)?$ ]] && awk -v ratio="$report" 'BEGIN { exit !(ratio > 0 && ratio <= 200) }' \
   || fail "--report $report must lie above 0 and at most at the limit of 200"
 out=build/own/antenna
+[ "$design" = dbf ] || out=build/own/$design/antenna
 mkdir -p $out
 
 # macro outlines and input pins

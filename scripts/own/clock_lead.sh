@@ -1,18 +1,22 @@
 #!/bin/bash
-# usage: scripts/own/clock_lead.sh [--odb FILE] [--parasitics DIR]
+# usage: scripts/own/clock_lead.sh [--design NAME] [--odb FILE] [--parasitics DIR]
 # DIR holds the slow and fast SPEF that sign-off extracted from the same database.
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/eco.odb
-parasitics=build/signoff/dbf/parasitics
+design=dbf
+odb=""
+parasitics=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     --parasitics) parasitics="$2"; shift 2 ;;
     *) echo "FAIL clock lead: unknown option $1"; exit 2 ;;
   esac
 done
+odb=${odb:-build/$design/eco.odb}
+parasitics=${parasitics:-build/signoff/$design/parasitics}
 
 fail() {
   echo "FAIL clock lead: $*"
@@ -30,8 +34,10 @@ slow_libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ls build
 fast_libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ls build/flow/lib/*_fast_1p32V_m55C.lib | tr '\n' ' ')"
 [ "$(ls build/flow/lib/*.lib 2> /dev/null | wc -l)" -eq 9 ] || fail "SRAM Liberty copies missing in build/flow/lib (make builds them)"
 
-log=build/own/clock_lead.log
-mkdir -p build/own
+own=build/own
+[ "$design" = dbf ] || own=build/own/$design
+log=$own/clock_lead.log
+mkdir -p $own
 DBF_ODB="$odb" DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$slow_libs" DBF_FAST_LIBS="$fast_libs" \
   DBF_SPEF_SLOW="$slow_spef" DBF_SPEF_FAST="$fast_spef" \
   openroad -exit -no_init -threads 4 scripts/report_clock.tcl > "$log" 2>&1

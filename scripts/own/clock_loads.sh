@@ -1,15 +1,18 @@
 #!/bin/bash
-# usage: scripts/own/clock_loads.sh [--odb FILE]
+# usage: scripts/own/clock_loads.sh [--design NAME] [--odb FILE]
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/eco.odb
+design=dbf
+odb=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     *) echo "FAIL clock loads: unknown option $1"; exit 2 ;;
   esac
 done
+odb=${odb:-build/$design/eco.odb}
 
 fail() {
   echo "FAIL clock loads: $*"

@@ -1,19 +1,23 @@
 #!/bin/bash
-# usage: scripts/own/handoff_check.sh [--views DIR] [--odb FILE] [--fault wrong_corner|wrong_corner_typ|derate_treatment]
+# usage: scripts/own/handoff_check.sh [--design NAME] [--views DIR] [--odb FILE] [--fault wrong_corner|wrong_corner_typ|derate_treatment]
 set -u
 cd "$(dirname "$0")/../.."
 
-views=build/dbf/handoff
-odb=build/dbf/eco.odb
+design=dbf
+views=""
+odb=""
 fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --views) views="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     --fault) fault="$2"; shift 2 ;;
     *) echo "FAIL handoff check: unknown option $1"; exit 2 ;;
   esac
 done
+views=${views:-build/$design/handoff}
+odb=${odb:-build/$design/eco.odb}
 
 fail() {
   echo "FAIL handoff check: $*"
@@ -32,6 +36,7 @@ declare -A suffix=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_
 declare -A macro_suffix=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m55C)
 
 out=build/own/handoff
+[ "$design" = dbf ] || out=build/own/$design/handoff
 rm -rf $out
 mkdir -p $out
 
@@ -42,34 +47,34 @@ for corner in $corners; do
   for macro in $macros; do
     sram="$sram build/flow/lib/${macro}_${macro_suffix[$corner]}.lib"
   done
-  model=$views/dbf_$corner.lib
-  sdc=$views/dbf_func_$corner.sdc
-  for file in $kit/lef/sg13g2_tech.lef $views/dbf.lef $model $sdc $views/dbf_$corner.spef \
+  model=$views/${design}_$corner.lib
+  sdc=$views/${design}_func_$corner.sdc
+  for file in $kit/lef/sg13g2_tech.lef $views/$design.lef $model $sdc $views/${design}_$corner.spef \
       $odb constraints/dbf_func.sdc $cells $sram; do
     [ -s "$file" ] || fail "no $file"
   done
 
   # the slow model in the fast or typical top, with the derates of the SDC renamed to it
   if { [ "$fault" = wrong_corner ] && [ $corner = fast ]; } || { [ "$fault" = wrong_corner_typ ] && [ $corner = typ ]; }; then
-    model=$views/dbf_slow.lib
-    sdc=$out/dbf_func_${corner}_slow_model.sdc
-    sed "s#get_lib_cells {dbf_$corner/#get_lib_cells {dbf_slow/#" $views/dbf_func_$corner.sdc > $sdc
-    cmp -s $sdc $views/dbf_func_$corner.sdc && fail "$views/dbf_func_$corner.sdc names no model to replace"
+    model=$views/${design}_slow.lib
+    sdc=$out/${design}_func_${corner}_slow_model.sdc
+    sed "s#get_lib_cells {${design}_$corner/#get_lib_cells {${design}_slow/#" $views/${design}_func_$corner.sdc > $sdc
+    cmp -s $sdc $views/${design}_func_$corner.sdc && fail "$views/${design}_func_$corner.sdc names no model to replace"
   fi
 
   # the hand-off SDC without its derates for the model, as an SoC that leaves them out
   if [ "$fault" = derate_treatment ]; then
-    sdc=$out/dbf_func_${corner}_untreated.sdc
-    grep -v "^set_timing_derate .*get_lib_cells" $views/dbf_func_$corner.sdc > $sdc
-    cmp -s $sdc $views/dbf_func_$corner.sdc && fail "$views/dbf_func_$corner.sdc has no derates for the model to leave out"
+    sdc=$out/${design}_func_${corner}_untreated.sdc
+    grep -v "^set_timing_derate .*get_lib_cells" $views/${design}_func_$corner.sdc > $sdc
+    cmp -s $sdc $views/${design}_func_$corner.sdc && fail "$views/${design}_func_$corner.sdc has no derates for the model to leave out"
   fi
 
-  DBF_SIDE=top DBF_LIBS="$cells" DBF_TABLE=$out/top_$corner.txt DBF_TECH_LEF=$kit/lef/sg13g2_tech.lef \
-    DBF_LEF=$views/dbf.lef DBF_MODEL=$model DBF_SDC=$sdc DBF_WORK=$out \
+  DBF_SIDE=top DBF_DESIGN=$design DBF_LIBS="$cells" DBF_TABLE=$out/top_$corner.txt DBF_TECH_LEF=$kit/lef/sg13g2_tech.lef \
+    DBF_LEF=$views/$design.lef DBF_MODEL=$model DBF_SDC=$sdc DBF_WORK=$out \
     timeout 600 openroad -exit -no_init -threads 2 scripts/own/handoff_check.tcl > $out/top_$corner.log 2>&1 \
     || fail "the top at the $corner corner did not run, see $out/top_$corner.log"
-  DBF_SIDE=flat DBF_LIBS="$cells $sram" DBF_TABLE=$out/flat_$corner.txt DBF_ODB=$odb \
-    DBF_SPEF=$views/dbf_$corner.spef DBF_SDC=constraints/dbf_func.sdc \
+  DBF_SIDE=flat DBF_DESIGN=$design DBF_LIBS="$cells $sram" DBF_TABLE=$out/flat_$corner.txt DBF_ODB=$odb \
+    DBF_SPEF=$views/${design}_$corner.spef DBF_SDC=constraints/dbf_func.sdc \
     timeout 900 openroad -exit -no_init -threads 3 scripts/own/handoff_check.tcl > $out/flat_$corner.log 2>&1 \
     || fail "the flat block at the $corner corner did not run, see $out/flat_$corner.log"
   for side in top flat; do

@@ -1,5 +1,5 @@
-# usage: DBF_SIDE=top|flat DBF_LIBS=... DBF_TABLE=FILE and, for the top, DBF_TECH_LEF, DBF_LEF, DBF_MODEL,
-#   DBF_SDC, DBF_WORK; for the flat block, DBF_ODB, DBF_SPEF, DBF_SDC; or DBF_SIDE=compare DBF_WORK=DIR
+# usage: DBF_SIDE=top|flat DBF_DESIGN=NAME DBF_LIBS=... DBF_TABLE=FILE and, for the top, DBF_TECH_LEF, DBF_LEF,
+#   DBF_MODEL, DBF_SDC, DBF_WORK; for the flat block, DBF_ODB, DBF_SPEF, DBF_SDC; or DBF_SIDE=compare DBF_WORK=DIR
 #   DBF_CORNERS=... DBF_FAULT=...
 #   openroad -exit -no_init scripts/own/handoff_check.tcl
 
@@ -158,7 +158,11 @@ if {$side eq "top"} {
   read_liberty $::env(DBF_MODEL)
 
   # pins of the abstract, which the model must have too
-  set master [[ord::get_db] findMaster dbf]
+  set design $::env(DBF_DESIGN)
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL"} {
+    error "$::env(DBF_LEF) has no macro $design"
+  }
   set directions {}
   set indices {}
   foreach term [$master getMTerms] {
@@ -166,7 +170,7 @@ if {$side eq "top"} {
       continue
     }
     set name [$term getName]
-    if {[get_lib_pins -quiet */dbf/$name] eq ""} {
+    if {[get_lib_pins -quiet */$design/$name] eq ""} {
       error "pin $name of the abstract is not in the model"
     }
     if {![regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
@@ -191,14 +195,14 @@ if {$side eq "top"} {
     lappend declarations "  $direction $range$base;"
     lappend connections "    .$base\($base\)"
   }
-  set file [open $::env(DBF_WORK)/dbf_top.v w]
-  puts $file "module dbf_top ([join $ports {, }]);"
+  set file [open $::env(DBF_WORK)/${design}_top.v w]
+  puts $file "module ${design}_top ([join $ports {, }]);"
   puts $file [join $declarations "\n"]
-  puts $file "  dbf block (\n[join $connections ",\n"]\n  );"
+  puts $file "  $design block (\n[join $connections ",\n"]\n  );"
   puts $file "endmodule"
   close $file
-  read_verilog $::env(DBF_WORK)/dbf_top.v
-  link_design dbf_top
+  read_verilog $::env(DBF_WORK)/${design}_top.v
+  link_design ${design}_top
 
   # place the block on a die of its own size
   set block [ord::get_db_block]
@@ -208,6 +212,9 @@ if {$side eq "top"} {
   $instance setPlacementStatus FIRM
 } else {
   read_db $::env(DBF_ODB)
+  if {[[ord::get_db_block] getName] ne $::env(DBF_DESIGN)} {
+    error "$::env(DBF_ODB) holds [[ord::get_db_block] getName], not $::env(DBF_DESIGN)"
+  }
   read_spef $::env(DBF_SPEF)
   set ::clock_tree_built 1
 }

@@ -1,19 +1,23 @@
 #!/bin/bash
-# usage: scripts/own/power_ratio.sh [--odb FILE] [--views DIR] [--fault swap|quiet]
+# usage: scripts/own/power_ratio.sh [--design NAME] [--odb FILE] [--views DIR] [--fault swap|quiet]
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/eco.odb
-views=build/dbf/handoff
+design=dbf
+odb=""
+views=""
 fault=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     --views) views="$2"; shift 2 ;;
     --fault) fault="$2"; shift 2 ;;
     *) echo "FAIL power ratio: unknown option $1"; exit 2 ;;
   esac
 done
+odb=${odb:-build/$design/eco.odb}
+views=${views:-build/$design/handoff}
 
 fail() {
   echo "FAIL power ratio: $*"
@@ -23,12 +27,13 @@ fail() {
 # each corner with its own Liberty and extracted parasitics
 [ -f "$odb" ] || fail "no $odb"
 for corner in slow typ fast; do
-  [ -s "$views/dbf_$corner.spef" ] || fail "no parasitics for the $corner corner ($views/dbf_$corner.spef)"
+  [ -s "$views/${design}_$corner.spef" ] || fail "no parasitics for the $corner corner ($views/${design}_$corner.spef)"
 done
 
 source scripts/power_common.sh
 out=build/own/power
-power_simulate "$odb" $out
+[ "$design" = dbf ] || out=build/own/$design/power
+power_simulate "$odb" $out $design
 
 load_vcd=$out/load.vcd
 idle_vcd=$out/idle.vcd

@@ -1,15 +1,18 @@
 #!/bin/bash
-# usage: scripts/own/scan_hold.sh [--odb FILE]
+# usage: scripts/own/scan_hold.sh [--design NAME] [--odb FILE]
 set -u
 cd "$(dirname "$0")/../.."
 
-odb=build/dbf/eco.odb
+design=dbf
+odb=""
 while [ $# -gt 0 ]; do
   case "$1" in
+    --design) design="$2"; shift 2 ;;
     --odb) odb="$2"; shift 2 ;;
     *) echo "FAIL scan hold: unknown option $1"; exit 2 ;;
   esac
 done
+odb=${odb:-build/$design/eco.odb}
 
 command -v openroad > /dev/null || { echo "FAIL scan hold: openroad not found"; exit 1; }
 [ -f "$odb" ] || { echo "FAIL scan hold: no $odb"; exit 1; }
