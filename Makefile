@@ -82,7 +82,7 @@ floorplan: $(OUT)/floorplan.odb
 
 # placement, scan stitching and setup repair
 $(STAMPS)/place: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb $(FLOW_SETTINGS) flow/placement_regions.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb $(FLOW_SETTINGS) flow/placement_regions.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/placed.odb: $(STAMPS)/place
 	$(ORFS) do-place

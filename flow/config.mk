@@ -56,7 +56,7 @@ export PLACE_DENSITY = 0.60
 export SLEW_MARGIN = 50
 export CAP_MARGIN = 50
 export SETUP_SLACK_MARGIN = 0.4
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL ?= $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export DBF_SCAN_CHAINS = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 

@@ -27,6 +27,9 @@ export DBF8_CORDIC_WIDTH = 250
 export DBF8_CALIBRATION_WIDTH = 450
 export DBF8_CALIBRATION_HEIGHT = 400
 
+# port buffers at their pins, then the scan chains
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
+
 # global routing
 # more rip-up rounds than the stock 30, for the crowded mouths of the pair channels
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
