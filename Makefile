@@ -11,6 +11,7 @@ FLOW_SETTINGS = flow/config.mk flow/dbf8.mk
 OUT = build/dbf8
 WORK = build/flow/work-dbf8
 FLOW_LOGS = build/flow/dbf8
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
 else
 DESIGN_FILE = design.json
 FLOW_SETTINGS = flow/config.mk
@@ -147,13 +148,13 @@ ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 
 
 $(STAMPS)/eco: $(OUT)/final.odb FORCE
-	$(call stamp,$(OUT)/final.odb flow/eco.tcl flow/sram_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/sram_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
 	echo 'read_db $(OUT)/final.odb; source flow/signoff_parasitics.tcl; write_signoff_parasitics $(ECO_WORK)/routed.spef $(ECO_WORK)/routed' | \
 		$(ECO_ENV) $(OPENROAD) > $(ECO_WORK)/extract.log 2>&1 || { cat $(ECO_WORK)/extract.log; exit 1; }
-	$(ECO_ENV) DBF_ODB=$(OUT)/final.odb DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) \
+	$(ECO_ENV) $(ECO_SETTINGS) DBF_ODB=$(OUT)/final.odb DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) \
 		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }

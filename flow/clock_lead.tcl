@@ -185,6 +185,15 @@ proc hang_clock_pin {pin limit least reach name} {
     lassign [$source getLocation] source_x source_y
     set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
   }
+
+  # A branch hung across a long wire loads its source net with more than the
+  # estimate counts, so that the net's other registers move too. With
+  # DBF_HANG_FARTHEST set, no branch is hung from a net farther away.
+  if {[info exists ::env(DBF_HANG_FARTHEST)] && $distance > $::env(DBF_HANG_FARTHEST)} {
+    utl::report [format "clock pin %s at %.3f ns: earlier net %s %.0f um away, not hung" \
+      [get_full_name $pin] $arrival [$target getName] $distance]
+    return {}
+  }
   $term disconnect
   if {$distance < $reach} {
     $term connect $target

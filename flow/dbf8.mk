@@ -30,6 +30,11 @@ export DBF8_CALIBRATION_HEIGHT = 400
 # port buffers at their pins, then the scan chains
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 
+# clock tree
+# a register or group is hung from an earlier clock net at most 400 um away, at
+# the tree step and in the ECO stage
+export DBF_HANG_FARTHEST = 400
+
 # global routing
 # more rip-up rounds than the stock 30, for the crowded mouths of the pair channels
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
