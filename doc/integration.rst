@@ -335,3 +335,53 @@ limits of what was checked stand:
 - Hold slack is +0.056 ns at the fast corner and in scan shift,
   against the 0.05 ns that release 1.2 set out to keep. The SoC's own hold
   margin at the block's ports should not count on more than the models give.
+
+The eight-lane block dbf8
+-------------------------
+
+``dbf8`` is the eight-lane build, for an SoC that needs a frame in half the
+time (a cell in 64 cycles, a 256 x 64 frame in 7.9 ms). Its ports, their
+timing, the clock and its two modes, the test ports, the supplies and the
+hand-off SDC are those of ``dbf``, and everything in this manual holds for it
+but the figures below. Its views carry its own name, so that both blocks can
+stand in one SoC: ``make DESIGN=dbf8 handoff`` writes ``dbf8.gds``,
+``dbf8.lef`` (macro ``dbf8``), ``dbf8_CORNER.lib`` (library ``dbf8_CORNER``,
+cell ``dbf8``), ``dbf8_CORNER.spef``, ``dbf8.v`` and ``dbf8_MODE_CORNER.sdc``
+into build/dbf8/handoff/.
+
+The block is 1,872 x 1,248 um. Its pins sit on the same edges and layers as
+those of ``dbf``:
+
+======  ======  ===========================================  ==========================
+edge    layer   pins                                         place
+======  ======  ===========================================  ==========================
+west    Metal3  ``s_axis_*`` (53)                            y = 679 to 991 um
+east    Metal3  ``m_axis_*`` (36)                            y = 88 to 298 um
+south   Metal2  ``clk``, ``rst_n``, test ports (20)          x = 628 to 1,056 um
+======  ======  ===========================================  ==========================
+
+The supplies, the grid and its pins are those of ``dbf``, with the static
+drop inside the block at 0.11% (1.3 mV). ``clk`` drives the block's own tree
+of 1,239 cells behind 98 clock gates. At the register clock pins it arrives
+2.875 ns after the pin at the slow corner, 1.774 ns at typical and 1.167 ns
+at fast, with 0.353 ns of skew at slow, and the seven SRAMs are clocked at
+least 1.525 ns (slow) and 0.659 ns (fast) ahead of the registers. The
+hand-off models agree with flat timing within 0.030 ns at three corners, and
+no hold check against them is optimistic.
+
+=============================================  ==========================
+figure (record run of dbf8)                    value
+=============================================  ==========================
+workload power, typical, SRAMs included        40.019 mW
+of it in the clock network                     5.890 mW
+standard cells under load, slow / typ / fast   52.319 / 62.892 / 76.737 mW
+standard cells idle, slow / typ / fast         3.033 / 3.682 / 4.395 mW
+idle-to-load ratio, slow / typ / fast          5.80% / 5.85% / 5.73%
+energy of the workload run                     13,917 nJ in 347.8 us
+=============================================  ==========================
+
+The block is not signed off: sign-off cannot judge the locked aspect-ratio
+goal, which names figures that it does not measure, and the stricter antenna
+deck marks one gate at a ratio of 200.2 against 200, which the kit's rule
+passes. Both stand in signoff/pending. The limits of what was checked for
+``dbf`` hold for ``dbf8`` too.

@@ -1,6 +1,82 @@
 Release notes
 =============
 
+dbf8 1.0
+--------
+
+``dbf8`` 1.0 is the first release of the eight-lane build. It holds the RTL
+of ``dbf`` (frozen at commit 78a20e7) with ``LANES`` = 8 behind a top module
+``dbf8`` that has exactly the ports of ``dbf``, so that its views are named
+``dbf8`` and can stand beside those of ``dbf`` in one SoC. A cell takes 64
+cycles, and a 256 x 64 frame 7.9 ms.
+
+It is not released. ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a
+clean checkout of commit fa70b63 ended ``SIGNOFF OPEN dbf8 (not signed off):
+28 passed; open: goals``, and wrote the record that commit 38f7bec carries.
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+38f7bec rebuilt the block with an identical netlist and the recorded figures
+met, and ended ``SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed:
+goals``. The open goal is the locked aspect ratio, a formula of two figures
+(``width_um``, ``height_um``) that sign-off does not measure, so no build can
+pass it; the die is 1,872 x 1,248 um (1.500). The stricter antenna deck also
+marks one gate at a ratio of 200.2 against 200, which the kit's rule passes.
+Every other own check passes. Both items stand in signoff/pending, and
+runs/dbf8-1.0.rst is the run record.
+
+How it differs from dbf
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Eight beam lanes. Lanes 0 to 3 read only COEF0 and lanes 4 to 7 only
+  COEF1.
+- Outline 1,872 x 1,248 um (2,336,256 um2) against 1,720.74 x 1,147.16 um,
+  fixed in the flow settings of ``dbf8`` (``flow/dbf8.mk``).
+- Floorplan: the macros and pin edges of ``dbf``, pair channels of 90 um
+  rather than 80 um, and placement regions during global placement that hold
+  each lane group with its macro's read registers under that macro and the
+  calibration multiply between the CORDIC and the lane groups (specification,
+  Floorplan, Eight lanes).
+- Every port's buffer is placed at its pin after global placement.
+- A register or clock group is hung from an earlier clock net only within
+  400 um, at the tree step and in the ECO stage.
+- Sign-off configuration ``signoff/dbf8.toml`` with its own locked limits
+  and the margins of ``dbf`` 1.2 as goals: setup at least +0.5 ns at the slow
+  corner and hold at least +0.05 ns at every corner and in scan shift.
+
+The clock tree scripts, the ECO stage, the constraints, the power grid and the
+pins are those of ``dbf`` 1.2. ``dbf`` itself is unchanged: a build of
+``dbf`` from a clean checkout of commit 5ddc1e7 gave ``eco.v`` and
+``final.v`` equal byte for byte to those of the release 1.2 run. The later
+commits change the flow of ``dbf`` only behind a setting (``DBF_HANG_FARTHEST``)
+that ``dbf`` does not make.
+
+Figures
+~~~~~~~
+
+Figures of the record run (commit fa70b63), beside ``dbf`` release 1.2:
+
+===================================  ====================================  ===============================
+figure                               dbf8 1.0                              dbf 1.2
+===================================  ====================================  ===============================
+cycles a cell, frame of 256 x 64     64, 7.9 ms                            128, 15.8 ms
+outline                              1,872 x 1,248 um                      1,720.74 x 1,147.16 um
+workload power, sign-off             40.019 mW                             38.110 mW
+workload energy                      13,917 nJ                             17,947 nJ
+clock network, load window, typical  8.905 mW                              6.575 mW
+skew across registers, slow          0.353 ns                              0.314 ns
+setup slack, slow / typical / fast   +0.513 / +2.094 / +2.583 ns           +0.798 / +2.124 / +2.606 ns
+hold slack, slow / typical / fast    +0.257 / +0.137 / +0.066 ns           +0.220 / +0.106 / +0.056 ns
+scan shift hold                      +0.066 ns                             +0.056 ns
+port register skew, clock pin slew   0.135 ns, 110.2 ps at typical         0.135 ns, 105.9 ps
+macro clock lead, slow and fast      1.525 ns, 0.659 ns                    1.403 ns, 0.612 ns
+static IR drop                       0.11%                                 0.11%
+idle-to-load ratio                   5.80% / 5.85% / 5.73%                 8.38% / 8.47% / 8.29%
+placed cells, standard-cell area     52,720, 737,349 um2                   37,781, 538,904 um2
+utilization, start and routed        53.3%, 55.5%                          53.3%, 55.5%
+stricter antenna deck, worst gate    200.2 (open)                          190.6
+===================================  ====================================  ===============================
+
+runs/dbf8-1.0.rst is the run record.
+
 Release 1.2
 -----------
 
@@ -85,14 +161,18 @@ Each release is rebuilt from a clean checkout of its commit with ``make
 signoff SIGNOFF_ARGS=--release``, which compares its figures with the
 runs/signoff.csv of that commit:
 
-=======  ========  ===================================================
-release  commit    record in that commit
-=======  ========  ===================================================
-1.0      1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
-1.0.1    5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
-1.1      ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
-1.2      4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
-=======  ========  ===================================================
+==========  ========  ==================================================================
+release     commit    record in that commit
+==========  ========  ==================================================================
+dbf 1.0     1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
+dbf 1.0.1   5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
+dbf 1.1     ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
+dbf 1.2     4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
+dbf8 1.0    38f7bec   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of fa70b63
+==========  ========  ==================================================================
+
+A ``dbf8`` release is rebuilt with ``make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--release``.
 
 Release 1.1
 -----------

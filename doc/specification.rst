@@ -591,6 +591,46 @@ the skew across registers back near that of release 1.0.1 (0.73 ns, 270 hold
 cells), about 300 hold cells were expected. The record run has 182,
 because the skew came out at 0.314 ns.
 
+Eight lanes
+~~~~~~~~~~~
+
+``dbf8`` is built by the same tree scripts with one limit more: a register or
+group is hung from an earlier clock net only within 400 um
+(``DBF_HANG_FARTHEST``), at the tree step and in the ECO stage. Without it, a
+record build hung two port registers across 624 and 629 um of wire from leaf
+nets of the output stage's gate at the tree step. Those long branches made
+the gate's group 1 ns late after routing, and the ECO stage then hung the gate
+from the root of the register tree across 1.3 mm, which slowed the root and
+every group behind it (dbf8 run record, run 8-3). The two registers now stay
+where the tree put them, 0.16 ns after the mean, within the port bound of
+0.5 ns.
+
+Figures of the tree in the ``dbf8`` record run, beside those of ``dbf``
+release 1.2 (``make DESIGN=dbf8 clock-tree-report`` with the hand-off
+parasitics):
+
+====================================  ==============================  ==============================
+figure                                dbf8                            dbf 1.2
+====================================  ==============================  ==============================
+clock gates                           98                              85
+ungated registers, groups             168 in 12 groups                167 in 15 groups
+groups balanced                       110                             100
+subtree buffers                       874 at the tree step            not reported
+tree cells by size                    868 sg13g2_buf_2, 68 buf_4,     759 sg13g2_buf_2, 62 buf_4,
+                                      162 buf_8                       154 buf_8
+levels from ``clk`` to a register     16 to 21                        16 to 21
+macro lead delay buffers              7                               not reported
+clock wire, routed                    142.6 mm                        124.1 mm
+clock net capacitance, typical        39.67 pF                        32.58 pF
+insertion delay at slow, mean         2.875 ns, 0.353 ns spread       2.812 ns, 0.314 ns spread
+insertion delay at fast, mean         1.167 ns, 0.136 ns spread       1.144 ns, 0.108 ns spread
+least macro clock lead, slow / fast   1.525 / 0.659 ns                1.403 / 0.612 ns
+====================================  ==============================  ==============================
+
+The longest macro chain runs 1,831 um, and the
+lead takes seven delay buffers at the root of the register tree against the
+aim of 1.1 ns slow and 0.62 ns fast.
+
 Power
 -----
 

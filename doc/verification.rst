@@ -479,7 +479,8 @@ at eight lanes.
        failures with ``--fault sce`` (280 wrong bits on chain 2) and
        ``--fault scd`` (281 flops on no chain)
      - ``scripts/own/scan_shift.py --design dbf8`` on the first ``dbf8``
-       placement (``build/dbf8/placed.odb``)
+       placement (``build/dbf8/placed.odb``) for the faults, and on the
+       final netlist of the record run (run 8-4) for the pass
 
 ``--design dbf8`` makes ``xcheck.sh`` and ``scan_shift.py`` read
 ``designs/dbf8.json``, instantiate the top ``dbf8`` and take netlists from

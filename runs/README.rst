@@ -47,6 +47,11 @@ P2     global routing, dbf8    +0.09      0                 6                   
 P3-4   global placement, dbf8                                                                                     `trial-placement-dbf8.rst`_
 P5     detailed routing, dbf8  +0.30      0        +0.08    0                                                     `trial-placement-dbf8.rst`_
 P6     global routing, dbf8    +0.33      0                 0                                                     `trial-placement-dbf8.rst`_
+8-1    GDS, sign-off, dbf8     +0.598     0        +0.085   0         0         0          737,920 (55.5%)        `dbf8-1.0.rst`_
+8-2    stopped at placement                                                                                       `dbf8-1.0.rst`_
+8-3    stopped in the ECO                                                                                         `dbf8-1.0.rst`_
+8-4    record, dbf8            +0.513     0        +0.066   0         0         0          737,349 (55.5%)        `dbf8-1.0.rst`_
+R8     release, dbf8           +0.513     0        +0.066   0         0         0          737,349 (55.5%)        `dbf8-1.0.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -69,3 +74,4 @@ P6     global routing, dbf8    +0.33      0                 0                   
 .. _clock-tree-trials.rst: clock-tree-trials.rst
 .. _release-1.2.rst: release-1.2.rst
 .. _trial-placement-dbf8.rst: trial-placement-dbf8.rst
+.. _dbf8-1.0.rst: dbf8-1.0.rst

@@ -1,0 +1,274 @@
+dbf8 1.0
+========
+
+``dbf8`` is the eight-lane build of the beamformer: the RTL of ``dbf``
+(frozen at commit 78a20e7) with ``LANES`` = 8 behind a top module ``dbf8``,
+laid out on its own outline of 1,872 x 1,248 um with the flow of ``dbf``
+release 1.2 and the floorplan of the dbf8 trial placement record (run P6).
+This record holds the runs from the first routed ``dbf8`` to the record and
+release runs.
+
+Runs
+----
+
+=====  =======  ==============================  ==============================================
+run    commit   reached                         outcome
+=====  =======  ==============================  ==============================================
+8-1    (P6)     sign-off and own checks         every sign-off check but the goals and the
+                                                record passes; hand-off check fails on
+                                                ``s_axis_tvalid``
+8-2    4249440  placement                       stopped to list the aspect-ratio goal
+8-3    5ddc1e7  ECO stage                       clock balance diverged; stopped
+8-4    fa70b63  record, sign-off, own checks    ``SIGNOFF OPEN``, only the aspect-ratio goal
+                                                open; own checks pass but the stricter antenna
+                                                deck (200.2)
+R8     38f7bec  release and own checks          ``SIGNOFF FAIL``, the same open goal,
+                                                which a release cannot leave open; same
+                                                netlist and figures as 8-4
+=====  =======  ==============================  ==============================================
+
+Run 8-1
+-------
+
+Run 8-1 took the placement of P6 through the tree, routing and the ECO stage
+(``make DESIGN=dbf8 eco``) and then ran ``signoff run signoff/dbf8.toml`` and
+each own check by hand on the same build. Sign-off timing at the slow corner
+gave +0.598 ns of setup, and hold was +0.282 / +0.166 / +0.085 ns at the
+slow, typical and fast corners and +0.085 ns in scan shift. DRC, LVS, IR drop
+(0.116%), the power grid, antennas, equivalence, gate-level simulation and
+the mutants passed. The verdict was::
+
+    ERROR goals        6 of 7 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; it has all_levels_cells, ...
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dbf8: run once with --record, and commit it
+    SIGNOFF FAIL dbf8 (not signed off): 27 passed; failed: goals, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record fails until a record run has written the figures of ``dbf8``. The
+aspect-ratio goal of the locked limits is the formula ``width_um /
+height_um``, and sign-off measures no figure of either name: its outline
+figures are ``die_width_um`` and ``die_height_um``. The goal therefore cannot
+be judged by any build. It stands in signoff/pending, and the outline is held
+by the project's floorplan check (1,872 x 1,248 um, 1.500). Lock was not
+applicable because this build did not stand beside the locked files.
+
+All own checks passed but the hand-off check::
+
+    FAIL handoff check: 2 faults in the tables, worst difference 0.262 ns (slow s_axis_tvalid setup), limit 0.150 ns, 2 optimistic hold checks
+
+    slow  s_axis_tvalid          1.849     1.588   -0.262     0.544     0.535   -0.008  over
+    typ   s_axis_tvalid          2.801     2.649   -0.151     0.337     0.346   +0.008  over optimistic
+    fast  s_axis_tvalid          3.324     3.236   -0.087     0.213     0.223   +0.011  optimistic
+
+The buffer that the flow puts behind ``s_axis_tvalid`` stood at (353, 525)
+um, 820 um from its pin at (0, 991) um, beside the input stage that it
+drives. In the timing model that wire is a lumped pin capacitance, which the
+SoC's driver sees at once, while flat timing sees its resistance shield it.
+The model's input arcs were therefore slower than flat timing, pessimistic
+for setup and optimistic for hold. In ``dbf`` the same buffer lies 300 um from
+its pin along the edge. From commit 4249440 the flow of ``dbf8`` places every
+port's buffer at its pin after global placement (``flow/port_buffers.tcl``),
+so that the wire inside the block is driven by the buffer.
+
+Run 8-3
+-------
+
+The first record run on a clean checkout of commit 5ddc1e7 (with the pending
+row) placed the port buffers at their pins. At the tree step two port
+registers of the output stage arrived 0.16 ns after the mean, over the guard's
+0.15 ns, and were hung from earlier nets 624 and 629 um away::
+
+    clock pin beamformer/output_stage/hold_sums[77]$_DFF_P_/CLK at 3.164 ns: hung from dbf_clock_755, 624 um away
+    clock pin beamformer/output_stage/hold_sums[128]$_DFF_P_/CLK at 3.164 ns: hung from beamformer/output_stage/hold_clk, 629 um away
+    port registers after hanging 2: 108, from -0.151 to +0.490 ns of the mean 3.067 ns at slow
+
+Each long branch loaded a leaf net of the output stage's clock gate, so after
+routing that gate's group arrived at 4.044 ns against a median of 3.012 ns.
+The ECO stage's balance then hung the gate itself from the root of the
+register tree, 1,304 um away, which slowed the root and every group with it,
+and the following passes chased the moving median::
+
+    clock groups routed: 110, means from 2.851 to 4.044 ns, median 3.012 ns at slow
+    clock pin beamformer/output_stage/gate_hold/gate/CLK at 2.102 ns: hung from dbf_register_clock_0, 1304 um away
+    clock groups after balance pass 0: 110, means from 3.280 to 3.522 ns, median 3.386 ns at slow
+    clock groups after balance pass 3: 110, means from 0.944 to 6.852 ns, median 5.656 ns at slow
+      setup at slow: WNS -3.8869 ns, TNS -1127.6657 ns; hold at fast: WNS -1.7365 ns, at slow -5.4597 ns
+
+The run was stopped. From commit fa70b63 a register or group of ``dbf8`` is
+hung from an earlier clock net only within 400 um (``DBF_HANG_FARTHEST`` in
+the flow settings of ``dbf8``), at the tree step and in the ECO stage. The
+longest hang of runs 8-1 and P6 was 338 um. ``dbf`` sets no limit, so its
+flow is unchanged.
+
+Record run 8-4
+--------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit fa70b63 (55 minutes at eight threads) ended::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; ... [open: the locked goal is the formula width_um / height_um, ...]
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dbf8 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+    check_floorplan: check_floorplan: all passed
+    stall_phases.sh: PASS stall phases: lanes 8 (192 trials of 1, 2 and 300 cycles, 53248 reads in order)
+    xcheck.sh: PASS xcheck: no unknown on s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser in 3000 cycles, 581 beats out (design dbf8, case workload)
+    scan_shift.py: PASS scan shift: 8 chains of 563/563/563/563/563/563/563/563 flops, pattern out after exactly each length (build/dbf8/eco.v)
+    scan_hold.sh: PASS scan hold: 221 hold cells, 111 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.525 ns slow, 0.659 ns fast (at least 0.8 and 0.4), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: FAIL antenna strict: 1 gates at or above 200 (worst 200.2), 53 gates above 150 (7.8 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+Commit 38f7bec carries the record. The port buffers at their pins cleared the
+hand-off check (worst difference 0.030 ns against 0.262 ns in run 8-1). The
+clock lead check holds the lead to 0.4 ns at the fast corner, the bound of
+``dbf``; the 0.659 ns measured also meets the 0.45 ns asked of ``dbf8``.
+
+The stricter antenna deck marks one standard-cell gate::
+
+         x um      y um      M1      M2      M3      M4      M5  cumul.  from      polys
+       221.17    784.28     1.0     1.0   127.8    70.5     0.0   200.2  Metal4        2
+
+The deck counts the gate's driver only from the layer that joins it, here
+Metal4, so the Metal1 to Metal4 area under it counts in full. The kit's rule,
+which the flow's antenna repair and sign-off's antenna check apply, passes
+the gate. In run 8-1 the worst gate was at 197.0. The ECO stage adds diodes
+only at SRAM inputs, from the same rule as the deck; doing the same for
+standard-cell gates above a margin (for example 190) is the next step, and was
+not tried. The miss stands in signoff/pending.
+
+The ECO stage's own estimate of setup fell from +0.495 ns on the routed
+database to +0.182 ns after its group balance and repairs, and read +0.235 ns
+on its final extraction, while sign-off read +0.513 ns. A trial of the ECO
+stage on the same routed database with the balance only for groups more than
+0.2 ns from the median gave the same +0.182 ns, so the balance is not what
+the estimate loses; the edited nets rest on a placement estimate until
+sign-off extracts them. The trial was not kept.
+
+Before and after
+----------------
+
+``dbf8`` beside ``dbf`` release 1.2. Sign-off figures are from the whole
+workload run at the typical corner, SRAMs included; standard-cell load and
+idle power from each release's idle-ratio check, clock network from ``make
+power-report`` with the hand-off parasitics, mW:
+
+==========================  ================  ==============
+figure                      dbf8 (run 8-4)    dbf 1.2
+==========================  ================  ==============
+``power_mw``                40.019            38.110
+``clock_power_mw``          5.890             5.603
+``sequential_power_mw``     16.699            15.187
+``combinational_power_mw``  12.400            11.804
+``macro_power_mw``          5.030             5.518
+``leakage_power_mw``        0.0104            0.0079
+``workload_energy_nj``      13,917            17,947
+workload run                347.8 us          470.9 us
+==========================  ================  ==============
+
+======  =========  ========  =========  ========  ==========  =========  ==========  =========
+corner  load dbf8  load dbf  idle dbf8  idle dbf  ratio dbf8  ratio dbf  clock dbf8  clock dbf
+======  =========  ========  =========  ========  ==========  =========  ==========  =========
+slow    52.319     34.271    3.033      2.873     5.80%       8.38%      7.246       5.342
+typ     62.892     41.337    3.682      3.500     5.85%       8.47%      8.905       6.575
+fast    76.737     50.484    4.395      4.185     5.73%       8.29%      10.809      7.990
+======  =========  ========  =========  ========  ==========  =========  ==========  =========
+
+The energy of the workload is 22% below that of ``dbf``: the same products
+take half the cycles, while the standard cells draw 52% more under load. The
+idle power grows by 5% only, so the idle ratio falls from 8.47% to 5.85%.
+
+Timing and clock, sign-off and the clock tree report:
+
+========================================  ========================  ========================
+figure                                    dbf8 (run 8-4)            dbf 1.2
+========================================  ========================  ========================
+setup slack, slow / typical / fast (ns)   +0.513 / +2.094 / +2.583  +0.798 / +2.124 / +2.606
+hold slack, slow / typical / fast (ns)    +0.257 / +0.137 / +0.066  +0.220 / +0.106 / +0.056
+scan shift, setup / hold (ns)             +27.13 / +0.066           +27.35 / +0.056
+skew across registers, slow / fast (ns)   0.353 / 0.136             0.314 / 0.108
+mean insertion delay, slow / fast (ns)    2.875 / 1.167             2.812 / 1.144
+worst clock pin slew, typical (ps)        110.2                     105.9
+port register skew (ns, limit 0.5)        0.135                     0.135
+least macro clock lead, slow / fast (ns)  1.525 / 0.659             1.403 / 0.612
+static IR drop                            0.11%                     0.11%
+========================================  ========================  ========================
+
+Cells of the routed database by kind (``scripts/report_cells.tcl``; the
+area column leaves out fill and macros):
+
+================  ==============  ==============  ==================  ==================
+kind              dbf8 cells      dbf cells       dbf8 area (um2)     dbf area (um2)
+================  ==============  ==============  ==================  ==================
+logic             38,353          26,103          364,449             247,575
+flops             4,504           3,437           286,151             218,294
+clock gates       98              85              3,023               2,622
+clock buffers     1,141           1,018           13,338              12,073
+other buffers     3,407           3,056           30,589              27,078
+hold cells        228             189             3,710               3,074
+ties              4,923           3,857           35,729              27,993
+antenna diodes    66              36              359                 196
+total             52,720          37,781          737,349             538,904
+================  ==============  ==============  ==================  ==================
+
+Utilization is 53.3% at the floorplan and 55.5% routed (53.3% and 55.5% in
+``dbf``), and the routed wire is 2.14 m (1.39 m). The clock tree is
+1,239 cells (868 sg13g2_buf_2, 110 sg13g2_buf_4, 162 sg13g2_buf_8, one
+sg13g2_buf_16, 98 gates) at 16 to 21 levels, with 142.6 mm of clock wire and
+39.67 pF at the typical corner (1,103 cells, 124.1 mm and 32.58 pF in
+``dbf``).
+
+Layout
+------
+
+.. image:: dbf8-1.0.png
+   :width: 600
+
+The routed ``dbf8`` of run 8-4 without fill, with the clock network in orange
+(tree buffers, padding stages, macro clock chains and delay buffers, enlarged)
+and the 98 clock gates in green (``scripts/layout_image.py`` on the ECO
+database's DEF with fill removed, ``--mark slgcp`` and ``--highlight`` on the
+names of the clock cells).
+
+Release run R8
+--------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit 38f7bec, which carries the record of run 8-4, rebuilt the block from
+RTL with an identical netlist (``eco.v`` equal byte for byte to that of run
+8-4) and all of sign-off's 92 figures equal to run 8-4's but the RTL
+simulation time and the mutant percentages. A release allows nothing open,
+so the aspect-ratio goal that no figure can serve fails it::
+
+    ERROR goals        6 of 7 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The own checks gave the record run's lines (53 minutes in all at eight
+threads)::
+
+    check_floorplan: check_floorplan: all passed
+    scan_hold.sh: PASS scan hold: 221 hold cells, 111 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.525 ns slow, 0.659 ns fast (at least 0.8 and 0.4), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: FAIL antenna strict: 1 gates at or above 200 (worst 200.2), 53 gates above 150 (7.1 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+The stall phases, four-state run and scan shift passed with the same lines.
+
+The mutants check passes its bars with the two survivors of the locked
+testbench (configuration index bit 12 stuck at 0, ``before_frame`` never
+reset), because sign-off does not count the extra testbench at a release::
+
+    note: survivor 22 (all): rtl/dbf_cfg.v:40: beamformer.configuration.index[12] stuck at 0 (Yosys's $aldff, pin Q, bit 12 of 13)
+    note: survivor 91 (control): rtl/dbf_in.v:125: beamformer.input_stage.before_frame is never reset
+
+``dbf8`` 1.0 is therefore not released. What stands between it and a release
+is the locked aspect-ratio goal, which only a corrected limits file can clear,
+and the stricter antenna deck's one gate at 200.2.
+
