@@ -136,9 +136,15 @@ The deck counts the gate's driver only from the layer that joins it, here
 Metal4, so the Metal1 to Metal4 area under it counts in full. The kit's rule,
 which the flow's antenna repair and sign-off's antenna check apply, passes
 the gate. In run 8-1 the worst gate was at 197.0. The ECO stage adds diodes
-only at SRAM inputs, from the same rule as the deck; doing the same for
-standard-cell gates above a margin (for example 190) is the next step, and was
-not tried. The miss stands in signoff/pending.
+only at SRAM inputs. One attempt to do the same for standard-cell gates was
+tried on the routed database of run 8-4 and not kept: it took each gate's
+cumulative ratio from ``check_antennas -verbose`` at the first layer whose
+required ratio exceeds 200 (the layer that joins the driver) and marked 510
+gates at or above 190, among them ratios of 879, against the deck's one gate
+above 200 and 53 above 150. check_antennas' cumulative ratio at and above the
+joining layer is therefore not the deck's figure, and a gate diode step needs
+the deck's own rule, or its report, to choose its gates. The miss stands in
+signoff/pending.
 
 The ECO stage's own estimate of setup fell from +0.495 ns on the routed
 database to +0.182 ns after its group balance and repairs, and read +0.235 ns

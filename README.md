@@ -147,7 +147,10 @@ commands that rebuild it. doc/integration.rst is written for the SoC team.
 - The stricter antenna deck marks one standard-cell gate at a cumulative
   ratio of 200.2 against 200 (at (221.2, 784.3) um, from Metal4). The kit's
   rule, which the flow and sign-off apply, passes it. Run 8-1, with a slightly
-  different placement, had its worst gate at 197.0. No fix has been tried.
+  different placement, had its worst gate at 197.0. One attempt to choose
+  gates for diodes in the ECO stage from check_antennas marked 510 gates, so
+  its figures do not follow the deck's rule; it was not kept
+  (runs/dbf8-1.0.rst).
 
 `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of
 commit fa70b63 ended `SIGNOFF OPEN dbf8 (not signed off): 28 passed; open:
