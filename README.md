@@ -254,7 +254,7 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (381 s on commit 38f7bec, with a release run beside it) |
+| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (357 s on commit 9733b56, 381 s on 38f7bec beside a release run) |
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
