@@ -11,7 +11,7 @@ FLOW_SETTINGS = flow/config.mk flow/dbf8.mk
 OUT = build/dbf8
 WORK = build/flow/work-dbf8
 FLOW_LOGS = build/flow/dbf8
-ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\|DBF_GATE_DIODE_RATIO\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
 else
 DESIGN_FILE = design.json
 FLOW_SETTINGS = flow/config.mk
@@ -148,7 +148,7 @@ ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 
 
 $(STAMPS)/eco: $(OUT)/final.odb FORCE
-	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/sram_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/sram_antenna.tcl flow/gate_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
@@ -158,7 +158,7 @@ $(OUT)/eco.odb: $(STAMPS)/eco
 		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
-	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
+	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|gate|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
 	cp $(ECO_WORK)/eco.def $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(OUT)/eco.gds

@@ -908,6 +908,24 @@ margin to 200 covers the difference between the two readings, and the
 stricter deck's own report starts at 150. In release 1.0.1 nine inputs took a
 diode, and the stricter deck lists no SRAM input from 150.
 
+Standard-cell inputs of ``dbf8``. The flow's antenna repair holds every gate
+to 200 as check_antennas reads it, and that reading leaves out the pin's own
+Metal1, which the stricter deck counts. On the record and release GDS of
+commit fa70b63 the deck therefore marked one gate at 200.2 that
+check_antennas read at 199.3. For the standard-cell inputs the two readings
+otherwise agree: the largest cumulative ratio of check_antennas at a layer
+whose required ratio is still 200 (no diffusion joined) named the same 53
+gates from 150 on the routed database of that build as the deck did on its
+GDS, each 0.3 to 1.3 lower than the deck's figure. The ECO stage of ``dbf8``
+therefore gives every standard-cell input whose ratio by that reading reaches
+175 (``DBF_GATE_DIODE_RATIO`` in the flow settings of ``dbf8``) an
+sg13g2_antennanp beside its cell, on nets whose pins span at least 20 um; a
+shorter net would need a detour of several times its span to reach 150.
+Clock nets are left out, since routing one again drops its non-default rule;
+none reached 150 on that GDS. The margin of 25 covers the pin's Metal1 and the
+changes that routing the diodes' nets brings to their neighbours. ``dbf``
+sets no threshold, and its ECO stage is unchanged.
+
 RTL freeze
 ----------
 

@@ -35,6 +35,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 # the tree step and in the ECO stage
 export DBF_HANG_FARTHEST = 400
 
+# antenna diodes in the ECO stage
+# a standard-cell input whose ratio, read as the stricter deck reads it but
+# without the pin's own Metal1, reaches 175 gets a diode; the flow's repair
+# stops at 200, and the stricter deck marked one gate at 200.2 without it
+export DBF_GATE_DIODE_RATIO = 175
+
 # global routing
 # more rip-up rounds than the stock 30, for the crowded mouths of the pair channels
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

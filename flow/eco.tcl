@@ -529,6 +529,43 @@ foreach row [sram_report_antenna_ratios [sram_antenna_ratios $block $lef_dir] $d
 }
 utl::report "SRAM antenna diodes: [llength $diodes]"
 
+# antenna diodes at standard-cell inputs (dbf8)
+# The flow's antenna repair stops at the limit of 200 and reads the ratio
+# without the pin's own Metal1, so a gate can end just over the limit in the
+# stricter deck (200.2 on the dbf8 release GDS of commit fa70b63). An input
+# whose ratio here reaches DBF_GATE_DIODE_RATIO gets a diode beside its cell,
+# which legalization moves to the first free site. Clock nets are left as they
+# are, since routing one again drops its non-default rule.
+source [file join [file dirname [info script]] gate_antenna.tcl]
+set gate_diodes {}
+set gate_treated {}
+set gate_nets {}
+if {[info exists ::env(DBF_GATE_DIODE_RATIO)]} {
+  set gate_threshold $::env(DBF_GATE_DIODE_RATIO)
+  set rows [gate_antenna_ratios $block [gate_antenna_nets $block 20] $gate_threshold]
+  gate_report_antenna_ratios "gate inputs at or above $gate_threshold before the ECO" $rows
+  foreach row $rows {
+    lassign $row inst_name pin net_name
+    set net [$block findNet $net_name]
+    if {[$net getSigType] eq "CLOCK"} {
+      utl::report "gate input $inst_name/$pin left without a diode: clock net $net_name"
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm $pin] getBBox]
+    set diode [odb::dbInst_create $block $diode_master gate_antenna_diode_[llength $gate_diodes]]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [[$inst getBBox] yMin]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    lappend gate_diodes [$diode getName]
+    lappend gate_treated "$inst_name/$pin"
+    if {$net ni $gate_nets} {
+      lappend gate_nets $net
+    }
+  }
+  utl::report "gate antenna diodes: [llength $gate_diodes]"
+}
+
 # legalize the new and resized cells alone
 set locked {}
 foreach inst [$block getInsts] {
@@ -610,6 +647,13 @@ foreach row $ratios {
   if {"$inst/$pin" in $treated} {
     utl::report [format "  %-45s %-14s %7.1f at %-7s internal %5.1f  %s" $inst $pin $ratio $layer $pin_internal $net]
   }
+}
+if {[info exists ::env(DBF_GATE_DIODE_RATIO)]} {
+  set rows [gate_antenna_ratios $block [gate_antenna_nets $block 20] 150]
+  gate_report_antenna_ratios "gate inputs at or above 150 after the ECO" $rows
+  set rows [gate_antenna_ratios $block $gate_nets 0]
+  gate_report_antenna_ratios "gate inputs with a diode" \
+    [lmap row $rows {expr {"[lindex $row 0]/[lindex $row 1]" in $gate_treated ? $row : [continue]}}]
 }
 
 # products
