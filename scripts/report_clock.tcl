@@ -42,8 +42,9 @@ proc worst_slack {args} {
 }
 
 # macro clock lead
-# the specification asks 0.8 ns at the slow corner and 0.4 ns at the fast one
-set wanted {slow 0.8 fast 0.4}
+# the specification asks 0.8 ns at the slow corner and 0.4 ns at the fast one;
+# DBF_LEAD_FAST sets another bound at the fast corner (0.45 ns for dbf8)
+set wanted [list slow 0.8 fast [expr {[info exists ::env(DBF_LEAD_FAST)] ? $::env(DBF_LEAD_FAST) : 0.4}]]
 puts [format "%-*s %6s %9s %9s %7s %5s" $width macro corner "A_CLK ns" "first ns" "lead ns" regs]
 dict for {macro corners} [macro_leads $macros {slow fast}] {
   foreach corner {slow fast} {

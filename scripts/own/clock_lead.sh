@@ -36,10 +36,14 @@ fast_libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ls build
 
 own=build/own
 [ "$design" = dbf ] || own=build/own/$design
+# the least lead at the fast corner: 0.4 ns in the specification, 0.45 ns asked of dbf8
+fast_bound=${DBF_LEAD_FAST:-0.4}
+[ "$design" = dbf8 ] && fast_bound=${DBF_LEAD_FAST:-0.45}
+[[ "$fast_bound" =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "DBF_LEAD_FAST $fast_bound is not a time in ns"
 log=$own/clock_lead.log
 mkdir -p $own
 DBF_ODB="$odb" DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$slow_libs" DBF_FAST_LIBS="$fast_libs" \
-  DBF_SPEF_SLOW="$slow_spef" DBF_SPEF_FAST="$fast_spef" \
+  DBF_SPEF_SLOW="$slow_spef" DBF_SPEF_FAST="$fast_spef" DBF_LEAD_FAST="$fast_bound" \
   openroad -exit -no_init -threads 4 scripts/report_clock.tcl > "$log" 2>&1
 status=$?
 sed -n '/^macro .*corner/,/^$/p' "$log"
@@ -49,6 +53,6 @@ worst_slow=$(awk '$2 == "slow" && NF >= 6 {print $5}' "$log" | sort -g | head -n
 worst_fast=$(awk '$2 == "fast" && NF >= 6 {print $5}' "$log" | sort -g | head -n 1)
 [ "$leads" -eq 14 ] || fail "expected 14 lead lines (7 macros, 2 corners), read $leads; see $log"
 if [ $status -ne 0 ] || [ "$short" -ne 0 ]; then
-  fail "$short of 14 leads short; least lead $worst_slow ns slow, $worst_fast ns fast (at least 0.8 and 0.4)"
+  fail "$short of 14 leads short; least lead $worst_slow ns slow, $worst_fast ns fast (at least 0.8 and $fast_bound)"
 fi
-echo "PASS clock lead: least lead $worst_slow ns slow, $worst_fast ns fast (at least 0.8 and 0.4), 7 macros"
+echo "PASS clock lead: least lead $worst_slow ns slow, $worst_fast ns fast (at least 0.8 and $fast_bound), 7 macros"
