@@ -345,9 +345,12 @@ seen to fail on the bad input named in the table.
    * - ``scripts/own/clock_lead.sh``
      - The lead of every macro clock pin on its earliest neighbour register,
        at the slow and fast corners, from the routed database and the SPEF
-       that sign-off extracted from it. At least 0.8 ns and 0.4 ns.
+       that sign-off extracted from it. At least 0.8 ns and 0.4 ns, and
+       0.8 ns and 0.45 ns for ``dbf8`` (``DBF_LEAD_FAST`` sets another bound
+       at the fast corner).
      - The routed database of run 4, whose ``steering/coef[1]`` leads by
-       0.726 ns and 0.375 ns
+       0.726 ns and 0.375 ns; the ``dbf8`` database of run 8-5 with the fast
+       bound set to 0.7 ns (two leads short at 0.658 ns)
    * - ``make check-floorplan`` (``scripts/check_floorplan.tcl``, run in CI)
      - The floorplan and placement against the plan: the outline fixed at
        RTL freeze (1,720.74 x 1,147.16 um, at most 1,974,000 um2),

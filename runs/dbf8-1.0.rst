@@ -143,8 +143,8 @@ required ratio exceeds 200 (the layer that joins the driver) and marked 510
 gates at or above 190, among them ratios of 879, against the deck's one gate
 above 200 and 53 above 150. check_antennas' cumulative ratio at and above the
 joining layer is therefore not the deck's figure, and a gate diode step needs
-the deck's own rule, or its report, to choose its gates. The miss stands in
-signoff/pending.
+the deck's own rule, or its report, to choose its gates. The miss stood in
+signoff/pending until run 8-5.
 
 The ECO stage's own estimate of setup fell from +0.495 ns on the routed
 database to +0.182 ns after its group balance and repairs, and read +0.235 ns
@@ -153,6 +153,41 @@ stage on the same routed database with the balance only for groups more than
 0.2 ns from the median gave the same +0.182 ns, so the balance is not what
 the estimate loses; the edited nets rest on a placement estimate until
 sign-off extracts them. The trial was not kept.
+
+Run 8-5: diodes at standard-cell inputs
+---------------------------------------
+
+The deck's rule, read from check_antennas: the largest cumulative ratio at a
+layer whose required ratio is still 200, the limit while no diffusion is
+joined, and not the ratio at the joining layer that the attempt above took.
+On the ECO database of run R8, over the 16,368 routed nets whose pins span at
+least 20 um (2.5 minutes), that reading named the same 53 gates from 150 as the
+deck did on the GDS, each 0.3 to 1.3 lower than the deck, which also counts
+the pin's own Metal1::
+
+    check_antennas   deck   gate
+    199.3            200.2  beamformer/lanes[0].beam_lane/sq[1]$_DFF_P_/D, net13367, from Metal4
+    198.8            199.3  beamformer/calibrate/_11624_/B
+    194.2            194.7  beamformer/wire14518/A (beat_data[13])
+
+At the worst gate check_antennas read Metal3 127.79 and Metal4 70.47, the
+deck 127.8 and 70.5; the flow's repair stops at 200 on its own reading, which
+left the gate 0.8 short of the limit there and 0.2 over it in the deck. From
+commit a496948 the ECO stage of ``dbf8`` gives each standard-cell input whose
+ratio by this reading reaches 175 (``DBF_GATE_DIODE_RATIO``) an
+sg13g2_antennanp beside its cell (doc/specification.rst, Antenna protection). The ECO
+stage alone was run again on the routed database of run R8 (``make
+DESIGN=dbf8 -o build/dbf8/final.odb eco``, 24 minutes beside another run).
+It placed 20 gate diodes; the kit's rule then marked six nets after the first
+detailed route, which the antenna repair mended in one round (12 more diodes).
+``eco.v`` is equal byte for byte to run R8's, since diodes are not in the
+netlist. Sign-off's timing group on that database gave setup +0.513 ns at the
+slow corner and hold +0.068 ns (run R8: +0.513 and +0.066), and the stricter
+deck::
+
+    PASS antenna strict: 28 gates above 150, worst 173.9, none at or above 200 (8.8 min)
+
+The row came off signoff/pending in the same commit.
 
 Before and after
 ----------------

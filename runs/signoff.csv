@@ -22,16 +22,16 @@ dbf8,bench_idle_end_ns,263170
 dbf8,bench_idle_start_ns,136830
 dbf8,bench_load_end_ns,136830
 dbf8,bench_load_start_ns,13690
-dbf8,cell_area_um2,737349
+dbf8,cell_area_um2,737523
 dbf8,core_area_um2,2.26799e+06
 dbf8,die_area_um2,2.33626e+06
 dbf8,excepted_endpoints,6
 dbf8,exceptions,5
-dbf8,hold_slack_ns,0.065817
+dbf8,hold_slack_ns,0.068101
 dbf8,max_delays_ns,7.52
 dbf8,period_ns,7.52
-dbf8,power_mw,40.0188
-dbf8,setup_slack_ns,0.513081
+dbf8,power_mw,40.0234
+dbf8,setup_slack_ns,0.51297
 dbf8,synth_cells,44793
 dbf8,timed_endpoints,20175
-dbf8,wire_length_um,2.14126e+06
+dbf8,wire_length_um,2.14043e+06
