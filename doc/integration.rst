@@ -363,25 +363,25 @@ south   Metal2  ``clk``, ``rst_n``, test ports (20)          x = 628 to 1,056 um
 The supplies, the grid and its pins are those of ``dbf``, with the static
 drop inside the block at 0.11% (1.3 mV). ``clk`` drives the block's own tree
 of 1,239 cells behind 98 clock gates. At the register clock pins it arrives
-2.875 ns after the pin at the slow corner, 1.774 ns at typical and 1.167 ns
-at fast, with 0.353 ns of skew at slow, and the seven SRAMs are clocked at
-least 1.525 ns (slow) and 0.659 ns (fast) ahead of the registers. The
+2.871 ns after the pin at the slow corner, 1.772 ns at typical and 1.166 ns
+at fast, with 0.346 ns of skew at slow, and the seven SRAMs are clocked at
+least 1.524 ns (slow) and 0.658 ns (fast) ahead of the registers. The
 hand-off models agree with flat timing within 0.030 ns at three corners, and
 no hold check against them is optimistic.
 
 =============================================  ==========================
 figure (record run of dbf8)                    value
 =============================================  ==========================
-workload power, typical, SRAMs included        40.019 mW
-of it in the clock network                     5.890 mW
-standard cells under load, slow / typ / fast   52.319 / 62.892 / 76.737 mW
-standard cells idle, slow / typ / fast         3.033 / 3.682 / 4.395 mW
-idle-to-load ratio, slow / typ / fast          5.80% / 5.85% / 5.73%
-energy of the workload run                     13,917 nJ in 347.8 us
+workload power, typical, SRAMs included        40.023 mW
+of it in the clock network                     5.889 mW
+standard cells under load, slow / typ / fast   52.329 / 62.904 / 76.749 mW
+standard cells idle, slow / typ / fast         3.032 / 3.681 / 4.394 mW
+idle-to-load ratio, slow / typ / fast          5.79% / 5.85% / 5.73%
+energy of the workload run                     13,918 nJ in 347.8 us
 =============================================  ==========================
 
 The block is not signed off: sign-off cannot judge the locked aspect-ratio
-goal, which names figures that it does not measure, and the stricter antenna
-deck marks one gate at a ratio of 200.2 against 200, which the kit's rule
-passes. Both stand in signoff/pending. The limits of what was checked for
+goal, which names figures that it does not measure. It stands in
+signoff/pending. The stricter antenna deck passes, with its worst gate at
+173.9 (record run of commit 58e5753). The limits of what was checked for
 ``dbf`` hold for ``dbf8`` too.

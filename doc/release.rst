@@ -11,17 +11,19 @@ of ``dbf`` (frozen at commit 78a20e7) with ``LANES`` = 8 behind a top module
 cycles, and a 256 x 64 frame 7.9 ms.
 
 It is not released. ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a
-clean checkout of commit fa70b63 ended ``SIGNOFF OPEN dbf8 (not signed off):
-28 passed; open: goals``, and wrote the record that commit 38f7bec carries.
+clean checkout of commit 58e5753 ended ``SIGNOFF OPEN dbf8 (not signed off):
+28 passed; open: goals``, with every own check passing, and wrote the record
+that commit 3f33a6b carries.
 ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
-38f7bec rebuilt the block with an identical netlist and the recorded figures
+3f33a6b rebuilt the block with an identical netlist and the recorded figures
 met, and ended ``SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed:
-goals``. The open goal is the locked aspect ratio, a formula of two figures
-(``width_um``, ``height_um``) that sign-off does not measure, so no build can
-pass it; the die is 1,872 x 1,248 um (1.500). The stricter antenna deck also
-marks one gate at a ratio of 200.2 against 200, which the kit's rule passes.
-Every other own check passes. Both items stand in signoff/pending, and
-runs/dbf8-1.0.rst is the run record.
+goals``, with every own check passing. The open goal is the locked
+aspect ratio, a formula of two figures (``width_um``, ``height_um``) that
+sign-off does not measure, so no build can pass it; the die is 1,872 x 1,248
+um (1.500). It stands in signoff/pending, and runs/dbf8-1.0.rst is the run
+record. The first record and release runs (commits fa70b63 and 38f7bec) also
+left one gate at a ratio of 200.2 in the stricter antenna deck; the ECO stage
+now gives such gates a diode.
 
 How it differs from dbf
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -38,6 +40,9 @@ How it differs from dbf
 - Every port's buffer is placed at its pin after global placement.
 - A register or clock group is hung from an earlier clock net only within
   400 um, at the tree step and in the ECO stage.
+- The ECO stage puts an antenna diode at every standard-cell input whose
+  ratio, read from check_antennas as the stricter deck reads it, reaches 175
+  (20 inputs).
 - Sign-off configuration ``signoff/dbf8.toml`` with its own locked limits
   and the margins of ``dbf`` 1.2 as goals: setup at least +0.5 ns at the slow
   corner and hold at least +0.05 ns at every corner and in scan shift.
@@ -46,33 +51,35 @@ The clock tree scripts, the ECO stage, the constraints, the power grid and the
 pins are those of ``dbf`` 1.2. ``dbf`` itself is unchanged: a build of
 ``dbf`` from a clean checkout of commit 5ddc1e7 gave ``eco.v`` and
 ``final.v`` equal byte for byte to those of the release 1.2 run. The later
-commits change the flow of ``dbf`` only behind a setting (``DBF_HANG_FARTHEST``)
-that ``dbf`` does not make.
+commits change the flow of ``dbf`` only behind settings (``DBF_HANG_FARTHEST``,
+``DBF_GATE_DIODE_RATIO``) that ``dbf`` does not make; the ECO stage of commit
+a496948, run again on that build's routed database, gave the same ``eco.v``,
+DEF and SPEF.
 
 Figures
 ~~~~~~~
 
-Figures of the record run (commit fa70b63), beside ``dbf`` release 1.2:
+Figures of the record run (commit 58e5753), beside ``dbf`` release 1.2:
 
 ===================================  ====================================  ===============================
 figure                               dbf8 1.0                              dbf 1.2
 ===================================  ====================================  ===============================
 cycles a cell, frame of 256 x 64     64, 7.9 ms                            128, 15.8 ms
 outline                              1,872 x 1,248 um                      1,720.74 x 1,147.16 um
-workload power, sign-off             40.019 mW                             38.110 mW
-workload energy                      13,917 nJ                             17,947 nJ
+workload power, sign-off             40.023 mW                             38.110 mW
+workload energy                      13,918 nJ                             17,947 nJ
 clock network, load window, typical  8.905 mW                              6.575 mW
-skew across registers, slow          0.353 ns                              0.314 ns
-setup slack, slow / typical / fast   +0.513 / +2.094 / +2.583 ns           +0.798 / +2.124 / +2.606 ns
-hold slack, slow / typical / fast    +0.257 / +0.137 / +0.066 ns           +0.220 / +0.106 / +0.056 ns
-scan shift hold                      +0.066 ns                             +0.056 ns
-port register skew, clock pin slew   0.135 ns, 110.2 ps at typical         0.135 ns, 105.9 ps
-macro clock lead, slow and fast      1.525 ns, 0.659 ns                    1.403 ns, 0.612 ns
+skew across registers, slow          0.346 ns                              0.314 ns
+setup slack, slow / typical / fast   +0.513 / +2.096 / +2.584 ns           +0.798 / +2.124 / +2.606 ns
+hold slack, slow / typical / fast    +0.266 / +0.140 / +0.068 ns           +0.220 / +0.106 / +0.056 ns
+scan shift hold                      +0.068 ns                             +0.056 ns
+port register skew, clock pin slew   0.149 ns, 108.5 ps at typical         0.135 ns, 105.9 ps
+macro clock lead, slow and fast      1.524 ns, 0.658 ns                    1.403 ns, 0.612 ns
 static IR drop                       0.11%                                 0.11%
-idle-to-load ratio                   5.80% / 5.85% / 5.73%                 8.38% / 8.47% / 8.29%
-placed cells, standard-cell area     52,720, 737,349 um2                   37,781, 538,904 um2
+idle-to-load ratio                   5.79% / 5.85% / 5.73%                 8.38% / 8.47% / 8.29%
+placed cells, standard-cell area     52,752, 737,523 um2                   37,781, 538,904 um2
 utilization, start and routed        53.3%, 55.5%                          53.3%, 55.5%
-stricter antenna deck, worst gate    200.2 (open)                          190.6
+stricter antenna deck, worst gate    173.9                                 190.6
 ===================================  ====================================  ===============================
 
 runs/dbf8-1.0.rst is the run record.
@@ -168,7 +175,8 @@ dbf 1.0     1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
 dbf 1.0.1   5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
 dbf 1.1     ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
 dbf 1.2     4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
-dbf8 1.0    38f7bec   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of fa70b63
+dbf8 1.0    3f33a6b   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of 58e5753 (not
+                      released: the locked aspect-ratio goal is open)
 ==========  ========  ==================================================================
 
 A ``dbf8`` release is rebuilt with ``make DESIGN=dbf8 signoff

@@ -605,7 +605,7 @@ every group behind it (dbf8 run record, run 8-3). The two registers now stay
 where the tree put them, 0.16 ns after the mean, within the port bound of
 0.5 ns.
 
-Figures of the tree in the ``dbf8`` record run, beside those of ``dbf``
+Figures of the tree in the ``dbf8`` record run of commit 58e5753, beside those of ``dbf``
 release 1.2 (``make DESIGN=dbf8 clock-tree-report`` with the hand-off
 parasitics):
 
@@ -620,11 +620,11 @@ tree cells by size                    868 sg13g2_buf_2, 68 buf_4,     759 sg13g2
                                       162 buf_8                       154 buf_8
 levels from ``clk`` to a register     16 to 21                        16 to 21
 macro lead delay buffers              7                               not reported
-clock wire, routed                    142.6 mm                        124.1 mm
-clock net capacitance, typical        39.67 pF                        32.58 pF
-insertion delay at slow, mean         2.875 ns, 0.353 ns spread       2.812 ns, 0.314 ns spread
-insertion delay at fast, mean         1.167 ns, 0.136 ns spread       1.144 ns, 0.108 ns spread
-least macro clock lead, slow / fast   1.525 / 0.659 ns                1.403 / 0.612 ns
+clock wire, routed                    142.7 mm                        124.1 mm
+clock net capacitance, typical        39.65 pF                        32.58 pF
+insertion delay at slow, mean         2.871 ns, 0.346 ns spread       2.812 ns, 0.314 ns spread
+insertion delay at fast, mean         1.166 ns, 0.137 ns spread       1.144 ns, 0.108 ns spread
+least macro clock lead, slow / fast   1.524 / 0.658 ns                1.403 / 0.612 ns
 ====================================  ==============================  ==============================
 
 The longest macro chain runs 1,831 um, and the

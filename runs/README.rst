@@ -52,6 +52,9 @@ P6     global routing, dbf8    +0.33      0                 0                   
 8-3    stopped in the ECO                                                                                         `dbf8-1.0.rst`_
 8-4    record, dbf8            +0.513     0        +0.066   0         0         0          737,349 (55.5%)        `dbf8-1.0.rst`_
 R8     release, dbf8           +0.513     0        +0.066   0         0         0          737,349 (55.5%)        `dbf8-1.0.rst`_
+8-5    ECO, timing, dbf8       +0.513     0        +0.068             0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+8-6    record, dbf8            +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+R8b    release, dbf8           +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst

@@ -25,6 +25,13 @@ run    commit   reached                         outcome
 R8     38f7bec  release and own checks          ``SIGNOFF FAIL``, the same open goal,
                                                 which a release cannot leave open; same
                                                 netlist and figures as 8-4
+8-5    a496948  ECO stage, timing, stricter     diodes at 20 standard-cell inputs; the
+                deck                            stricter deck passes (worst 173.9)
+8-6    58e5753  record, sign-off, own checks    ``SIGNOFF OPEN``, only the aspect-ratio goal
+                                                open; every own check passes
+R8b    3f33a6b  release and own checks          ``SIGNOFF FAIL`` on the open goal alone;
+                                                every own check passes; same netlist
+                                                and figures as 8-6
 =====  =======  ==============================  ==============================================
 
 Run 8-1
@@ -189,6 +196,45 @@ deck::
 
 The row came off signoff/pending in the same commit.
 
+Record run 8-6
+--------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 58e5753, which holds the gate diodes of run 8-5 and the clock lead
+check's dbf8 bound of 0.45 ns, took 86 minutes at eight threads, the last 15
+beside the release run R8b. The routed database before the ECO stage was that
+of run 8-4 (``final.v`` equal byte for byte), and the ECO stage gave the
+database of run 8-5 (``eco.def`` equal but for its date), with ``eco.v`` equal
+to run 8-4's. The tool's lines::
+
+    OPEN  goals        6 of 7 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; ... [open: the locked goal is the formula width_um / height_um, ...]
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN dbf8 (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+    check_floorplan: check_floorplan: all passed
+    stall_phases.sh: PASS stall phases: lanes 8 (192 trials of 1, 2 and 300 cycles, 53248 reads in order)
+    xcheck.sh: PASS xcheck: no unknown on s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser in 3000 cycles, 581 beats out (design dbf8, case workload)
+    scan_shift.py: PASS scan shift: 8 chains of 563/563/563/563/563/563/563/563 flops, pattern out after exactly each length (build/dbf8/eco.v)
+    scan_hold.sh: PASS scan hold: 221 hold cells, 111 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.524 ns slow, 0.658 ns fast (at least 0.8 and 0.45), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: PASS antenna strict: 28 gates above 150, worst 173.9, none at or above 200 (8.0 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+Commit 3f33a6b carries the record. Against run 8-4, the diodes and the nets
+routed again moved sign-off's figures a little: hold +0.068 ns at the fast
+corner (+0.066), setup +0.513 ns (+0.513), skew 0.346 ns (0.353), clock pin
+slew 108.5 ps (110.2), port register skew 0.149 ns (0.135), power 40.023 mW
+(40.019), 52,752 cells (52,720: 20 gate diodes and 12 diodes of the antenna
+repair after the diodes' nets were routed again). The router also moved
+clock wires next to the rerouted nets, which is where the skew and slew
+figures come from. The mutants check caught every mutant with the extra
+testbench counted, and 96.7% and 95.0% by the locked testbench alone, the
+figures that bind at a release, as in the runs before (the two survivors are
+named under release run R8 below).
+
 Before and after
 ----------------
 
@@ -198,24 +244,24 @@ idle power from each release's idle-ratio check, clock network from ``make
 power-report`` with the hand-off parasitics, mW:
 
 ==========================  ================  ==============
-figure                      dbf8 (run 8-4)    dbf 1.2
+figure                      dbf8 (run 8-6)    dbf 1.2
 ==========================  ================  ==============
-``power_mw``                40.019            38.110
-``clock_power_mw``          5.890             5.603
-``sequential_power_mw``     16.699            15.187
-``combinational_power_mw``  12.400            11.804
+``power_mw``                40.023            38.110
+``clock_power_mw``          5.889             5.603
+``sequential_power_mw``     16.700            15.187
+``combinational_power_mw``  12.405            11.804
 ``macro_power_mw``          5.030             5.518
 ``leakage_power_mw``        0.0104            0.0079
-``workload_energy_nj``      13,917            17,947
+``workload_energy_nj``      13,918            17,947
 workload run                347.8 us          470.9 us
 ==========================  ================  ==============
 
 ======  =========  ========  =========  ========  ==========  =========  ==========  =========
 corner  load dbf8  load dbf  idle dbf8  idle dbf  ratio dbf8  ratio dbf  clock dbf8  clock dbf
 ======  =========  ========  =========  ========  ==========  =========  ==========  =========
-slow    52.319     34.271    3.033      2.873     5.80%       8.38%      7.246       5.342
-typ     62.892     41.337    3.682      3.500     5.85%       8.47%      8.905       6.575
-fast    76.737     50.484    4.395      4.185     5.73%       8.29%      10.809      7.990
+slow    52.329     34.271    3.032      2.873     5.79%       8.38%      7.246       5.342
+typ     62.904     41.337    3.681      3.500     5.85%       8.47%      8.905       6.575
+fast    76.749     50.484    4.394      4.185     5.73%       8.29%      10.809      7.990
 ======  =========  ========  =========  ========  ==========  =========  ==========  =========
 
 The energy of the workload is 22% below that of ``dbf``: the same products
@@ -225,16 +271,16 @@ idle power grows by 5% only, so the idle ratio falls from 8.47% to 5.85%.
 Timing and clock, sign-off and the clock tree report:
 
 ========================================  ========================  ========================
-figure                                    dbf8 (run 8-4)            dbf 1.2
+figure                                    dbf8 (run 8-6)            dbf 1.2
 ========================================  ========================  ========================
-setup slack, slow / typical / fast (ns)   +0.513 / +2.094 / +2.583  +0.798 / +2.124 / +2.606
-hold slack, slow / typical / fast (ns)    +0.257 / +0.137 / +0.066  +0.220 / +0.106 / +0.056
-scan shift, setup / hold (ns)             +27.13 / +0.066           +27.35 / +0.056
-skew across registers, slow / fast (ns)   0.353 / 0.136             0.314 / 0.108
-mean insertion delay, slow / fast (ns)    2.875 / 1.167             2.812 / 1.144
-worst clock pin slew, typical (ps)        110.2                     105.9
-port register skew (ns, limit 0.5)        0.135                     0.135
-least macro clock lead, slow / fast (ns)  1.525 / 0.659             1.403 / 0.612
+setup slack, slow / typical / fast (ns)   +0.513 / +2.096 / +2.584  +0.798 / +2.124 / +2.606
+hold slack, slow / typical / fast (ns)    +0.266 / +0.140 / +0.068  +0.220 / +0.106 / +0.056
+scan shift, setup / hold (ns)             +27.12 / +0.068           +27.35 / +0.056
+skew across registers, slow / fast (ns)   0.346 / 0.137             0.314 / 0.108
+mean insertion delay, slow / fast (ns)    2.871 / 1.166             2.812 / 1.144
+worst clock pin slew, typical (ps)        108.5                     105.9
+port register skew (ns, limit 0.5)        0.149                     0.135
+least macro clock lead, slow / fast (ns)  1.524 / 0.658             1.403 / 0.612
 static IR drop                            0.11%                     0.11%
 ========================================  ========================  ========================
 
@@ -251,15 +297,15 @@ clock buffers     1,141           1,018           13,338              12,073
 other buffers     3,407           3,056           30,589              27,078
 hold cells        228             189             3,710               3,074
 ties              4,923           3,857           35,729              27,993
-antenna diodes    66              36              359                 196
-total             52,720          37,781          737,349             538,904
+antenna diodes    98              36              533                 196
+total             52,752          37,781          737,523             538,904
 ================  ==============  ==============  ==================  ==================
 
 Utilization is 53.3% at the floorplan and 55.5% routed (53.3% and 55.5% in
 ``dbf``), and the routed wire is 2.14 m (1.39 m). The clock tree is
 1,239 cells (868 sg13g2_buf_2, 110 sg13g2_buf_4, 162 sg13g2_buf_8, one
-sg13g2_buf_16, 98 gates) at 16 to 21 levels, with 142.6 mm of clock wire and
-39.67 pF at the typical corner (1,103 cells, 124.1 mm and 32.58 pF in
+sg13g2_buf_16, 98 gates) at 16 to 21 levels, with 142.7 mm of clock wire and
+39.65 pF at the typical corner (1,103 cells, 124.1 mm and 32.58 pF in
 ``dbf``).
 
 Layout
@@ -273,6 +319,17 @@ The routed ``dbf8`` of run 8-4 without fill, with the clock network in orange
 and the 98 clock gates in green (``scripts/layout_image.py`` on the ECO
 database's DEF with fill removed, ``--mark slgcp`` and ``--highlight`` on the
 names of the clock cells).
+
+.. image:: dbf8-1.0-diodes.png
+   :width: 600
+
+The routed ``dbf8`` of run 8-6 without fill, with the diodes that the ECO
+stage places enlarged in orange: 12 at SRAM inputs, along the macro edges,
+and 20 at standard-cell inputs (``scripts/layout_image.py --highlight
+antenna_diode`` on the ECO database's DEF with fill and decap lines removed).
+The other 66 diodes, from the antenna repair (54 at global routing and 12 in
+the ECO stage's round after the diodes' nets were routed again), are drawn as
+plain cells.
 
 Release run R8
 --------------
@@ -309,7 +366,41 @@ reset), because sign-off does not count the extra testbench at a release::
     note: survivor 22 (all): rtl/dbf_cfg.v:40: beamformer.configuration.index[12] stuck at 0 (Yosys's $aldff, pin Q, bit 12 of 13)
     note: survivor 91 (control): rtl/dbf_in.v:125: beamformer.input_stage.before_frame is never reset
 
-``dbf8`` 1.0 is therefore not released. What stands between it and a release
-is the locked aspect-ratio goal, which only a corrected limits file can clear,
-and the stricter antenna deck's one gate at 200.2.
+``dbf8`` 1.0 was therefore not released. What stood between it and a release
+was the locked aspect-ratio goal, which only a corrected limits file can
+clear, and the stricter antenna deck's one gate at 200.2, which run 8-5 took
+up.
+
+Release run R8b
+---------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit 3f33a6b, which carries the record of run 8-6, took 82 minutes at eight
+threads (the first 15 beside run 8-6 and 8 beside CI). It rebuilt the block
+from RTL with ``eco.v`` equal byte for byte to that of run 8-6, and all of
+sign-off's 92 figures equal to run 8-6's but the RTL simulation time and the
+mutant percentages, which at a release count the locked testbench alone
+(96.7% and 95.0%, the survivors 22 and 91 above)::
+
+    ERROR goals        6 of 7 items passed, 0 s
+            error aspect_ratio: this run measured no figure width_um; ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+    check_floorplan: check_floorplan: all passed
+    stall_phases.sh: PASS stall phases: lanes 8 (192 trials of 1, 2 and 300 cycles, 53248 reads in order)
+    xcheck.sh: PASS xcheck: no unknown on s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser in 3000 cycles, 581 beats out (design dbf8, case workload)
+    scan_shift.py: PASS scan shift: 8 chains of 563/563/563/563/563/563/563/563 flops, pattern out after exactly each length (build/dbf8/eco.v)
+    scan_hold.sh: PASS scan hold: 221 hold cells, 111 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.524 ns slow, 0.658 ns fast (at least 0.8 and 0.45), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: PASS antenna strict: 28 gates above 150, worst 173.9, none at or above 200 (9.2 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+Every own check passes, and the one failed sign-off item is the locked
+aspect-ratio goal that no figure can serve. ``dbf8`` 1.0 is not released
+while the limits file names figures that sign-off does not measure; with
+``die_width_um / die_height_um`` the goal would read the die's 1.500 against
+1.45 to 1.55. No run with such a limits file was made.
 

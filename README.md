@@ -54,7 +54,7 @@ record of its clock tree.
 | macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.403 ns, 0.612 ns | 1.040 ns, 0.437 ns |
 | clock cells without loads | none (own check) | none of 1,103 | 2 of 1,552 |
 | clock pin slew at typical | 150 ps | 105.9 ps | 129 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.135 ns | 0.307 ns |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.149 ns | 0.307 ns |
 | input and output stream budgets | 3.0 ns west, 3.8 ns east | met | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over |
 | idle power | at most 15% of load at each corner | 8.38% slow, 8.47% typical, 8.29% fast | 8.81%, 8.82%, 8.58% |
@@ -101,8 +101,10 @@ runs/clock-tree-1.1.rst and the trials in runs/clock-tree-trials.rst.
 Nothing of `dbf` stands in signoff/pending. `dbf` builds on main as
 released: `make eco` on a clean checkout of commit 5ddc1e7 gave `eco.v` and
 `final.v` equal byte for byte to those of the 1.2 release run, and the later
-commits change the flow of `dbf` only behind a setting that `dbf8` alone makes
-(`DBF_HANG_FARTHEST`). Known limits of what was checked:
+commits change the flow of `dbf` only behind settings that `dbf8` alone makes
+(`DBF_HANG_FARTHEST`, `DBF_GATE_DIODE_RATIO`). The ECO stage of commit
+a496948 run again on that build's routed database gave `eco.v` equal byte for
+byte and the same DEF and SPEF but for their dates. Known limits of what was checked:
 - hold at the fast corner is +0.056 ns against the target's 0.05 ns, the
   smallest margin of the release; the ECO stage repairs to 0.08 ns on its own
   estimate,
@@ -136,58 +138,59 @@ commands that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## dbf8
 
-**dbf8 1.0 is not signed off.** Two items stand in signoff/pending:
+**dbf8 1.0 is not signed off.** One item stands in signoff/pending: the
+locked aspect-ratio goal of `dbf8` is the formula `width_um / height_um`, and
+sign-off measures no figure of either name (its outline figures are
+`die_width_um` and `die_height_um`), so no build can pass it and `signoff run
+--release`, which allows nothing open, cannot pass. The die is 1,872 x 1,248
+um (1.500), which the floorplan check holds to 1.45 to 1.55. This is a fault
+of the locked limits, not of the design: the limits file needs
+`die_width_um / die_height_um`. Every other sign-off check and every own check
+passes.
 
-- The locked aspect-ratio goal of `dbf8` is the formula `width_um /
-  height_um`, and sign-off measures no figure of either name (its outline
-  figures are `die_width_um` and `die_height_um`), so no build can pass it and
-  `signoff run --release`, which allows nothing open, cannot pass. The die is
-  1,872 x 1,248 um (1.500), which the floorplan check holds to 1.45 to 1.55.
-  This is a fault of the locked limits, not of the design.
-- The stricter antenna deck marks one standard-cell gate at a cumulative
-  ratio of 200.2 against 200 (at (221.2, 784.3) um, from Metal4). The kit's
-  rule, which the flow and sign-off apply, passes it. Run 8-1, with a slightly
-  different placement, had its worst gate at 197.0. One attempt to choose
-  gates for diodes in the ECO stage from check_antennas marked 510 gates, so
-  its figures do not follow the deck's rule; it was not kept
-  (runs/dbf8-1.0.rst).
+The second open item of the first record run, one gate at a ratio of 200.2
+in the stricter antenna deck, is closed from commit a496948: the ECO stage of
+`dbf8` puts a diode at each standard-cell input whose ratio, read from
+check_antennas as the deck reads it, reaches 175 (20 gates), and the deck's
+worst gate is now 173.9 (doc/specification.rst, Antenna protection;
+runs/dbf8-1.0.rst, run 8-5).
 
 `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit fa70b63 ended `SIGNOFF OPEN dbf8 (not signed off): 28 passed; open:
-goals; not applicable: frozen, rebuilt, levels, faults, record` and wrote the
-`dbf8` rows of runs/signoff.csv, which commit 38f7bec carries. Every own check
-passed but the stricter antenna deck (55 minutes at eight threads).
-`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release` on a clean checkout of
-commit 38f7bec rebuilt the block from RTL with an identical netlist (`eco.v`
+commit 58e5753 ended `SIGNOFF OPEN dbf8 (not signed off): 28 passed; open:
+goals; not applicable: frozen, rebuilt, levels, faults, record`, with every
+own check passing, and wrote the `dbf8` rows of runs/signoff.csv, which
+commit 3f33a6b carries (86 minutes at eight threads, the last 15 beside the
+release run). `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release` on a clean checkout of
+commit 3f33a6b rebuilt the block from RTL with an identical netlist (`eco.v`
 equal byte for byte) and the recorded figures met (record 20 of 20), and
 ended `SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed: goals; not
 applicable: frozen, rebuilt, levels, faults`, because a release allows
-nothing open. Its own checks gave the record run's lines, all passing but the
-stricter antenna deck (53 minutes at eight threads). So dbf8 1.0 is not
-released. The figures below come
-from the record run, which the release run repeated; the run record is
-runs/dbf8-1.0.rst, the floorplan is derived in doc/specification.rst
-(Floorplan, Eight lanes) and the trial placement is in
+nothing open; every own check passed with the record run's lines (82
+minutes at eight threads, the first 15 beside the record run and 8 beside
+CI). So dbf8 1.0 is not released.
+The figures below come from the record run, which the release run repeated;
+the run record is runs/dbf8-1.0.rst, the floorplan is derived in
+doc/specification.rst (Floorplan, Eight lanes) and the trial placement is in
 runs/trial-placement-dbf8.rst.
 
-| target | limit | record run (fa70b63) |
+| target | limit | record run (58e5753) |
 |---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.513 ns, hold +0.257 ns |
-| clock, typical corner | the same, hold at least +0.05 ns | setup +2.094 ns, hold +0.137 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.583 ns, hold +0.066 ns |
-| scan shift | 40 ns, hold at least +0.05 ns | setup +27.13 ns, hold +0.066 ns |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.513 ns, hold +0.266 ns |
+| clock, typical corner | the same, hold at least +0.05 ns | setup +2.096 ns, hold +0.140 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.584 ns, hold +0.068 ns |
+| scan shift | 40 ns, hold at least +0.05 ns | setup +27.12 ns, hold +0.068 ns |
 | input and output stream budgets | 3.0 ns west, 3.8 ns east | met |
-| skew across registers, slow corner (clock tree report) | at most 0.73 ns | 0.353 ns |
-| clock pin slew at typical | 150 ps | 110.2 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.135 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.525 ns, 0.659 ns |
+| skew across registers, slow corner (clock tree report) | at most 0.73 ns | 0.346 ns |
+| clock pin slew at typical | 150 ps | 108.5 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.149 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.524 ns, 0.658 ns |
 | clock cells without loads | none (own check) | none of 1,239 |
-| idle power | at most 15% of load at each corner | 5.80% slow, 5.85% typical, 5.73% fast |
+| idle power | at most 15% of load at each corner | 5.79% slow, 5.85% typical, 5.73% fast |
 | static IR drop | 3% per rail | 0.11% (1.3 mV) |
 | outline | 1.5 : 1, die area within 1% of 2,336,256 um2 | 1,872 x 1,248 um (sign-off's aspect goal cannot be judged, see above) |
 | utilization | 53% at the start | 53.3% at floorplan, 55.5% routed |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean |
-| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: one gate at 200.2, 53 above 150 (open) |
+| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: no gate from 200, worst 173.9, 28 above 150 |
 | hand-off models | against flat timing at three corners | worst difference 0.030 ns, none optimistic |
 | scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 flops, none shared |
 | cells | size check of the locked limits | 44,793 synthesized (42,955 logic) |
@@ -198,33 +201,38 @@ Reported beside `dbf` release 1.2, not targets (sign-off's workload power
 at the typical corner, `make power-report` and `make clock-tree-report` on
 the record database with its hand-off parasitics, `scripts/report_cells.tcl`):
 
-| figure | dbf8 record run | dbf 1.2 |
+| figure | dbf8 record run (58e5753) | dbf 1.2 |
 |---|---|---|
-| workload power, sign-off | 40.019 mW | 38.110 mW |
-| workload energy (the same products) | 13,917 nJ in 347.8 us | 17,947 nJ in 470.9 us |
-| standard cells, load / idle, typical | 62.892 / 3.682 mW | 41.337 / 3.500 mW |
+| workload power, sign-off | 40.023 mW | 38.110 mW |
+| workload energy (the same products) | 13,918 nJ in 347.8 us | 17,947 nJ in 470.9 us |
+| standard cells, load / idle, typical | 62.904 / 3.681 mW | 41.337 / 3.500 mW |
 | clock network, load window, slow / typical / fast | 7.246 / 8.905 / 10.809 mW | 5.342 / 6.575 / 7.990 mW |
 | clock cells | 1,239 (868 sg13g2_buf_2, 110 sg13g2_buf_4, 162 sg13g2_buf_8, 1 sg13g2_buf_16, 98 gates) | 1,103 (759, 104, 154, 1, 85 gates) |
 | levels from `clk` to a register | 16 to 21 | 16 to 21 |
-| clock wire, routed | 142.6 mm | 124.1 mm |
-| clock net capacitance, typical | 39.67 pF | 32.58 pF |
-| mean insertion delay, slow / fast | 2.875 / 1.167 ns | 2.812 / 1.144 ns |
+| clock wire, routed | 142.7 mm | 124.1 mm |
+| clock net capacitance, typical | 39.65 pF | 32.58 pF |
+| mean insertion delay, slow / fast | 2.871 / 1.166 ns | 2.812 / 1.144 ns |
 | hold cells (delay cells) | 228 | 189 |
-| placed cells, standard-cell area | 52,720, 737,349 um2 | 37,781, 538,904 um2 |
+| placed cells, standard-cell area | 52,752, 737,523 um2 | 37,781, 538,904 um2 |
 | wire length | 2.14 m | 1.39 m |
 
 The workload's energy is 22% below that of `dbf`: the same products are
 formed in half the cycles, while the power under load is 52% higher at the
 typical corner.
 
-Known limits of `dbf8` besides the two open items: the same as those of
+Known limits of `dbf8` besides the open goal: the same as those of
 `dbf` (SRAM Liberty copy, hand-off models for the sg13g2_buf_4 clock edge,
 -40 C cells with -55 C SRAMs, the stricter deck's pin naming, equivalence
 resting on random simulation for 52 of 15,342 compare points); the two
 mutants that survive the locked testbench at eight lanes are caught by the
 extra testbench, which sign-off does not count at a release
-(doc/verification.rst); hold at the fast corner is +0.066 ns against 0.05,
-and setup +0.513 ns against the +0.5 ns goal, the smallest margins.
+(doc/verification.rst); hold at the fast corner is +0.068 ns against 0.05,
+and setup +0.513 ns against the +0.5 ns goal, the smallest margins; the ECO
+stage's own estimate of setup (+0.228 ns in run 8-6) lies far below
+sign-off's, so it cannot guard that margin by itself; the gate diodes are
+chosen from check_antennas, which reads up to 1.3 below the stricter deck,
+and a net whose pins span under 20 um is not examined (the deck, run on
+every build, sees all).
 
 ## Layout of the repository
 
@@ -254,12 +262,12 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (357 s on commit 9733b56, 381 s on 38f7bec beside a release run) |
+| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (483 s on commit 3f33a6b beside the ECO stage of a release run, 357 s on 9733b56 alone; the later commits change documents only) |
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
-| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs) into build/dbf/eco.odb and eco.gds |
-| `make signoff` | every stage as needed, then `signoff run signoff/DESIGN.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads for `dbf` release 1.2, 55 minutes for the `dbf8` record run) |
+| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175) into build/dbf/eco.odb and eco.gds |
+| `make signoff` | every stage as needed, then `signoff run signoff/DESIGN.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads for `dbf` release 1.2, 86 minutes for the `dbf8` record run of 58e5753, 15 of them beside another run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
 | `make power-report REPORT_DB=... [REPORT_VIEWS=DIR]` | power of the workload's load and idle windows at three corners, by group (clock network and its parts, registers, logic, hold cells, diodes, SRAMs) and by unit, from a gate-level run of the database's netlist; without `REPORT_VIEWS` the parasitics are estimated (`REPORT_ESTIMATE=placement` or `global_routing`), so a database from before routing serves too (5 minutes) |
 | `make clock-tree-report REPORT_DB=... [REPORT_VIEWS=DIR]` | clock buffers and gates by cell size, levels from `clk` to the register clock pins, clock wire by layer, clock net capacitance, clock pin slew at typical, insertion delay and skew at the slow and fast corners, and a table of every clock gate's registers and subtree, the ungated and port registers, the macro chains and the top tree |
