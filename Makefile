@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all sram-views synth floorplan place cts grt route final eco clock-report path-report congestion-map clock-tree-report power-report correlation signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+.PHONY: all sram-views synth floorplan place cts grt route final eco clock-report path-report congestion-map clock-tree-report power-report correlation setup-paths tie-report signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
@@ -253,6 +253,32 @@ correlation:
 	$(CORRELATION_ENV) DBF_ODB=$(OUT)/final.odb DBF_ESTIMATE=placement \
 		$(OPENROAD) scripts/report_correlation.tcl > $(CHECKS)/correlation_placed.log 2>&1 || { cat $(CHECKS)/correlation_placed.log; exit 1; }
 	cat $(CHECKS)/correlation.log $(CHECKS)/correlation_placed.log
+
+# sign-off's ten worst setup endpoints at the slow corner, with their parts, and
+# the same endpoints at placement, after the tree, routed before the ECO and after it
+SETUP_PATHS = $(CHECKS)/setup_paths
+SETUP_ENV = PLATFORM_DIR=$(KIT) DBF_SDC=constraints/dbf_func.sdc DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
+	DBF_SIGNOFF=$(SIGNOFF_OUT)/timing/func/slow_1p08V_125C DBF_PARASITICS=flow/parasitics.tcl DBF_ESTIMATE=placement
+
+define setup_stage
+	$(SETUP_ENV) $(2) DBF_JSON=$(SETUP_PATHS)/$(1).json \
+		$(OPENROAD) scripts/report_setup_paths.tcl > $(SETUP_PATHS)/$(1).log 2>&1 || { cat $(SETUP_PATHS)/$(1).log; exit 1; }
+endef
+
+setup-paths:
+	@mkdir -p $(SETUP_PATHS)
+	$(call setup_stage,placed,DBF_ODB=$(OUT)/placed.odb)
+	$(call setup_stage,tree,DBF_ODB=$(OUT)/cts.odb DBF_CLOCK_TREE=1)
+	$(call setup_stage,routed,DBF_ODB=$(OUT)/final.odb DBF_CLOCK_TREE=1 DBF_SPEF=$(FLOW_LOGS)/eco/routed_slow.spef)
+	$(call setup_stage,eco,DBF_ODB=$(OUT)/eco.odb DBF_CLOCK_TREE=1 DBF_SPEF=$(FLOW_LOGS)/eco/eco_slow.spef)
+	$(call setup_stage,signoff,DBF_ODB=$(OUT)/eco.odb DBF_CLOCK_TREE=1 DBF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
+	python3 scripts/setup_paths.py $(foreach stage,placed tree routed eco signoff,$(stage)=$(SETUP_PATHS)/$(stage).json) | tee $(SETUP_PATHS)/report.txt
+
+# constant-driven pins by unit and kind, for area recovery
+tie-report:
+	@mkdir -p $(CHECKS)
+	DBF_ODB=$(OUT)/eco.odb $(OPENROAD) scripts/report_tie_loads.tcl > $(CHECKS)/tie_loads.log 2>&1 || { cat $(CHECKS)/tie_loads.log; exit 1; }
+	cat $(CHECKS)/tie_loads.log
 
 early: $(OUT)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/placed.odb --out $(FLOW_LOGS)/early -j 4

@@ -33,16 +33,19 @@ proc sinks {net} {
 }
 
 # hold cells
-# hold repair names its cells hold<N>; each one must drive scan inputs alone or
-# functional inputs alone
+# hold repair names its cells hold<N>, and the ECO inserts delay cells of its own
+# (eco_hold_buffer<N>); each one must drive scan inputs alone or functional inputs alone
 set hold_cells 0
+set repair_cells 0
 set scan_only 0
 set shared {}
 foreach inst [$block getInsts] {
-  if {![regexp {^hold[0-9]+$} [leaf_name $inst]]} {
+  set repaired [regexp {^hold[0-9]+$} [leaf_name $inst]]
+  if {!$repaired && ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
     continue
   }
   incr hold_cells
+  incr repair_cells $repaired
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     puts "FAIL scan hold: [$inst getName] drives nothing"
@@ -71,4 +74,4 @@ if {[llength $shared]} {
   puts "FAIL scan hold: [llength $shared] of $hold_cells hold cells delay both scan and functional inputs"
   exit 1
 }
-puts "PASS scan hold: $hold_cells hold cells, $scan_only on scan branches only, none on a net that also feeds functional inputs"
+puts "PASS scan hold: $hold_cells hold cells ($repair_cells from hold repair), $scan_only on scan branches only, none on a net that also feeds functional inputs"
