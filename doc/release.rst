@@ -152,7 +152,7 @@ static IR drop                       0.11%                                 0.07%
 idle-to-load ratio                   8.38% / 8.47% / 8.29%                 8.81% / 8.82% / 8.58%
 cells                                31,011 synthesized, 37,781 placed     31,011, 38,804
 clock network cells                  1,103                                 1,678
-hold cells                           182                                   540
+hold cells, repair and ECO           189 (182 and 7)                       540 (repair)
 outline, utilization                 1,720.74 x 1,147.16 um, 55.5% routed  the same, 56.4%
 DRC, LVS                             0 markers, clean                      the same
 antenna, stricter deck               no gate from 200, worst 190.6         no gate from 200, worst 190.6

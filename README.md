@@ -64,7 +64,7 @@ record of its clock tree.
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
 | antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: no gate at or above 200, worst gate 190.6 | worst gate 190.6 |
 | hand-off models | against flat timing at three corners | worst difference 0.050 ns, none optimistic | 0.043 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 429 and 430 flops; 182 hold cells, none shared | 540 hold cells |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 429 and 430 flops; 189 hold cells, none shared | 540 hold cells |
 | bench, coverage, mutants, equivalence | pass | pass | pass |
 | throughput | at most 162 cycles a cell (20 ms a frame) | 128 | 128 |
 
@@ -78,7 +78,7 @@ with its hand-off parasitics, and `make power-report`):
 | clock wire, routed | 124.1 mm | 148.5 mm |
 | clock net capacitance, typical | 32.58 pF | 38.30 pF |
 | mean insertion delay, slow / fast | 2.812 / 1.144 ns | 2.686 / 1.065 ns |
-| hold cells | 182 | 540 |
+| hold cells (hold repair, and the ECO stage's delay cells) | 189 (182 and 7) | 540 (hold repair) |
 | placed cells, standard-cell area | 37,781, 538,904 um2 | 38,804, 556,547 um2 |
 
 Workload power is sign-off's `power_mw` over the whole workload run (clock
@@ -91,6 +91,10 @@ floorplan check, stall at every phase, four-state reset, scan shift through
 eight chains, no hold cell shared between scan and functional inputs, macro
 clock lead, clock cells with loads, hand-off views against flat timing at
 three corners, the stricter antenna deck and the idle ratio at three corners.
+The release run's scan hold check examined the 182 cells of hold repair only.
+The check of commit 75343e3 also examines the 7 delay cells that the ECO stage
+adds, each of which delays one scan input alone; run on the release database,
+it passes with 189 hold cells, none shared.
 `make handoff` found the abstract equal to that of release 1.0.1 and to the
 one before the ECO stage. The run record, runs/release-1.2.rst, has the
 before-and-after tables for 1.0.1, 1.1 and 1.2, what each change gained, and
@@ -212,7 +216,7 @@ the record database with its hand-off parasitics, `scripts/report_cells.tcl`):
 | clock wire, routed | 142.7 mm | 124.1 mm |
 | clock net capacitance, typical | 39.65 pF | 32.58 pF |
 | mean insertion delay, slow / fast | 2.871 / 1.166 ns | 2.812 / 1.144 ns |
-| hold cells (delay cells) | 228 | 189 |
+| hold cells (hold repair, and the ECO stage's delay cells) | 228 (221 and 7) | 189 (182 and 7) |
 | placed cells, standard-cell area | 52,752, 737,523 um2 | 37,781, 538,904 um2 |
 | wire length | 2.14 m | 1.39 m |
 
