@@ -17,6 +17,7 @@ dbf,setup_slack_ns,0.798449
 dbf,synth_cells,31011
 dbf,timed_endpoints,15880
 dbf,wire_length_um,1.39355e+06
+dbf8,aspect_ratio,1.5
 dbf8,bench_cycles_per_cell,64
 dbf8,bench_idle_end_ns,263170
 dbf8,bench_idle_start_ns,136830
