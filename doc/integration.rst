@@ -347,7 +347,9 @@ but the figures below. Its views carry its own name, so that both blocks can
 stand in one SoC: ``make DESIGN=dbf8 handoff`` writes ``dbf8.gds``,
 ``dbf8.lef`` (macro ``dbf8``), ``dbf8_CORNER.lib`` (library ``dbf8_CORNER``,
 cell ``dbf8``), ``dbf8_CORNER.spef``, ``dbf8.v`` and ``dbf8_MODE_CORNER.sdc``
-into build/dbf8/handoff/.
+into build/dbf8/handoff/. The views of release 1.0 are those that the release
+run of commit 0be963d wrote, and a clean checkout of that commit rebuilds
+them with ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release``.
 
 The block is 1,872 x 1,248 um. Its pins sit on the same edges and layers as
 those of ``dbf``:
@@ -370,7 +372,7 @@ hand-off models agree with flat timing within 0.030 ns at three corners, and
 no hold check against them is optimistic.
 
 =============================================  ==========================
-figure (record run of dbf8)                    value
+figure (dbf8 1.0)                              value
 =============================================  ==========================
 workload power, typical, SRAMs included        40.023 mW
 of it in the clock network                     5.889 mW
@@ -380,8 +382,8 @@ idle-to-load ratio, slow / typ / fast          5.79% / 5.85% / 5.73%
 energy of the workload run                     13,918 nJ in 347.8 us
 =============================================  ==========================
 
-The block is not signed off: sign-off cannot judge the locked aspect-ratio
-goal, which names figures that it does not measure. It stands in
-signoff/pending. The stricter antenna deck passes, with its worst gate at
-173.9 (record run of commit 58e5753). The limits of what was checked for
-``dbf`` hold for ``dbf8`` too.
+Release 1.0 of ``dbf8`` is signed off, from commit 0be963d
+(``SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults``). The stricter antenna deck passes, with its worst gate at
+173.9. Setup at the slow corner is +0.513 ns, the smallest margin of either
+block, and hold at the fast corner and in scan shift +0.068 ns. The limits of
+what was checked for ``dbf`` hold for ``dbf8`` too.

@@ -10,20 +10,23 @@ of ``dbf`` (frozen at commit 78a20e7) with ``LANES`` = 8 behind a top module
 ``dbf8`` and can stand beside those of ``dbf`` in one SoC. A cell takes 64
 cycles, and a 256 x 64 frame 7.9 ms.
 
-It is not released. ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a
-clean checkout of commit 58e5753 ended ``SIGNOFF OPEN dbf8 (not signed off):
-28 passed; open: goals``, with every own check passing, and wrote the record
-that commit 3f33a6b carries.
-``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
-3f33a6b rebuilt the block with an identical netlist and the recorded figures
-met, and ended ``SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed:
-goals``, with every own check passing. The open goal is the locked
-aspect ratio, a formula of two figures (``width_um``, ``height_um``) that
-sign-off does not measure, so no build can pass it; the die is 1,872 x 1,248
-um (1.500). It stands in signoff/pending, and runs/dbf8-1.0.rst is the run
-record. The first record and release runs (commits fa70b63 and 38f7bec) also
-left one gate at a ratio of 200.2 in the stricter antenna deck; the ECO stage
-now gives such gates a diode.
+It is built from commit 0be963d. ``make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 408afbd ended
+``SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, with every own check passing, and wrote the record that
+commit 0be963d carries. ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release``
+on a clean checkout of 0be963d (release run R8e) rebuilt the block and ended
+``SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with the 21 recorded figures met and every own check passing.
+An earlier release run of the same commit (R8d) ended with the same verdict
+and ``eco.v`` equal byte for byte to that of the record run; the machine
+stopped during its own checks. runs/dbf8-1.0.rst is the run record.
+
+The release waited for a correction of the locked limits, whose aspect-ratio
+goal named two figures (``width_um``, ``height_um``) that sign-off does not
+measure. With ``die_width_um / die_height_um`` (commit 7db0b14) the goal reads
+1.500 against 1.45 to 1.55. A release run of 7db0b14 then failed only on the
+record, which had no row for the goal's figure, and the record was written
+again. Earlier runs also left one gate at a ratio of 200.2 in the stricter
+antenna deck, and the ECO stage now gives such gates a diode.
 
 How it differs from dbf
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -59,7 +62,9 @@ DEF and SPEF.
 Figures
 ~~~~~~~
 
-Figures of the record run (commit 58e5753), beside ``dbf`` release 1.2:
+Figures of the release run (commit 0be963d), beside ``dbf`` release 1.2.
+The own reports were read on the database of record run 8-6 (commit
+58e5753), which the record and release runs rebuilt identically:
 
 ===================================  ====================================  ===============================
 figure                               dbf8 1.0                              dbf 1.2
@@ -175,8 +180,7 @@ dbf 1.0     1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
 dbf 1.0.1   5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
 dbf 1.1     ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
 dbf 1.2     4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
-dbf8 1.0    3f33a6b   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of 58e5753 (not
-                      released: the locked aspect-ratio goal is open)
+dbf8 1.0    0be963d   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of 408afbd
 ==========  ========  ==================================================================
 
 A ``dbf8`` release is rebuilt with ``make DESIGN=dbf8 signoff

@@ -338,10 +338,15 @@ seen to fail on the bad input named in the table.
        no activity)
    * - ``scripts/own/scan_hold.sh``
      - Follows the output of every hold cell of the routed database through
-       buffers and delay cells to the inputs it reaches. No hold cell may
-       reach both a scan input (SCD) and a functional input.
+       buffers and delay cells to the inputs it reaches. Hold cells are those
+       of hold repair (``hold<N>``) and every delay cell, the ECO stage's
+       ``eco_hold_buffer<N>`` included. No hold cell may reach both a scan
+       input (SCD) and a functional input.
      - The routed databases of runs 4, 7 and 8, in which 13, 14 and 4 hold
-       cells delay a scan input and a functional input together
+       cells delay a scan input and a functional input together, and a copy
+       of the routed ``dbf8`` database of run R8b in which one of the ECO stage's delay
+       cells also drives a D input (the check before commit 75343e3 passed
+       it)
    * - ``scripts/own/clock_lead.sh``
      - The lead of every macro clock pin on its earliest neighbour register,
        at the slow and fast corners, from the routed database and the SPEF

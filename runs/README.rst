@@ -55,6 +55,11 @@ R8     release, dbf8           +0.513     0        +0.066   0         0         
 8-5    ECO, timing, dbf8       +0.513     0        +0.068             0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 8-6    record, dbf8            +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 R8b    release, dbf8           +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+G1     goals only, dbf8                                                                                           `dbf8-1.0.rst`_
+R8c    release, dbf8           +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+8-7    record, dbf8            +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+R8d    release, dbf8           +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+R8e    release 1.0, dbf8       +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst

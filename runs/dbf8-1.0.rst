@@ -6,7 +6,8 @@ dbf8 1.0
 laid out on its own outline of 1,872 x 1,248 um with the flow of ``dbf``
 release 1.2 and the floorplan of the dbf8 trial placement record (run P6).
 This record holds the runs from the first routed ``dbf8`` to the record and
-release runs.
+release runs, and the review of the released block's setup paths and
+constant-driven pins.
 
 Runs
 ----
@@ -32,6 +33,17 @@ R8     38f7bec  release and own checks          ``SIGNOFF FAIL``, the same open 
 R8b    3f33a6b  release and own checks          ``SIGNOFF FAIL`` on the open goal alone;
                                                 every own check passes; same netlist
                                                 and figures as 8-6
+G1     7db0b14  goals on the R8b build          corrected limits: the aspect ratio is judged,
+                                                1.5 within 1.45 to 1.55
+R8c    7db0b14  release and own checks          ``SIGNOFF FAIL`` on the record alone: the
+                                                goal's figure ``aspect_ratio`` is not in
+                                                the record; goals pass; same netlist
+8-7    408afbd  record, sign-off, own checks    ``SIGNOFF PASS``, 29 passed; every own
+                                                check passes; same netlist as 8-6
+R8d    0be963d  release and own checks          ``SIGNOFF PASS``, 30 passed; ``eco.v`` equal
+                                                to 8-7; machine stopped in the own checks
+R8e    0be963d  release and own checks          ``SIGNOFF PASS``, 30 passed; every own check
+                                                passes; dbf8 1.0 is released
 =====  =======  ==============================  ==============================================
 
 Run 8-1
@@ -404,3 +416,245 @@ while the limits file names figures that sign-off does not measure; with
 ``die_width_um / die_height_um`` the goal would read the die's 1.500 against
 1.45 to 1.55. No run with such a limits file was made.
 
+
+Corrected limits: run G1
+------------------------
+
+The locked limits of ``dbf8`` now state the aspect-ratio goal on sign-off's
+outline figures (``die_width_um / die_height_um``). Commit 7db0b14 takes the
+file into signoff/ and removes the goal from signoff/pending. Before the long
+runs, ``signoff run signoff/dbf8.toml -D build=... --only
+placement,bench,goals -v`` on the database of release run R8b showed the goal
+judged::
+
+    pass aspect_ratio/min: 1.5 (at least 1.45)
+    pass aspect_ratio/max: 1.5 (at most 1.55)
+
+The run left out timing, so its slack goals had no figure to read, as
+expected of ``--only``.
+
+Release run R8c
+---------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+commit 7db0b14 rebuilt the block with ``eco.v`` equal byte for byte to that of
+run 8-6, the DEF equal but for its date line, and every goal met. It failed on
+the record::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): aspect_ratio
+    SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+A goal given as a formula is a figure of the run, and sign-off compares it
+with runs/signoff.csv like the others. The record of run 8-6 was written while
+the goal could not be computed, so it has no ``aspect_ratio`` row. The fix is
+a new record run with the corrected limits (run 8-7), and a release of the
+commit that carries it. Every own check of R8c passed with the lines of run
+8-6 (for example ``clock_lead.sh: PASS clock lead: least lead 1.524 ns slow,
+0.658 ns fast``, ``handoff_check.sh: PASS handoff check: worst difference
+0.030 ns``).
+
+Record run 8-7 and release runs R8d and R8e
+-------------------------------------------
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+commit 408afbd, with the corrected limits, rebuilt the block with ``eco.v``
+equal byte for byte to that of run 8-6 and wrote the record that commit
+0be963d carries, now with ``aspect_ratio`` (98 minutes)::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    check_floorplan: check_floorplan: all passed
+    stall_phases.sh: PASS stall phases: lanes 8 (192 trials of 1, 2 and 300 cycles, 53248 reads in order)
+    xcheck.sh: PASS xcheck: no unknown on s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser in 3000 cycles, 581 beats out (design dbf8, case workload)
+    scan_shift.py: PASS scan shift: 8 chains of 563/563/563/563/563/563/563/563 flops, pattern out after exactly each length (build/dbf8/eco.v)
+    scan_hold.sh: PASS scan hold: 228 hold cells (221 from hold repair), 118 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.524 ns slow, 0.658 ns fast (at least 0.8 and 0.45), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: PASS antenna strict: 28 gates above 150, worst 173.9, none at or above 200 (9.7 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` on a clean checkout of
+0be963d (run R8d) rebuilt the block with ``eco.v`` equal byte for byte to
+that of run 8-7 and ended ``SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults``. The machine
+stopped while R8d's own checks ran, and its build, its logs and the build of
+run 8-7 went with it.
+
+Release run R8e repeated the release on a new clean checkout of 0be963d (174
+minutes at eight threads, with no other run beside it) and ended::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    
+    check_floorplan: check_floorplan: all passed
+    stall_phases.sh: PASS stall phases: lanes 8 (192 trials of 1, 2 and 300 cycles, 53248 reads in order)
+    xcheck.sh: PASS xcheck: no unknown on s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser in 3000 cycles, 581 beats out (design dbf8, case workload)
+    scan_shift.py: PASS scan shift: 8 chains of 563/563/563/563/563/563/563/563 flops, pattern out after exactly each length (build/dbf8/eco.v)
+    scan_hold.sh: PASS scan hold: 228 hold cells (221 from hold repair), 118 on scan branches only, none on a net that also feeds functional inputs
+    clock_lead.sh: PASS clock lead: least lead 1.524 ns slow, 0.658 ns fast (at least 0.8 and 0.45), 7 macros
+    clock_loads.sh: PASS clock loads: 1239 clock cells, each drives at least one load
+    handoff: hand-off views written to build/dbf8/handoff
+    handoff_check.sh: PASS handoff check: worst difference 0.030 ns (slow s_axis_tdata[13] hold), limit 0.150 ns, 0 optimistic hold checks
+    antenna_strict.sh: PASS antenna strict: 28 gates above 150, worst 173.9, none at or above 200 (15.2 min)
+    power_ratio.sh: PASS power ratio: worst idle-to-load ratio of standard-cell power 5.85% (typ corner), limit 15% at each corner (build/dbf8/eco.odb, extracted parasitics)
+
+Every own check passes and sign-off compared the 21 recorded figures, so
+``dbf8`` 1.0 is released from commit 0be963d. With the build of run 8-7 lost,
+R8e's ``eco.v`` was not compared byte for byte with the record run's; its
+SHA-256 is d9316ecc2daf39512c07929dd2938d7c6c9c47ec617e7b24d0ca0d27c1cdee82,
+for the next rebuild to compare.
+
+The layout is that of run 8-6 (the DEF of each later run is equal but for its
+date line), so the pictures above stand for release 1.0.
+
+Setup margin
+------------
+
+Setup at the slow corner is +0.513 ns against the goal of +0.5 ns, the
+smallest setup margin of either block. ``make DESIGN=dbf8 setup-paths``
+(``scripts/report_setup_paths.tcl`` and ``scripts/setup_paths.py``) takes
+sign-off's ten worst setup endpoints of release run R8c and times the worst
+path to each at the slow corner on that run's ECO database with sign-off's
+extraction, where every slack equals sign-off's. R8d rebuilt the same
+database (``eco.v`` equal byte for byte), and R8e ended with the same figures. All ten are register to
+register in path group ``clk``, with under 1% of the path in wire delay (the
+wire's load shows in the cell delays):
+
+====  =======  =====  =======  ========  ========  ==============================================================
+rank  slack    depth  cells    wire      skew      start, end (under ``beamformer/``)
+====  =======  =====  =======  ========  ========  ==============================================================
+1     +0.513   26     6.268    0.036     -0.166    ``calibrate/coefficient[14]`` to ``calibrate/y_ci_high[20]``
+2     +0.541   23     6.189    0.050     -0.175    ``lanes[1].beam_lane/ai[7]`` to ``lanes[1].beam_lane/product_a[20]``
+3     +0.573   22     6.135    0.049     -0.175    ``lanes[1].beam_lane/ai[7]`` to ``lanes[1].beam_lane/product_a[18]``
+4     +0.680   29     6.088    0.041     -0.166    ``calibrate/coefficient[27]`` to ``calibrate/y_cq_high[21]``
+5     +0.683   30     6.085    0.042     -0.172    ``calibrate/coefficient[27]`` to ``calibrate/y_cq_high[19]``
+6     +0.684   27     6.017    0.047     -0.233    ``motion/cordic[5].x_out[8]`` to ``calibrate/x_cq_high[20]``
+7     +0.694   26     6.002    0.048     -0.219    ``motion/cordic[5].x_out[8]`` to ``calibrate/x_cq_high[21]``
+8     +0.719   25     5.950    0.035     -0.171    ``calibrate/coefficient[14]`` to ``calibrate/y_ci_high[21]``
+9     +0.747   31     5.961    0.043     -0.217    ``motion/cordic[5].y_out[6]`` to ``calibrate/y_cq_high[20]``
+10    +0.748   20     5.967    0.047     -0.175    ``lanes[1].beam_lane/ai[7]`` to ``lanes[1].beam_lane/product_a[19]``
+====  =======  =====  =======  ========  ========  ==============================================================
+
+Times are in ns. Depth counts the cells between the two registers, and skew
+is the capture clock's arrival less the launch clock's, with the clock
+reconvergence pessimism given back (0.13 to 0.20 ns). Seven endpoints are in
+the calibration multiply, launched from its coefficient registers or from the
+last CORDIC stage, and three in lane 1's beam multiply. The launch registers
+are clocked 3.01 to 3.09 ns after ``clk``, the capture registers 2.66 to 2.71
+ns.
+
+The same endpoints at each stage (slack and data path in ns; the placed
+database is timed with ideal clocks, the placed and tree databases with the
+flow's wire estimate, and the routed databases before and after the ECO
+stage with that stage's extraction):
+
+====  ===============  ===============  ===============  ===============
+rank  placed           tree             routed           ECO
+====  ===============  ===============  ===============  ===============
+1     -0.152, 7.105    +0.128, 6.719    +0.512, 6.304    +0.513, 6.304
+2     +0.707, 6.197    +0.578, 6.272    +0.543, 6.238    +0.541, 6.239
+4     -0.010, 6.937    +0.429, 6.386    +0.678, 6.130    +0.680, 6.129
+6     +0.066, 6.867    +0.418, 6.368    +0.684, 6.063    +0.684, 6.064
+====  ===============  ===============  ===============  ===============
+
+The margin is set by the logic, as synthesized and buffered at placement,
+and then by the tree. The calibration paths were 6.9 to 7.1 ns long at
+placement and were repaired to 6.3 to 6.7 ns after the tree and at global
+routing. The lane paths were 6.2 ns long at placement and stayed there. The
+tree then took 0.17 to 0.23 ns from each as skew. The ECO stage moved none of
+them by more than 2 ps.
+
+Beside ``dbf`` (the same endpoints on the release 1.2 database), the
+calibration endpoint ``y_ci_high[20]`` has +0.977 ns there (5.879 ns of data
+path, -0.106 ns of skew) and lane 1's ``product_a[20]`` +1.312 ns (5.280 ns,
+-0.248 ns). The lane paths differ at their start. In ``dbf8`` the operand
+register ``ai[7]`` drives an sg13g2_inv_1 with 103 fF of load, which drives
+two sg13g2_buf_1 from placement repair with 91 and 64 fF, and these three
+cells take 1.92 ns. In ``dbf`` the first three cells of the path take 0.77
+ns, with loads of 31 to 51 fF. The calibration path of ``dbf8`` starts with
+three sg13g2_buf_2 from placement repair (1.03 ns).
+
+Ways to regain margin towards the +0.798 ns of ``dbf``, none of them taken in
+this job:
+
+- Repair to a higher target. The flow repairs setup until its estimate
+  shows +0.4 ns (``SETUP_SLACK_MARGIN``), and the lane paths already showed
+  +0.68 to +0.71 ns at placement and +0.53 to +0.58 ns after the tree, so setup repair did not work on them. A target of
+  about +0.8 ns would let repair size up and split the operand fanout of the
+  lane multiplies, whose data paths are about 1 ns longer than in ``dbf``. It costs a whole
+  new run (about three hours with the record and release), some area and
+  power in larger cells, longer repair, and a new closure of hold and
+  antennas.
+- Skew. Hanging the launch registers of these groups earlier in the tree, or
+  the capture registers later, regains up to 0.17 to 0.23 ns. Later capture
+  clocks reduce hold margin at those registers, and fast hold stands at
+  +0.068 ns.
+- A further pipeline stage in the two multiplies would gain several
+  nanoseconds, but it changes the RTL frozen at commit 78a20e7 and the
+  latency that the testbench sees, for both blocks.
+
+The same report explains the ECO stage's own setup figure (+0.228 ns in the
+ECO log). The flow leaves ``scan_en`` and ``test_mode`` free, and the ECO
+stage's worst setup path runs from ``scan_en`` to the scan enable of the
+clock gate ``input_stage/head_gate``, which sign-off holds at 0 in mode
+``func`` and at 1 in mode ``shift``. On sign-off's worst endpoints the ECO
+stage's extraction reads within 2 ps of sign-off.
+
+Constant-driven pins
+--------------------
+
+The placed designs hold 4,923 tie cells in ``dbf8`` and 3,857 in ``dbf``
+(35,729 and 27,993 um2), because the floorplan step gives every
+constant-driven input its own tie. ``make DESIGN=dbf8 tie-report``
+(``scripts/report_tie_loads.tcl``) lists them by unit and kind on the ECO
+databases of release run R8c and of ``dbf`` release 1.2. Every tie drives exactly one input, and no tie net reaches a port:
+
+==================  ==========  ==========  =========  =========
+unit                dbf8 macro  dbf8 flops  dbf macro  dbf flops
+==================  ==========  ==========  =========  =========
+calibrate           0           304         0          304
+control             0           34          0          34
+corner_turn         632         355         632        359
+input_stage         0           51          0          51
+lanes (220 each)    0           1,760       0          880
+motion              0           428         0          435
+output_stage        204         706         204        506
+reset_sync          0           1           0          1
+steering            284         164         284        167
+total               1,120       3,803       1,120      2,737
+==================  ==========  ==========  =========  =========
+
+No logic input and no clock-gate input is tied. Of the flop inputs, all but
+one are ``RESET_B`` held high (3,802 in ``dbf8``, 2,736 in ``dbf``): the
+datapath registers have no reset, and the kit's scan flops all have one, so
+each such register gets a tie. The one other is the first stage of the reset
+synchronizer, whose D input is 1. The macro pins are the SRAMs' BIST port held
+low (857 pins, every tielo cell), ``A_BM`` held high in the corner-turn and
+output macros (256) and ``A_DLY`` held high (7); the steering macros take
+``A_BM`` from logic. An area-recovery job can share one tie among many
+``RESET_B`` pins (about 77% of the ties in ``dbf8``) and among the BIST pins
+of each macro. The report was run, not acted on.
+
+Hold cells
+----------
+
+The README gave 182 hold cells for ``dbf`` 1.2 in one table and 189 in
+another. The 182 are the cells of hold repair (``hold<N>``,
+sg13g2_dlygate4sd3_1), the count of the scan hold check. The 189 count every
+delay cell, with the 7 sg13g2_dlygate4sd1_1 that the ECO stage puts on single
+scan inputs (``eco_hold_buffer<N>``). Both tables now give 189 with that
+split, and ``dbf8`` has 228 (221 and 7).
+
+The scan hold check examined only the cells of hold repair. From commit
+75343e3 it examines every delay cell, and it passes on the ``dbf`` 1.2 release
+database (189 hold cells, 97 on scan branches only) and on the R8c database
+(228, 118). On a copy of the R8b database in which one of the ECO stage's
+delay cells also drives a D input, it fails where the earlier check passed::
+
+    shared  beamformer/corner_turn/eco_hold_buffer14964 (sg13g2_dlygate4sd1_1): 1 scan and 1 functional inputs
+    FAIL scan hold: 1 of 228 hold cells delay both scan and functional inputs

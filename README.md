@@ -54,7 +54,7 @@ record of its clock tree.
 | macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.403 ns, 0.612 ns | 1.040 ns, 0.437 ns |
 | clock cells without loads | none (own check) | none of 1,103 | 2 of 1,552 |
 | clock pin slew at typical | 150 ps | 105.9 ps | 129 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.149 ns | 0.307 ns |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.135 ns | 0.307 ns |
 | input and output stream budgets | 3.0 ns west, 3.8 ns east | met | met |
 | slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over |
 | idle power | at most 15% of load at each corner | 8.38% slow, 8.47% typical, 8.29% fast | 8.81%, 8.82%, 8.58% |
@@ -142,42 +142,40 @@ commands that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## dbf8
 
-**dbf8 1.0 is not signed off.** One item stands in signoff/pending: the
-locked aspect-ratio goal of `dbf8` is the formula `width_um / height_um`, and
-sign-off measures no figure of either name (its outline figures are
-`die_width_um` and `die_height_um`), so no build can pass it and `signoff run
---release`, which allows nothing open, cannot pass. The die is 1,872 x 1,248
-um (1.500), which the floorplan check holds to 1.45 to 1.55. This is a fault
-of the locked limits, not of the design: the limits file needs
-`die_width_um / die_height_um`. Every other sign-off check and every own check
-passes.
+**dbf8 1.0 is signed off.** It is the RTL of `dbf` (frozen at commit 78a20e7)
+with eight beam lanes behind the top module `dbf8`, laid out on its own
+outline of 1,872 x 1,248 um with the flow of `dbf` release 1.2. Nothing of
+`dbf8` stands in signoff/pending.
 
-The second open item of the first record run, one gate at a ratio of 200.2
-in the stricter antenna deck, is closed from commit a496948: the ECO stage of
-`dbf8` puts a diode at each standard-cell input whose ratio, read from
-check_antennas as the deck reads it, reaches 175 (20 gates), and the deck's
-worst gate is now 173.9 (doc/specification.rst, Antenna protection;
-runs/dbf8-1.0.rst, run 8-5).
+dbf8 1.0 is built from commit 0be963d. `make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--record` on a clean checkout of commit 408afbd ended `SIGNOFF
+PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record`, with every own check passing, and wrote the `dbf8` rows of
+runs/signoff.csv, which commit 0be963d carries (98 minutes at eight threads).
+`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release` on a clean checkout of
+0be963d (release run R8e) rebuilt the block from RTL and ended `SIGNOFF PASS
+dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the 21
+recorded figures met and every own check passing (174 minutes). An earlier
+release run of the same commit, R8d, ended with the same verdict and `eco.v`
+equal byte for byte to that of the record run, but the machine stopped during
+its own checks and its build was lost, as was the record run's; R8e was
+therefore compared with the record through sign-off's recorded figures only.
+The sign-off figures below come from R8e, and the others from its own checks
+or from reports on the database of record run 8-6 (commit 58e5753), which
+every later build up to R8d repeated (`eco.v` equal byte for byte, the DEF
+equal but for its date line), and whose figures R8e repeated. The commits after 0be963d change documents, runs/ and this
+file, and nothing that the build reads.
 
-`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit 58e5753 ended `SIGNOFF OPEN dbf8 (not signed off): 28 passed; open:
-goals; not applicable: frozen, rebuilt, levels, faults, record`, with every
-own check passing, and wrote the `dbf8` rows of runs/signoff.csv, which
-commit 3f33a6b carries (86 minutes at eight threads, the last 15 beside the
-release run). `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release` on a clean checkout of
-commit 3f33a6b rebuilt the block from RTL with an identical netlist (`eco.v`
-equal byte for byte) and the recorded figures met (record 20 of 20), and
-ended `SIGNOFF FAIL dbf8 (not signed off): 29 passed; failed: goals; not
-applicable: frozen, rebuilt, levels, faults`, because a release allows
-nothing open; every own check passed with the record run's lines (82
-minutes at eight threads, the first 15 beside the record run and 8 beside
-CI). So dbf8 1.0 is not released.
-The figures below come from the record run, which the release run repeated;
-the run record is runs/dbf8-1.0.rst, the floorplan is derived in
-doc/specification.rst (Floorplan, Eight lanes) and the trial placement is in
-runs/trial-placement-dbf8.rst.
+The locked limits of `dbf8` first named figures that sign-off does not
+measure in the aspect-ratio goal, which kept 1.0 from release until the
+limits were corrected (`die_width_um / die_height_um`, taken in at commit
+7db0b14). A release run of 7db0b14 met every goal but failed on the record,
+which had no row for the goal's figure `aspect_ratio`, so the record was
+written again. The run record is runs/dbf8-1.0.rst, the floorplan is derived
+in doc/specification.rst (Floorplan, Eight lanes) and the trial placement is
+in runs/trial-placement-dbf8.rst.
 
-| target | limit | record run (58e5753) |
+| target | limit | release run (0be963d) |
 |---|---|---|
 | clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.513 ns, hold +0.266 ns |
 | clock, typical corner | the same, hold at least +0.05 ns | setup +2.096 ns, hold +0.140 ns |
@@ -191,12 +189,12 @@ runs/trial-placement-dbf8.rst.
 | clock cells without loads | none (own check) | none of 1,239 |
 | idle power | at most 15% of load at each corner | 5.79% slow, 5.85% typical, 5.73% fast |
 | static IR drop | 3% per rail | 0.11% (1.3 mV) |
-| outline | 1.5 : 1, die area within 1% of 2,336,256 um2 | 1,872 x 1,248 um (sign-off's aspect goal cannot be judged, see above) |
+| outline | aspect 1.45 to 1.55, die area 2,313,000 to 2,360,000 um2 | 1,872 x 1,248 um, aspect 1.500, 2,336,256 um2 |
 | utilization | 53% at the start | 53.3% at floorplan, 55.5% routed |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean |
 | antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: no gate from 200, worst 173.9, 28 above 150 |
 | hand-off models | against flat timing at three corners | worst difference 0.030 ns, none optimistic |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 flops, none shared |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 flops; 228 hold cells, none shared |
 | cells | size check of the locked limits | 44,793 synthesized (42,955 logic) |
 | bench, coverage, mutants, equivalence | pass | pass |
 | throughput | at most 64 cycles a cell | 64 |
@@ -205,7 +203,7 @@ Reported beside `dbf` release 1.2, not targets (sign-off's workload power
 at the typical corner, `make power-report` and `make clock-tree-report` on
 the record database with its hand-off parasitics, `scripts/report_cells.tcl`):
 
-| figure | dbf8 record run (58e5753) | dbf 1.2 |
+| figure | dbf8 1.0 | dbf 1.2 |
 |---|---|---|
 | workload power, sign-off | 40.023 mW | 38.110 mW |
 | workload energy (the same products) | 13,918 nJ in 347.8 us | 17,947 nJ in 470.9 us |
@@ -224,19 +222,42 @@ The workload's energy is 22% below that of `dbf`: the same products are
 formed in half the cycles, while the power under load is 52% higher at the
 typical corner.
 
-Known limits of `dbf8` besides the open goal: the same as those of
-`dbf` (SRAM Liberty copy, hand-off models for the sg13g2_buf_4 clock edge,
--40 C cells with -55 C SRAMs, the stricter deck's pin naming, equivalence
-resting on random simulation for 52 of 15,342 compare points); the two
-mutants that survive the locked testbench at eight lanes are caught by the
-extra testbench, which sign-off does not count at a release
-(doc/verification.rst); hold at the fast corner is +0.068 ns against 0.05,
-and setup +0.513 ns against the +0.5 ns goal, the smallest margins; the ECO
-stage's own estimate of setup (+0.228 ns in run 8-6) lies far below
-sign-off's, so it cannot guard that margin by itself; the gate diodes are
-chosen from check_antennas, which reads up to 1.3 below the stricter deck,
-and a net whose pins span under 20 um is not examined (the deck, run on
-every build, sees all).
+Known limits of `dbf8`:
+- Those of `dbf`: the SRAM Liberty copy, hand-off models for the
+  sg13g2_buf_4 clock edge, -40 C cells with -55 C SRAMs, the stricter deck's
+  pin naming, and equivalence resting on random simulation for 52 of 15,342
+  compare points.
+- Two mutants survive the locked testbench at eight lanes. The extra
+  testbench catches them, but sign-off does not count it at a release
+  (doc/verification.rst).
+- Hold at the fast corner and in scan shift is +0.068 ns against 0.05, and
+  setup +0.513 ns against the +0.5 ns goal, the smallest margins.
+- The ECO stage's own setup figure (+0.228 ns) is that of a path from
+  `scan_en` into a clock gate's scan enable. The flow times it because it
+  leaves the test ports free, while sign-off holds `scan_en` constant in both
+  modes, so the figure does not show the functional margin. On sign-off's ten
+  worst endpoints the ECO stage's extraction reads within 2 ps of sign-off.
+- The gate diodes are chosen from check_antennas, which reads up to 1.3 below
+  the stricter deck, and a net whose pins span under 20 um is not examined.
+  The deck, run on every build, sees all of them.
+
+The setup margin of +0.513 ns is set by the logic of two multiplies and by
+the tree. Sign-off's ten worst setup endpoints (`make setup-paths` on the
+release database) are seven in the calibration multiply and three in lane
+1's beam multiply, each 20 to 31 cells deep with under 1% of its delay in
+wire, and with 0.17 to 0.23 ns of skew against it. The ECO stage moves none
+of them by more than 2 ps. In `dbf` the same lane endpoints have about 0.8 ns
+more slack, most of it at the start of the path, where `dbf8`'s operand
+register drives an sg13g2_inv_1 and two sg13g2_buf_1 with 64 to 103 fF each.
+A higher repair target than the flow's +0.4 ns, or earlier launch clocks for
+those groups, would regain margin at the cost of a new run and of area or hold
+margin (runs/dbf8-1.0.rst, Setup margin). No change was made.
+
+Of the 4,923 tie cells (35,729 um2), 3,802 hold the reset input of a scan
+flop high, because the datapath registers have no reset and every scan flop
+of the kit has one, and 1,120 tie SRAM pins (the BIST port low, `A_BM` and
+`A_DLY` high). No logic input is tied. `make tie-report` lists them by unit
+and kind for an area-recovery job (runs/dbf8-1.0.rst, Constant-driven pins).
 
 ## Layout of the repository
 
@@ -277,6 +298,8 @@ KLayout and Python 3 with NumPy.
 | `make clock-tree-report REPORT_DB=... [REPORT_VIEWS=DIR]` | clock buffers and gates by cell size, levels from `clk` to the register clock pins, clock wire by layer, clock net capacitance, clock pin slew at typical, insertion delay and skew at the slow and fast corners, and a table of every clock gate's registers and subtree, the ungated and port registers, the macro chains and the top tree |
 | `make congestion-map` | routing demand against capacity by bin at global routing, from the router's map in the database and its guides (scripts/congestion_map.py) |
 | `make correlation` | the flow's slack at global routing beside sign-off's on its ten worst endpoints |
+| `make setup-paths` | sign-off's ten worst setup endpoints at the slow corner after `make signoff`, with path group, start, depth, cell and wire delay and clock skew, and the worst path to each at placement, after the tree, routed and after the ECO stage (about a minute) |
+| `make tie-report` | the constant-driven input pins of the ECO database by unit and kind (macro pins, flop inputs, clock-gate and logic inputs), tie high or low |
 | `python3 model/gen_cases.py` | writes the bench vectors into tests/cases/ |
 
 build/ is not committed. It may be a link to a cache folder. Every stage is
