@@ -14,10 +14,12 @@ FLOW_LOGS = build/flow/dbf8
 ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\|DBF_GATE_DIODE_RATIO\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
 else
 DESIGN_FILE = design.json
-FLOW_SETTINGS = flow/config.mk
+FLOW_SETTINGS = flow/config.mk flow/dbf.mk
 OUT = build/dbf
 WORK = build/flow/work-lanes4
 FLOW_LOGS = build/flow
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HOLD_TARGET\|DBF_HOLD_MARGIN\) = \(.*\)/\1=\2/p' flow/dbf.mk)
+ECO_HOLD = flow/eco_hold.tcl
 endif
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
@@ -33,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 MACROS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 MACRO_LIBS = $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,build/flow/lib/$(macro)_$(corner).lib))
 
-.PHONY: all sram-views synth floorplan place cts grt route final eco clock-report path-report congestion-map clock-tree-report power-report correlation setup-paths tie-report signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
+.PHONY: all sram-views synth floorplan place cts grt route final eco clock-report path-report congestion-map clock-tree-report power-report correlation setup-paths tie-report spare-map signoff handoff count-cells check-placed check-floorplan early ci-flow FORCE
 all: final
 
 # a stage is redone when the content of its inputs changes, not their dates: its
@@ -83,7 +85,7 @@ floorplan: $(OUT)/floorplan.odb
 
 # placement, scan stitching and setup repair
 $(STAMPS)/place: $(OUT)/floorplan.odb FORCE
-	$(call stamp,$(OUT)/floorplan.odb $(FLOW_SETTINGS) flow/placement_regions.tcl flow/port_buffers.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
+	$(call stamp,$(OUT)/floorplan.odb $(FLOW_SETTINGS) flow/placement_regions.tcl flow/port_buffers.tcl flow/place_base.tcl flow/spare_cells.tcl flow/shared_ties.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/parasitics.tcl constraints/dbf_func.sdc)
 
 $(OUT)/placed.odb: $(STAMPS)/place
 	$(ORFS) do-place
@@ -148,7 +150,7 @@ ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 
 
 $(STAMPS)/eco: $(OUT)/final.odb FORCE
-	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/sram_antenna.tcl flow/gate_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl $(ECO_HOLD) flow/sram_antenna.tcl flow/gate_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/$(DESIGN)/eco
@@ -159,6 +161,14 @@ $(OUT)/eco.odb: $(STAMPS)/eco
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
 	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|gate|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
+	$(if $(ECO_HOLD),for pass in 1 2 3; do \
+		$(ECO_ENV) $(ECO_SETTINGS) DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
+			DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
+			$(OPENROAD) $(ECO_HOLD) > $(ECO_WORK)/hold_$$pass.log 2>&1 || { tail -n 40 $(ECO_WORK)/hold_$$pass.log; exit 1; }; \
+		echo "hold pass $$pass"; \
+		grep -E "^(extracted layout|after hold|routed hold|hold pass|nets to route|instances added|hold cells copied)" $(ECO_WORK)/hold_$$pass.log; \
+		if grep -q "nothing changed" $(ECO_WORK)/hold_$$pass.log; then break; fi; \
+	done)
 	cp $(ECO_WORK)/eco.def $(ECO_RESULTS)/6_final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $(OUT)/eco.gds
@@ -274,10 +284,18 @@ setup-paths:
 	$(call setup_stage,signoff,DBF_ODB=$(OUT)/eco.odb DBF_CLOCK_TREE=1 DBF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef)
 	python3 scripts/setup_paths.py $(foreach stage,placed tree routed eco signoff,$(stage)=$(SETUP_PATHS)/$(stage).json) | tee $(SETUP_PATHS)/report.txt
 
-# constant-driven pins by unit and kind, for area recovery
+# constant-driven pins by unit and kind, and every tie cell with its fanout, farthest
+# load and load classes, against the bounds of the shared ties where the design sets them
+# TIE_FAULT=far_load reports a copy in which the loads of one tie hang on a far tie
+TIE_DB ?= $(OUT)/eco.odb
+TIE_FAULT ?=
+TIE_BOUNDS = $(if $(filter dbf,$(DESIGN)),$(shell sed -n 's/^export \(DBF_TIE_FANOUT\|DBF_TIE_REACH\) = \(.*\)/\1=\2/p' flow/dbf.mk))
+
 tie-report:
+	$(if $(filter dbf,$(DESIGN)),$(if $(word 2,$(TIE_BOUNDS)),,$(error flow/dbf.mk does not set DBF_TIE_FANOUT and DBF_TIE_REACH)))
 	@mkdir -p $(CHECKS)
-	DBF_ODB=$(OUT)/eco.odb $(OPENROAD) scripts/report_tie_loads.tcl > $(CHECKS)/tie_loads.log 2>&1 || { cat $(CHECKS)/tie_loads.log; exit 1; }
+	$(TIE_BOUNDS) DBF_ODB=$(TIE_DB) $(if $(TIE_FAULT),DBF_FAULT=$(TIE_FAULT) DBF_FAULT_ODB=$(CHECKS)/tie_loads_$(TIE_FAULT).odb) \
+		$(OPENROAD) scripts/report_tie_loads.tcl > $(CHECKS)/tie_loads.log 2>&1 || { cat $(CHECKS)/tie_loads.log; exit 1; }
 	cat $(CHECKS)/tie_loads.log
 
 early: $(OUT)/placed.odb
@@ -306,6 +324,7 @@ signoff: $(OUT)/eco.odb
 	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \
 	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/$(DESIGN)/parasitics) \
 	$(call own_check,clock_loads.sh,--odb $(OUT)/eco.odb) \
+	$(if $(filter dbf,$(DESIGN)),$(call own_check,spare_cells.sh,--odb $(OUT)/eco.odb)) \
 	make --no-print-directory handoff > $(FLOW_LOGS)/signoff/handoff.log 2>&1 || status=1; \
 	echo "handoff: $$(tail -n 1 $(FLOW_LOGS)/signoff/handoff.log)"; \
 	$(call own_check,handoff_check.sh,--views $(HANDOFF) --odb $(OUT)/eco.odb) \
@@ -345,5 +364,21 @@ handoff: $(OUT)/eco.odb $(OUT)/final.odb
 		DBF_SDC=constraints/dbf_func.sdc DBF_VIEWS=1,scripts/handoff_corner.tcl))
 	$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call view,$(mode)_$(corner),DBF_MODE=$(mode) DBF_CORNER=$(corner) \
 		DBF_LIBS="$(CORNER_LIBS_$(corner))" DBF_SDC=constraints/dbf_$(mode).sdc,scripts/handoff_sdc.tcl)))
+	$(if $(filter dbf,$(DESIGN)),$(call spare_map,$(OUT)/eco.odb))
 	ls -l $(HANDOFF)
 	@echo "hand-off views written to $(HANDOFF)"
+
+# spare cells with their ties, clock net and scan neighbours, for metal-only changes
+SPARE_DB ?= $(OUT)/eco.odb
+SPARE_MAP = $(HANDOFF)/$(DESIGN)_spares.csv
+
+define spare_map
+	rm -f $(SPARE_MAP)
+	DBF_ODB=$(1) DBF_CSV=$(SPARE_MAP) $(OPENROAD) scripts/spare_map.tcl > $(HANDOFF)/spare_map.log 2>&1 || { cat $(HANDOFF)/spare_map.log; exit 1; }
+	tail -n 1 $(HANDOFF)/spare_map.log
+
+endef
+
+spare-map:
+	@mkdir -p $(HANDOFF)
+	$(call spare_map,$(SPARE_DB))

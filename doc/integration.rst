@@ -22,6 +22,8 @@ view                            content
 ``dbf_CORNER.lib``              timing model of the functional mode
 ``dbf_CORNER.spef``             extracted parasitics
 ``dbf_MODE_CORNER.sdc``         constraints of ``func`` or ``shift``
+``dbf_spares.csv``              spare map: every spare cell with its place, ties,
+                                clock net and scan neighbours
 ==============================  ====================================================
 
 CORNER is one of the three corners below. The cell libraries are the kit's,
@@ -280,6 +282,33 @@ or 430 flops from `scan_in[i]` to `scan_out[i]`. Shift is entered by holding
 `scan_en`, `test_mode` and `rst_n` at 1, which also opens every clock gate and
 bypasses the reset synchronizer, and runs at 25 MHz. The SRAMs are not in the
 chains.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.3 the block carries clusters of spare cells over its whole
+standard-cell area, and its constant inputs share tie cells (specification,
+Constant pins and Spare cells). Neither changes the outline, the pins, the
+abstract or the timing at the ports. A later functional fix can be made in
+the metal and via layers alone, on the base layers of the release:
+
+1. Take the cells that the fix needs from the spare map (``dbf_spares.csv``),
+   from the clusters nearest the logic to change. Every spare cell's inputs
+   hang on a tie and its outputs are open.
+2. Cut each input that the fix uses off its tie net and wire it to the fix's
+   signals. The tie keeps its other loads, all of one class within 75 um.
+3. Wire the spare's output to the loads that the fix changes, after cutting
+   them off their old drivers. An input that the fix leaves without a driver
+   goes to a tie of its class nearby.
+4. A spare flop already takes ``scan_en`` and a clock from a leaf of the
+   tree, and its ``Q`` drives the next scan input of its chain. A fix that
+   uses it rewires ``D`` (tied low) and adds its own loads to ``Q``, so the
+   chain stays as it is and full scan is kept. The map gives the flop's clock
+   net, and a fix that needs another clock moves the ``CLK`` wire to another
+   leaf.
+5. Time the changed layout again at every corner, hold included, and sign
+   off with a ``[frozen]`` table that keeps the base layers and excepts
+   ``spare*``.
 
 Power
 -----

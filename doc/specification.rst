@@ -591,6 +591,22 @@ the skew across registers back near that of release 1.0.1 (0.73 ns, 270 hold
 cells), about 300 hold cells were expected. The record run has 182,
 because the skew came out at 0.314 ns.
 
+The repair sees the routed nets with their extracted parasitics, and every
+net that the stage changes (clock nets of the group balance, hold cells and
+their nets) with a placement estimate. Routing those nets then took about
+25 ps of hold back in release 1.2 (0.080 ns before routing, 0.052 ns
+extracted, 0.056 ns at sign-off). From release 1.3 ``dbf`` therefore runs up
+to three timing passes after the ECO stage (``flow/eco_timing.tcl``). A pass
+times the extracted layout of the stage or pass before it, and stops if hold
+is at least 0.085 ns at all three corners (``DBF_HOLD_TARGET``) and setup in
+functional mode at least 0.78 ns at the slow corner (``DBF_SETUP_TARGET``).
+Otherwise it repairs setup to 0.82 ns in functional mode, with ``scan_en``
+and ``test_mode`` held at 0 as sign-off holds them, then hold to 0.095 ns
+with both free, a scan input first with a delay cell of its own as in the ECO
+stage. It routes the changed nets and extracts again. The clock nets are
+routed and extracted by then, so a pass changes only data nets, and its
+estimate and its extraction agree within a few picoseconds.
+
 Eight lanes
 ~~~~~~~~~~~
 
@@ -925,6 +941,119 @@ Clock nets are left out, since routing one again drops its non-default rule;
 none reached 150 on that GDS. The margin of 25 covers the pin's Metal1 and the
 changes that routing the diodes' nets brings to their neighbours. ``dbf``
 sets no threshold, and its ECO stage is unchanged.
+
+Constant pins
+-------------
+
+Synthesis leaves one tie cell of each kind per module. In ``dbf`` the
+constant inputs are the ``RESET_B`` pins of the datapath scan flops, which
+have no reset and are held high (2,736 pins in release 1.2), and 1,120 SRAM
+pins: the BIST port of every macro held low, and ``A_BM`` and ``A_DLY`` held
+high. Up to release 1.2 every such pin had a tie cell of its own (3,857 cells,
+27,993 um2). From release 1.3 that is still so through global placement, so
+that the placer sees the netlist of 1.2, and the flow then shares the ties
+out by place, before the scan chains are stitched:
+
+- The loads fall into classes by constant: the standard-cell inputs form one
+  class, and the pins of each macro a class of their own.
+- Within a class, the load nearest the lower left corner of those left
+  starts a group, which takes the loads nearest to it while the group keeps
+  to the bounds below, less 15 um for the step to a free site and for
+  legalization, which still moves the loads afterwards.
+- The tie is fixed (FIRM) on the free site nearest the centre of its group's
+  pins. A centre that falls in a macro's halo steps out across the nearer
+  edge of the halo first. A load that the step leaves farther than the reach
+  less 8 um goes back to the pool.
+- A port that a constant drives keeps a tie of its own at its pin. These are
+  the eight scan outputs, whose ties go when the chains are stitched.
+
+================================  ============  ============================================
+bound                             value         reason
+================================  ============  ============================================
+loads on one tie                  32            drive
+farthest load from its tie        75 um         drive, antenna ratio
+loads of one tie                  one class     a later fix that needs one pin alone
+input tied to a supply rail       none          gate oxide
+================================  ============  ============================================
+
+A tie cell has no timing arc, so the timer checks neither its fanout nor its
+slew. What holds a tied pin at its level is the tie's output device against
+the charge that neighbouring wires couple into the net, and a glitch on a
+shared ``RESET_B`` net would clear every flop on it. The two bounds keep the
+capacitance that one small device holds, and the length of wire beside which
+a glitch can be coupled in, to those of a local net. The bounds were set from
+the SRAM edges and the flop density, and no noise analysis of the tie nets
+has been run.
+
+The tie joins its net to a diffusion on Metal1. More gates on a net lower its
+antenna ratio, but a long route on the upper layers can reach a gate before
+it reaches the tie. The reach keeps every tie net local, and the stricter
+antenna deck judges these nets with every other net.
+
+A metal-only fix that needs one of these pins driven by logic cuts the pin's
+branch off its tie net and wires it to a spare cell. With at most 32 loads in
+one class within 75 um, the cut is a local edit of one net, and no other
+macro or cell class loses its tie. ``make tie-report`` lists every tie with
+its fanout, farthest load and classes, and fails on a net beyond the bounds,
+a net that mixes classes or an input on a supply net. ``dbf8`` keeps a tie
+for every load.
+
+Spare cells
+-----------
+
+``dbf`` carries clusters of unused cells from release 1.3 on, so that a later
+functional fix can be made in metal alone. Every cluster holds the same
+cells:
+
+==============  ==================  ======  ============================================
+kind            cell                count   fix that it serves
+==============  ==================  ======  ============================================
+scan flop       sg13g2_sdfrbpq_1    1       a missing register or pipeline stage
+2:1 mux         sg13g2_mux2_1       2       a select, or a register's hold
+NAND2           sg13g2_nand2_1      2       a term gated by a condition
+NOR2            sg13g2_nor2_1       2       a term gated by a condition
+XOR2, XNOR2     sg13g2_xor2_1,      1 each  a polarity chosen by a signal, a compare
+                sg13g2_xnor2_1
+AOI21, OAI21    sg13g2_a21oi_1,     1 each  a term added to an and-or or or-and
+                sg13g2_o21ai_1
+inverter        sg13g2_inv_1,       1 each  a polarity, a weak or a strong drive
+                sg13g2_inv_4
+buffer          sg13g2_buf_1,       1 each  a repeated or split wire
+                sg13g2_buf_4
+==============  ==================  ======  ============================================
+
+A cluster takes 214.1 um2 in three rows. The flow places the clusters right
+after global placement (``flow/spare_cells.tcl``), before the ties are
+shared, and fixes them (FIRM) at once, so that detailed placement, the tree step, repair and the ECO stage
+legalize around them and never move them.
+
+Places. Every point of the standard-cell area must lie within 200 um
+(Manhattan) of a cluster's centre. The flow samples the rows every 10 um
+along every third row, so that no point is more than 11 um from a sample,
+and brings every sample within 185 um of a cluster: each pick is the place
+that reaches most samples still unreached, the one with more logic within
+100 um on a tie. The clusters that the area allows beyond these,
+``DBF_SPARE_AREA_PCT`` (2.4%) of the standard-cell area of the global
+placement without its ties, go where most logic is still farther than 100 um from any
+cluster. At this outline the reach alone takes about 52 clusters, so the
+area leaves only a few to follow the logic, and the clusters spread almost
+evenly over the rows.
+
+Connections. Every input of a spare cell hangs on a shared tie, low for the
+logic inputs and the flop's ``D`` (its functional input), high for the flop's
+``RESET_B``, and the outputs are open. The spare flop takes ``scan_en`` on
+``SCE``, and joins a scan chain with the other flops, by place, so its ``Q``
+drives the next scan input of its chain. A fix that uses the flop keeps full
+scan without a new chain. At the tree step the flop is hung from the nearest
+leaf of the clock tree with fewer than eight loads, gated or not, so that the
+spares add no clock buffer. A fix that needs the flop on another clock moves
+its ``CLK`` wire to another leaf.
+
+Names. Spare cells are named ``spare_NN_KIND`` (``spare_07_nand2_1``), so
+that a later check of a frozen base can leave them out with ``spare*``. The
+spare map in the hand-off views (``dbf_spares.csv``, ``make spare-map``)
+gives every spare cell with its cell, place, cluster, tie, clock net and
+scan neighbours, from the released database.
 
 RTL freeze
 ----------

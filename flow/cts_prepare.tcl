@@ -100,6 +100,9 @@ set ungated {}
 foreach term [$clock_net getITerms] {
   set inst [$term getInst]
   if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK" && ![string match *lgcp* [[$inst getMaster] getName]]} {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     lassign [$inst getLocation] x y
     lappend ungated [list $x $y $term]
   }
@@ -164,6 +167,50 @@ foreach inst [$block getInsts] {
   dict incr depths $level
 }
 utl::report "subtrees: $subtree_buffers buffers, groups by depth [lsort -stride 2 -integer $depths]"
+
+# spare flops
+# each spare flop is hung from the nearest leaf with fewer than eight loads,
+# gated or not, so that the spares add no clock buffer
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match dbf_clock_*_buffer [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
+    set net [[$inst getFirstOutput] getNet]
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $net [expr {[llength [$net getITerms]] - 1}]]
+  }
+}
+set hung 0
+set farthest 0
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_x leaf_y net loads
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$loads < 8 && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 923 "no clock leaf has room for [$inst getName]"
+  }
+  $term disconnect
+  $term connect [lindex $leaves $best 2]
+  lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
+  set farthest [expr {max($farthest, $best_distance)}]
+  incr hung
+}
+if {$hung} {
+  utl::report [format "spare flops hung from clock leaves: %d, farthest %.1f um" $hung [expr {$farthest / double($dbu)}]]
+}
 
 # top tree
 # The tree builder's top tree reached the clock gates of release 1.1 from 1.67

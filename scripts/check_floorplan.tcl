@@ -22,12 +22,9 @@ proc microns {box} {
 }
 
 # flow settings
-# a derivative's own file is read after config.mk and overrides its defaults
+# a design's own file is read after config.mk and overrides its defaults
 set settings {}
-set files [list config.mk]
-if {$design ne "dbf"} {
-  lappend files $design.mk
-}
+set files [list config.mk $design.mk]
 foreach file $files {
   set config [open [file join [file dirname [info script]] .. flow $file]]
   while {[gets $config line] >= 0} {

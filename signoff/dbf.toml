@@ -74,15 +74,15 @@ reason = "outside reset pin, released through dbf_reset_sync"
 [power]
 mode = "func"
 
-# release 1.2 targets that sign-off measures
+# release 1.3 targets that sign-off measures
 [[goal]]
 figure = "power_mw"
-max = 40.644
+max = 38.5
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.5
+min = 0.75
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.05
+min = 0.08

@@ -1,0 +1,28 @@
+# the four-lane block, with the base made ready for metal-only fixes (release 1.3)
+
+# shared ties
+# every constant input keeps a tie of its own through global placement, and
+# after it the inputs are grouped by place, at most 32 loads within 75 um of
+# their tie (specification, Constant pins)
+export DBF_TIE_FANOUT = 32
+export DBF_TIE_REACH = 75
+
+# spare cells
+# clusters go in after global placement and are fixed there, to about 2.4% of
+# the standard-cell area, with every point of that area within 170 um of a
+# cluster by the flow's own sampling (specification, Spare cells); the ties
+# are shared and the chains stitched after them
+export DBF_SPARE_AREA_PCT = 2.4
+export DBF_SPARE_SITE_REACH = 170
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_base.tcl
+
+# hold passes after the ECO stage
+# The ECO stage repairs hold to 0.08 ns with the nets that it changes
+# estimated, and their routing took about 25 ps back in release 1.2 (0.080 ns
+# before, 0.052 ns extracted). Each pass times the extracted layout and, where
+# hold is below 0.085 ns, repairs it to 0.095 ns, routes the changed nets and
+# extracts again, up to three passes.
+export DBF_HOLD_TARGET = 0.085
+export DBF_HOLD_MARGIN = 0.095
+
+include $(PROJECT_ROOT)/flow/config.mk
