@@ -169,47 +169,83 @@ foreach inst [$block getInsts] {
 utl::report "subtrees: $subtree_buffers buffers, groups by depth [lsort -stride 2 -integer $depths]"
 
 # spare flops
-# each spare flop is hung from the nearest leaf with fewer than eight loads,
-# gated or not, so that the spares add no clock buffer
+# A spare flop hangs from the nearest leaf with fewer than eight loads within
+# 100 um, as the leaves' own registers do. One farther from every such leaf
+# gets a leaf of its own, an sg13g2_buf_2 beside it on the nearest net one
+# level up with fewer than eight loads, so that it sits as deep in the tree as
+# the registers around it and no leaf wire runs long. In the first routed
+# trial every spare hung from the nearest leaf with room, up to 331 um away,
+# and a leaf's clock pins reached 597 ps at the typical corner.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 set leaves {}
+set parents {}
 foreach inst [$block getInsts] {
   if {[string match dbf_clock_*_buffer [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_2"} {
     set net [[$inst getFirstOutput] getNet]
     lassign [$inst getLocation] x y
     lappend leaves [list $x $y $net [expr {[llength [$net getITerms]] - 1}]]
+    set parent [[$inst findITerm A] getNet]
+    if {![dict exists $parents [$parent getName]]} {
+      lassign [[driver_of $parent] getLocation] x y
+      dict set parents [$parent getName] [list $x $y $parent [expr {[llength [$parent getITerms]] - 1}]]
+    }
   }
 }
-set hung 0
-set farthest 0
-foreach term [$clock_net getITerms] {
-  set inst [$term getInst]
-  if {![string match spare_* [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
+
+proc nearest_with_room {nodes x y} {
   set best -1
   set best_distance 0
   set index 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net loads
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach node $nodes {
+    lassign $node node_x node_y net loads
+    set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
     if {$loads < 8 && ($best < 0 || $distance < $best_distance)} {
       set best $index
       set best_distance $distance
     }
     incr index
   }
-  if {$best < 0} {
-    utl::error FLW 923 "no clock leaf has room for [$inst getName]"
-  }
-  $term disconnect
-  $term connect [lindex $leaves $best 2]
-  lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
-  set farthest [expr {max($farthest, $best_distance)}]
-  incr hung
+  return [list $best $best_distance]
 }
-if {$hung} {
-  utl::report [format "spare flops hung from clock leaves: %d, farthest %.1f um" $hung [expr {$farthest / double($dbu)}]]
+
+set hung 0
+set own_leaves 0
+set farthest 0
+set parents [dict values $parents]
+foreach term [$clock_net getITerms] {
+  set inst [$term getInst]
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [nearest_with_room $leaves $x $y] best distance
+  if {$best >= 0 && $distance <= 100 * $dbu} {
+    $term disconnect
+    $term connect [lindex $leaves $best 2]
+    lset leaves $best 3 [expr {[lindex $leaves $best 3] + 1}]
+    set farthest [expr {max($farthest, $distance)}]
+    incr hung
+    continue
+  }
+  lassign [nearest_with_room $parents $x $y] best distance
+  if {$best < 0} {
+    utl::error FLW 923 "no clock net has room for a leaf of [$inst getName]"
+  }
+  drive_nodes sg13g2_buf_2 dbf_clock_[incr subtree_buffers] $x $y [lindex $parents $best 2] [list [list $x $y $term]]
+  lset parents $best 3 [expr {[lindex $parents $best 3] + 1}]
+  incr own_leaves
+}
+if {$hung + $own_leaves} {
+  utl::report [format "spare flops: %d on leaves, the farthest %.1f um away, %d on leaves of their own" \
+    $hung [expr {$farthest / double($dbu)}] $own_leaves]
 }
 
 # top tree
