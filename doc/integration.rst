@@ -277,8 +277,9 @@ repeated by a stall.
 Test
 ----
 
-Every register is a scan flop, stitched by location into eight chains of 429
-or 430 flops from `scan_in[i]` to `scan_out[i]`. Shift is entered by holding
+Every register is a scan flop, stitched by location into eight chains of 436
+or 437 flops from `scan_in[i]` to `scan_out[i]`, the 57 spare flops of
+release 1.3 among them. Shift is entered by holding
 `scan_en`, `test_mode` and `rst_n` at 1, which also opens every clock gate and
 bypasses the reset synchronizer, and runs at 25 MHz. The SRAMs are not in the
 chains.
@@ -324,24 +325,27 @@ carries the clock: tree buffers, clock gates and the macro clock chains.
 =======  =========  ===================  ========  ===================  ================
 corner   load       of it clock network  idle      of it clock network  SRAMs under load
 =======  =========  ===================  ========  ===================  ================
-slow     33.830 mW  5.342 mW (15.8%)     2.812 mW  2.032 mW (72.3%)     7.382 mW
-typical  40.986 mW  6.575 mW (16.0%)     3.456 mW  2.504 mW (72.5%)     8.571 mW
-fast     50.478 mW  7.990 mW (15.8%)     4.192 mW  3.020 mW (72.0%)     11.333 mW
+slow     34.051 mW  5.406 mW (15.9%)     2.873 mW  2.057 mW (71.6%)     7.382 mW
+typical  41.253 mW  6.650 mW (16.1%)     3.529 mW  2.532 mW (71.7%)     8.571 mW
+fast     50.798 mW  8.073 mW (15.9%)     4.277 mW  3.050 mW (71.3%)     11.333 mW
 =======  =========  ===================  ========  ===================  ================
 
-The idle-to-load ratio of standard-cell power, as the idle-ratio check takes
-it with an ideal clock, is 8.38% at the slow corner, 8.47% at the typical one
-and 8.29% at the fast one (limit 15% at each corner). Between frames every
-pipeline clock gate is closed, so what is left at idle is the clock tree up to
-the gates, the few ungated registers and leakage. Sign-off reads 38.110 mW for
-the whole workload run at the typical corner, SRAMs included, of which
-5.603 mW in the clock network, against 40.644 mW and 7.871 mW for release 1.1.
+These are the figures of the release 1.3 record run. The idle-to-load ratio
+of standard-cell power, as the idle-ratio check takes it, is 8.51% at the
+slow corner, 8.59% at the typical one and 8.41% at the fast one (limit 15% at each corner). Between frames every pipeline clock gate is
+closed, so what is left at idle is the clock tree up to the gates, the few
+ungated registers and leakage. Sign-off reads 38.337 mW for the whole
+workload run at the typical corner, SRAMs included, against 38.110 mW for
+release 1.2.
 
 Open items
 ----------
 
-The block is signed off, and no item of the specification is open. These
-limits of what was checked stand:
+Release 1.3 is not signed off: setup at the slow corner is +0.696 ns
+against its target of +0.75 ns (release 1.2 was signed off at +0.798 ns).
+Sign-off's own limit, a setup slack of at least 0, is met with that margin,
+so the block times at 133 MHz at every corner, and the open item is the
+release's margin target. These limits of what was checked stand:
 
 - The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
   clock edge at the pin makes their input hold checks optimistic.
@@ -350,20 +354,21 @@ limits of what was checked stand:
   (Views).
 - The fast corner pairs the cells at -40 C with the SRAM views at -55 C, the
   nearest that the kit provides.
-- The kit's antenna deck in its stricter form, which counts a driver only
-  from the layer that joins it, lists 39 standard-cell input gates between
-  cumulative ratios of 150 and 190.6 against 200, and no SRAM input from 150
-  (release run). The flow's own antenna check reads those gates below 200 as
-  well. On the GDS of release 1.0 the deck had marked three SRAM inputs above
-  200, which the flow's check passed because it leaves out the metal inside
-  the SRAM that the SRAM's LEF gives for each input. The specification
-  (Antenna protection) gives the figures and the diodes that the ECO stage
-  now adds.
+- The kit's antenna deck in its stricter form, which counts a driver only from
+  the layer that joins it, lists 39 standard-cell input gates between
+  cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 29 up to
+  197.5 in the release 1.3 record run, and no SRAM input from 150. The flow's
+  own antenna check reads those gates below 200 as well. On the GDS of release
+  1.0 the deck had marked three SRAM inputs above 200, which the flow's check
+  passed because it leaves out the metal inside the SRAM that the SRAM's LEF
+  gives for each input. The specification (Antenna protection) gives the
+  figures and the diodes that the ECO stage now adds.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).
-- Hold slack is +0.056 ns at the fast corner and in scan shift,
-  against the 0.05 ns that release 1.2 set out to keep. The SoC's own hold
-  margin at the block's ports should not count on more than the models give.
+- Hold slack is +0.090 ns at the fast corner and in scan shift (release
+  1.2: +0.056 ns). The SoC's own hold margin at the block's ports should not
+  count on more than the models give.
+- No noise analysis of the shared tie nets was run.
 
 The eight-lane block dbf8
 -------------------------

@@ -1,6 +1,75 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``dbf`` makes the base layers ready for later fixes in metal
+alone, and is not signed off: setup at the slow corner is +0.696 ns against
+the release's target of +0.75 ns, and that goal stands in signoff/pending.
+Its flow is commit 5a441c3. ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of that commit ended ``SIGNOFF FAIL dbf (not signed off): 28
+passed; failed: goals``, on the setup goal alone, with every own check
+passing, and wrote the record that commit 3397213 carries with the pending
+row. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of 3397213
+(release run R5) rebuilt the block from RTL with ``eco.v`` equal byte for
+byte to the record run's and ended ``SIGNOFF FAIL dbf (not signed off): 29
+passed; failed: goals``, since the release bars count the pending goal as
+failed, with the 20 recorded figures met and every own check passing. runs/release-1.3.rst is the run record.
+
+What changed
+~~~~~~~~~~~~
+
+- Ties shared: after global placement the constant inputs of each class (the
+  standard cells, and each macro) share tie cells, at most 32 loads within
+  75 um of their tie, which is fixed on a free site (specification, Constant
+  pins). 302 ties in place of 3,857.
+- Spare cells: 57 clusters of 15 cells, fixed after global placement, every
+  point of the standard-cell area within 200 um of a cluster, inputs on the
+  shared ties, the spare flops on the scan chains and on clock leaves
+  (specification, Spare cells).
+- Hold passes: up to three passes after the ECO stage repair hold to
+  0.095 ns on the extracted layout where it is below 0.085 ns (specification,
+  Hold repair).
+- ``make tie-report`` gives every tie's fanout, farthest load and classes
+  and fails on a net beyond the bounds; the own check ``spare_cells.sh``
+  holds the spare cells to the specification; ``make spare-map`` and ``make
+  handoff`` write the spare map ``dbf_spares.csv``.
+- Sign-off holds the targets of 1.3 as goals: workload power at most
+  38.5 mW, setup at least +0.75 ns and hold at least +0.08 ns.
+
+These settings are in flow/dbf.mk, which ``dbf8`` does not read, and the
+tree step acts on spare flops only, so the flow of ``dbf8`` is unchanged.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The RTL (frozen at commit 78a20e7), the bench and its cases, the
+constraints, the outline, the floorplan, the power grid, the pins and the
+abstract, which ``make handoff`` found equal to that of release 1.0.1.
+
+Figures
+~~~~~~~
+
+===================================  =====================================  ====================================
+figure                               record run                             release 1.2
+===================================  =====================================  ====================================
+tie cells                            302, 2,192 um2                         3,857, 27,993 um2
+spare cells                          855 in 57 clusters, 12,204 um2, 2.37%  none
+workload power, sign-off             38.337 mW                              38.110 mW
+clock network, load window, typical  6.650 mW                               6.575 mW
+skew across registers, slow          0.359 ns                               0.314 ns
+setup slack, slow / typical / fast   +0.696 / +2.099 / +2.588 ns            +0.798 / +2.124 / +2.606 ns
+hold slack, slow / typical / fast    +0.273 / +0.173 / +0.090 ns            +0.220 / +0.106 / +0.056 ns
+scan shift hold                      +0.090 ns                              +0.056 ns
+hold cells                           265 (251 of hold repair)               189 (182 of hold repair)
+standard-cell area                   514,716 um2 without spares, 526,920    538,904 um2
+utilization, floorplan and routed    53.3%, 54.8%                           53.3%, 55.5%
+antenna, stricter deck               no gate from 200, worst 197.5          no gate from 200, worst 190.6
+hand-off models against flat timing  worst 0.038 ns, none optimistic        worst 0.050 ns, none optimistic
+idle-to-load ratio, own check        8.51% / 8.59% / 8.41%                  8.38% / 8.47% / 8.29%
+===================================  =====================================  ====================================
+
 dbf8 1.0
 --------
 
@@ -180,6 +249,7 @@ dbf 1.0     1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
 dbf 1.0.1   5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
 dbf 1.1     ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
 dbf 1.2     4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
+dbf 1.3     3397213   ``make signoff SIGNOFF_ARGS=--record`` of 5a441c3, setup pending
 dbf8 1.0    0be963d   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of 408afbd
 ==========  ========  ==================================================================
 

@@ -1028,26 +1028,28 @@ shared, and fixes them (FIRM) at once, so that detailed placement, the tree step
 legalize around them and never move them.
 
 Places. Every point of the standard-cell area must lie within 200 um
-(Manhattan) of a cluster's centre. The flow samples the rows every 10 um
-along every third row, so that no point is more than 11 um from a sample,
-and brings every sample within 185 um of a cluster: each pick is the place
-that reaches most samples still unreached, the one with more logic within
-100 um on a tie. The clusters that the area allows beyond these,
-``DBF_SPARE_AREA_PCT`` (2.4%) of the standard-cell area of the global
-placement without its ties, go where most logic is still farther than 100 um from any
-cluster. At this outline the reach alone takes about 52 clusters, so the
-area leaves only a few to follow the logic, and the clusters spread almost
-evenly over the rows.
+(Manhattan) of a cluster's centre. The flow samples the rows every 10 um along
+every third row, so that no point is more than 11 um from a sample, and brings
+every sample within 185 um of a cluster: each pick is the place that reaches
+most samples still unreached, the one with more logic within 100 um on a tie.
+The clusters that the area allows beyond these, ``DBF_SPARE_AREA_PCT`` (2.4%)
+of the standard-cell area of the global placement without its ties, go where
+most logic is still farther than 100 um from any cluster. At this outline the
+reach alone took 52 to 57 clusters in the trials, so the area leaves few or
+none to follow the logic, and the clusters spread almost evenly over the rows.
 
 Connections. Every input of a spare cell hangs on a shared tie, low for the
 logic inputs and the flop's ``D`` (its functional input), high for the flop's
-``RESET_B``, and the outputs are open. The spare flop takes ``scan_en`` on
-``SCE``, and joins a scan chain with the other flops, by place, so its ``Q``
-drives the next scan input of its chain. A fix that uses the flop keeps full
-scan without a new chain. At the tree step the flop is hung from the nearest
-leaf of the clock tree with fewer than eight loads, gated or not, so that the
-spares add no clock buffer. A fix that needs the flop on another clock moves
-its ``CLK`` wire to another leaf.
+``RESET_B``, and the outputs are open but for the flop's ``Q``. The spare flop
+takes ``scan_en`` on ``SCE``, and joins a scan chain with the other flops, by
+place, so its ``Q`` drives the next scan input of its chain. A fix that uses
+the flop keeps full scan without a new chain. At the tree step the flop hangs
+from the nearest leaf of the clock tree with fewer than eight loads within 100
+um, gated or not, as the leaves' own registers do. A flop farther than that
+from every such leaf gets a leaf of its own, an sg13g2_buf_2 beside it on the
+nearest net one level up with fewer than eight loads, so it sits as deep in
+the tree as the registers around it. A fix that needs the flop on another
+clock moves its ``CLK`` wire to another leaf.
 
 Names. Spare cells are named ``spare_NN_KIND`` (``spare_07_nand2_1``), so
 that a later check of a frozen base can leave them out with ``spare*``. The

@@ -422,6 +422,32 @@ seen to fail on the bad input named in the table.
        without its polygon or a ratio, an Ant.a marker or an unknown rule,
        each of which fails with a line naming it.
 
+   * - ``scripts/own/spare_cells.sh``
+     - The spare cells of the routed database (``spare_NN_KIND``): the cell
+       of each kind, every input on a tie net but the flop's ``CLK``,
+       ``SCE`` and ``SCD``, every output open but the flop's ``Q``, which
+       drives one scan input, the flop's clock traced to ``clk`` and its
+       ``SCE`` to ``scan_en``, every spare cell FIRM. Spare area must be 1.5
+       to 2.5% of the standard-cell area without spares, and every point of
+       the rows, sampled 5 um apart, within 200 um of a cluster's centre. The
+       check passes with no spare cell for ``dbf8`` only.
+     - ``--fault drop_cluster``, a copy of the database without the cluster
+       whose loss leaves the farthest point: on the record database of
+       release 1.3, spare_06, leaving a point 366.9 um from a cluster. During
+       its writing, copies with an output driving a load, an input off its
+       tie, a clock from a data pin, a flop's ``Q`` on two loads, a cell not
+       FIRM, ``SCE`` on a tie, an open ``SCD`` and a wrong cell, and a copy
+       with 11 clusters (0.46%)
+   * - ``make tie-report`` (``scripts/report_tie_loads.tcl``)
+     - Every tie cell with its fanout, its farthest load (Manhattan, pin to
+       pin) and its load classes. Fails on a tie net beyond the bounds of
+       ``flow/dbf.mk`` (32 loads, 75 um), on a net that mixes classes and on
+       a signal input joined to a supply net. ``dbf8`` sets no bounds.
+     - ``TIE_FAULT=far_load``, a copy in which the loads of one tie hang on
+       the tie of the same constant farthest from it (record database of
+       release 1.3: one net beyond the bounds); during its writing, copies
+       with a macro pin on a tie of standard cells and a ``RESET_B`` on VDD
+
 The unit bench's clock-gate model (``tests/unit/sg13g2_slgcp_1.v``) latches
 GATE or SCE while CLK is low, as the kit cell does.
 

@@ -60,6 +60,13 @@ R8c    release, dbf8           +0.513     0        +0.068   0         0         
 8-7    record, dbf8            +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 R8d    release, dbf8           +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
 R8e    release 1.0, dbf8       +0.513     0        +0.068   0         0         0          737,523 (55.5%)        `dbf8-1.0.rst`_
+B      GDS, 1.2 rebuild        +0.798     0        +0.052   0                              538,904 (55.5%)        `release-1.3.rst`_
+16     GDS, sign-off, trial    +0.715     0        +0.096   0         0         0          527,390 (54.9%)        `release-1.3.rst`_
+17     stopped in the ECO                                                                                         `release-1.3.rst`_
+18     GDS, timing only        +0.696     0        +0.090   0                              526,920 (54.8%)        `release-1.3.rst`_
+19     ECO, timing only        +0.712     0        +0.073   0                                                     `release-1.3.rst`_
+20     record, 1.3             +0.696     0        +0.090   0         0         0          526,920 (54.8%)        `release-1.3.rst`_
+R5     release 1.3, FAIL       +0.696     0        +0.090   0         0         0          526,920 (54.8%)        `release-1.3.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -83,3 +90,4 @@ R8e    release 1.0, dbf8       +0.513     0        +0.068   0         0         
 .. _release-1.2.rst: release-1.2.rst
 .. _trial-placement-dbf8.rst: trial-placement-dbf8.rst
 .. _dbf8-1.0.rst: dbf8-1.0.rst
+.. _release-1.3.rst: release-1.3.rst

@@ -10,134 +10,103 @@ block `dbf`, with four beam lanes (a cell in 128 cycles), and its derivative
 `dbf8`, with eight (a cell in 64 cycles, a 256 x 64 frame in 7.9 ms), a top
 module around `dbf` with its own outline and views.
 
-![routed dbf, release 1.2](runs/release-1.2.png)
+![routed dbf, release 1.3](runs/release-1.3.png)
 
-The routed block of release 1.2: corner-turn banks in the west column,
+The routed block of release 1.3: corner-turn banks in the west column,
 steering macros along the north edge, output FIFO in the south-east corner,
 input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.2 is signed off.** It is release 1.1 with a clock tree that the
-flow builds to a plan in place of the tool's tree builder: ungated registers
-in local groups, a subtree of at most eight loads a net below every clock gate
-and group, a top tree of halves at equal depth to every gate and group, and
-the groups balanced on the timer at the tree step and again after routing. The
-skew across registers fell from 1.549 to 0.314 ns at the slow corner, setup at
-the slow corner rose from +0.235 to +0.798 ns, hold at the fast corner from
-+0.019 to +0.056 ns, and the clock network's power under load at the typical
-corner fell from 9.362 to 6.575 mW (-29.8%). The RTL (frozen at commit
-78a20e7), outline, pins and abstract are those of 1.0.1 and 1.1.
+**Release 1.3 is not signed off: setup at the slow corner is +0.696 ns
+against its target of +0.75 ns, and that goal stands in signoff/pending.**
+Release 1.2 remains the last signed-off release of `dbf`. Release 1.3 makes
+the base layers ready for later fixes in metal alone: the constant inputs
+share 302 tie cells in place of 3,857 (at most 32 loads within 75 um, one
+class of loads each), 57 clusters of 15 spare cells (a scan flop, two muxes,
+NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21, inverters and buffers of two drives)
+cover the standard-cell area, every point within 200 um, and up to three
+hold passes after the ECO stage repair hold on the extracted layout. The
+RTL (frozen at commit 78a20e7), testbench, outline, pins and abstract are
+those of 1.2. The rules are in doc/specification.rst (Constant pins, Spare
+cells, Clock tree, Hold repair), and the run record with the trials and the
+three setup attempts is runs/release-1.3.rst.
 
-Release 1.2 is built from commit ec85030. `make signoff SIGNOFF_ARGS=--record`
-on a clean checkout of that commit ended `SIGNOFF PASS dbf: 29 passed; not
-applicable: frozen, rebuilt, levels, faults, record` with every own check
-passing, and wrote runs/signoff.csv, which commit 4eca3e5 carries. `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of 4eca3e5 rebuilt the
-block from RTL with an identical netlist (`eco.v` equal byte for byte) and
-ended `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels,
-faults`, with the recorded figures met and every own check passing at the same
-figures (61 minutes). The figures below come from these runs. The commits
-after 4eca3e5 change documents, runs/ and this file, and nothing that the
-build reads. Release 1.1's figures are from its own release run and the run
-record of its clock tree.
+The flow of release 1.3 is commit 5a441c3. `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of that commit (run 20) ended
+`SIGNOFF FAIL dbf (not signed off): 28 passed; failed: goals`, on the setup
+goal alone, with every own check passing, and wrote the `dbf` rows of
+runs/signoff.csv, which commit 3397213 carries with the pending row. `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout of 3397213 (release run R5) rebuilt the block from RTL
+with `eco.v` equal byte for byte to the record run's and ended `SIGNOFF FAIL
+dbf (not signed off): 29 passed; failed: goals`, the release bars counting
+the pending setup goal as failed, with the 20 recorded figures met and every
+own check passing.
+The figures below come from the record run, its own checks and `make
+power-report` and `make clock-tree-report` on its database with the
+hand-off parasitics; those of 1.2 from its release run.
 
-| target | limit | release run | release 1.1 |
+| target | limit | release 1.3, record run | release 1.2 |
 |---|---|---|---|
-| skew across registers, slow corner (clock tree report) | at most 0.73 ns | 0.314 ns | 1.549 ns |
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.798 ns, hold +0.220 ns | +0.235 ns, +0.024 ns |
-| clock, typical corner | the same, hold at least +0.05 ns | setup +2.124 ns, hold +0.106 ns | +1.883 ns, +0.044 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.606 ns, hold +0.056 ns | +2.452 ns, +0.019 ns |
-| scan shift | 40 ns, hold at least +0.05 ns | setup +27.35 ns, hold +0.056 ns | +26.89 ns, +0.019 ns |
-| clock network power, load window, typical corner | at most 7.5 mW, 20% below 1.1 | 6.575 mW (-29.8%) | 9.362 mW |
-| workload power, sign-off (typical corner, SRAMs included) | no higher than 1.1 | 38.110 mW | 40.644 mW |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.403 ns, 0.612 ns | 1.040 ns, 0.437 ns |
-| clock cells without loads | none (own check) | none of 1,103 | 2 of 1,552 |
-| clock pin slew at typical | 150 ps | 105.9 ps | 129 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.135 ns | 0.307 ns |
-| input and output stream budgets | 3.0 ns west, 3.8 ns east | met | met |
-| slew, capacitance, fanout | Liberty and SDC | no pin over | no pin over |
-| idle power | at most 15% of load at each corner | 8.38% slow, 8.47% typical, 8.29% fast | 8.81%, 8.82%, 8.58% |
-| static IR drop | 3% per rail | 0.11% (1.3 mV) | 0.07% |
+| tie cells | at most 400 | 302 (2,192 um2), largest fanout 32, farthest load 71.8 um | 3,857 (27,993 um2) |
+| tie bounds | no net beyond 32 loads or 75 um, no class mixed, no input on a rail (`make tie-report`) | met | |
+| spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.37% (57 clusters, 855 cells, 12,204 um2), worst point 183.4 um, met | none |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | **setup +0.696 ns (missed)**, hold +0.273 ns | +0.798 ns, +0.220 ns |
+| clock, typical corner | the same, hold at least +0.08 ns | setup +2.099 ns, hold +0.173 ns | +2.124 ns, +0.106 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.588 ns, hold +0.090 ns | +2.606 ns, +0.056 ns |
+| scan shift | 40 ns, hold at least +0.08 ns | setup +26.71 ns, hold +0.090 ns | +27.35 ns, +0.056 ns |
+| hold cells | reported | 265 (251 from hold repair, 14 delay cells on scan inputs) | 189 |
+| skew across registers, slow corner (clock tree report) | at most 0.73 ns | 0.359 ns | 0.314 ns |
+| clock pin slew at typical | 150 ps | 110.7 ps | 105.9 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.128 ns | 0.135 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.463 ns, 0.619 ns | 1.403 ns, 0.612 ns |
+| clock cells without loads | none (own check) | none of 1,107 | none of 1,103 |
+| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.337 mW | 38.110 mW |
+| clock network power, load window, typical corner | at most 6.8 mW | 6.650 mW | 6.575 mW |
+| idle power (own check) | at most 15% of load at each corner | 8.51% slow, 8.59% typical, 8.41% fast | 8.38%, 8.47%, 8.29% |
+| static IR drop | 3% per rail | 0.11% (1.3 mV) | 0.11% |
+| standard-cell area without spares | at most 520,000 um2 | 514,716 um2 (-4.5%), 526,920 with the spares | 538,904 um2 |
+| utilization | 53% at the start | 53.3% at floorplan, 54.8% routed (54.2% without spares) | 53.3%, 55.5% |
 | outline, abstract | those of release 1.0.1 | 1,720.74 x 1,147.16 um, abstract equal (size, 111 pins, obstructions) | the same |
-| utilization | 53% at the start | 53.3% at floorplan, 55.5% routed | 56.4% routed |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: no gate at or above 200, worst gate 190.6 | worst gate 190.6 |
-| hand-off models | against flat timing at three corners | worst difference 0.050 ns, none optimistic | 0.043 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 429 and 430 flops; 189 hold cells, none shared | 540 hold cells |
-| bench, coverage, mutants, equivalence | pass | pass | pass |
+| antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 197.5, 29 gates above 150 | worst 190.6 |
+| hand-off models | against flat timing at three corners | worst difference 0.038 ns, none optimistic | 0.050 ns |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 436 and 437 flops, the 57 spare flops among them; none shared | 429 and 430 flops |
+| bench, coverage, mutants, equivalence, RTL | pass | pass | pass |
 | throughput | at most 162 cycles a cell (20 ms a frame) | 128 | 128 |
 
-Reported beside 1.1, not targets (clock tree report on the release database
-with its hand-off parasitics, and `make power-report`):
+The area that sharing the ties gave back (25,801 um2) went to the spare
+cells (12,204 um2), to hold cells (+1,228 um2) and to the buffers and logic
+of the changed placement; the outline did not move. The spare map
+(`make spare-map`, `dbf_spares.csv` among the hand-off views) lists every
+spare cell with its place, cluster, ties, clock net and scan neighbours, and
+doc/integration.rst says how a metal-only fix uses it.
 
-| figure | release run | release 1.1 |
-|---|---|---|
-| clock cells | 1,103 (759 sg13g2_buf_2, 104 sg13g2_buf_4, 154 sg13g2_buf_8, 1 sg13g2_buf_16, 85 gates) | 1,678 (1,375 sg13g2_buf_4, 56 sg13g2_buf_8, 126 dummy loads, 85 gates) |
-| levels from `clk` to a register | 16 to 21 | 11 to 17 |
-| clock wire, routed | 124.1 mm | 148.5 mm |
-| clock net capacitance, typical | 32.58 pF | 38.30 pF |
-| mean insertion delay, slow / fast | 2.812 / 1.144 ns | 2.686 / 1.065 ns |
-| hold cells (hold repair, and the ECO stage's delay cells) | 189 (182 and 7) | 540 (hold repair) |
-| placed cells, standard-cell area | 37,781, 538,904 um2 | 38,804, 556,547 um2 |
+Open items and known limits of `dbf` 1.3:
+- Setup at the slow corner is +0.696 ns against the target of +0.75 ns.
+  A setup repair in the hold passes (lost again when the changed nets were
+  routed), ties kept one per load through global placement, and a placement
+  repair margin of 0.5 ns reached +0.70 to +0.715 ns. The worst paths are
+  the calibration multiply and the CORDIC stages, around which the spare
+  clusters and ties are fixed after global placement; a trial without
+  spares, which would separate the two causes, was not run.
+- The clusters' reach sets their number at this outline (57 against a budget
+  of 55), so none follow the logic density.
+- Fifteen spare flops hang from leaf buffers of their own, since no leaf with
+  room lay within 100 um.
+- No noise analysis of the shared tie nets was run.
+- The stricter antenna deck's worst gate is 197.5, closer to 200 than in 1.2.
+- Those of 1.2 that still apply: two mutants survive (a steering macro's
+  read request and a corner-turn read enable stuck at 1, both only add reads
+  whose data nothing takes); the hand-off models hold for the sg13g2_buf_4
+  `clk` edge and one SoC derate (8%); the flow and sign-off read a run-time
+  copy of the SRAM Liberty with the DOUT capacitance limit in picofarads; the
+  stricter deck names the SRAM pin behind a marked gate by position; SRAM
+  timing rests on the kit's views, and the fast corner pairs the cells at
+  -40 C with the SRAMs at -55 C.
 
-Workload power is sign-off's `power_mw` over the whole workload run (clock
-network 5.603 mW there, 7.871 in 1.1). The clock network's power under load is
-`make power-report` on the release database with the hand-off parasitics, and
-counts every cell whose output carries the clock. The idle ratio is
-standard-cell power in the bench's idle gap over that of its sustained
-workload, from the idle-ratio check. The own checks of the release run: the
-floorplan check, stall at every phase, four-state reset, scan shift through
-eight chains, no hold cell shared between scan and functional inputs, macro
-clock lead, clock cells with loads, hand-off views against flat timing at
-three corners, the stricter antenna deck and the idle ratio at three corners.
-The release run's scan hold check examined the 182 cells of hold repair only.
-The check of commit 75343e3 also examines the 7 delay cells that the ECO stage
-adds, each of which delays one scan input alone; run on the release database,
-it passes with 189 hold cells, none shared.
-`make handoff` found the abstract equal to that of release 1.0.1 and to the
-one before the ECO stage. The run record, runs/release-1.2.rst, has the
-before-and-after tables for 1.0.1, 1.1 and 1.2, what each change gained, and
-the layout with the clock tree and gates beside 1.1's. The plan is in
-doc/specification.rst (Clock tree), the 1.1 tree gate by gate in
-runs/clock-tree-1.1.rst and the trials in runs/clock-tree-trials.rst.
-
-Nothing of `dbf` stands in signoff/pending. `dbf` builds on main as
-released: `make eco` on a clean checkout of commit 5ddc1e7 gave `eco.v` and
-`final.v` equal byte for byte to those of the 1.2 release run, and the later
-commits change the flow of `dbf` only behind settings that `dbf8` alone makes
-(`DBF_HANG_FARTHEST`, `DBF_GATE_DIODE_RATIO`). The ECO stage of commit
-a496948 run again on that build's routed database gave `eco.v` equal byte for
-byte and the same DEF and SPEF but for their dates. Known limits of what was checked:
-- hold at the fast corner is +0.056 ns against the target's 0.05 ns, the
-  smallest margin of the release; the ECO stage repairs to 0.08 ns on its own
-  estimate,
-- the ECO stage's group balance leaves the nets that it edits on a placement
-  estimate until sign-off extracts them; it was tried on one routed database
-  before the record runs, of which the first two were not used (a buffer that
-  drove only an antenna diode, then a crash of the antenna repair, both fixed;
-  runs/release-1.2.rst),
-- four small clock gates could be merged into a larger gate of their enable;
-  that was tried and saved 0.01 mW, so every gate of the RTL stays,
-- two mutants survive (a steering macro's read request and a corner-turn read
-  enable stuck at 1); both only add reads whose data nothing takes, as
-  doc/verification.rst explains,
-- the equivalence check rests on random simulation for 52 of its 12,123
-  compare points,
-- the hand-off models hold for the `clk` edge of the block's own timing
-  (sg13g2_buf_4), and a slower edge makes their input hold checks
-  optimistic; the hand-off check tried one SoC derate (8%),
-- the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT
-  capacitance limit in picofarads,
-- the stricter antenna deck names the SRAM pin behind a marked gate by
-  position, not by tracing,
-- SRAM timing rests on the kit's Liberty views, and the fast corner pairs the
-  cells at -40 C with the SRAMs at -55 C.
-
-The figures of releases 1.0, 1.0.1 and 1.1, from their own release runs, stand in
-doc/release.rst.
-
-The release notes (doc/release.rst) list what each release contains and the
+The figures of releases 1.0 to 1.2, from their own release runs, stand in
+doc/release.rst, which also lists what each release contains and the
 commands that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## dbf8
@@ -270,7 +239,7 @@ and kind for an area-recovery job (runs/dbf8-1.0.rst, Constant-driven pins).
 | tests/cases/ | bench vectors, generated by model/gen_cases.py and, for the extra testbench, model/gen_extra.py |
 | tests/unit/ | unit bench of the read paths under the stall, and fault patches |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | ORFS configuration (flow/config.mk, and flow/dbf8.mk over it) and the project's stage scripts, ECO included |
+| flow/ | ORFS configuration (flow/config.mk, with flow/dbf.mk and flow/dbf8.mk over it) and the project's stage scripts, ECO included |
 | scripts/ | checks of the placed design, reports, hand-off views, CI, and own checks (scripts/own/) |
 | signoff/ | sign-off configuration, locked limits and open items |
 | doc/ | specification, interface, integration notes, verification, design review, release note |
@@ -291,7 +260,7 @@ KLayout and Python 3 with NumPy.
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
-| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175) into build/dbf/eco.odb and eco.gds |
+| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175), then for `dbf` up to three hold passes on the extracted layout, into build/dbf/eco.odb and eco.gds |
 | `make signoff` | every stage as needed, then `signoff run signoff/DESIGN.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads for `dbf` release 1.2, 86 minutes for the `dbf8` record run of 58e5753, 15 of them beside another run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
 | `make power-report REPORT_DB=... [REPORT_VIEWS=DIR]` | power of the workload's load and idle windows at three corners, by group (clock network and its parts, registers, logic, hold cells, diodes, SRAMs) and by unit, from a gate-level run of the database's netlist; without `REPORT_VIEWS` the parasitics are estimated (`REPORT_ESTIMATE=placement` or `global_routing`), so a database from before routing serves too (5 minutes) |
@@ -299,7 +268,8 @@ KLayout and Python 3 with NumPy.
 | `make congestion-map` | routing demand against capacity by bin at global routing, from the router's map in the database and its guides (scripts/congestion_map.py) |
 | `make correlation` | the flow's slack at global routing beside sign-off's on its ten worst endpoints |
 | `make setup-paths` | sign-off's ten worst setup endpoints at the slow corner after `make signoff`, with path group, start, depth, cell and wire delay and clock skew, and the worst path to each at placement, after the tree, routed and after the ECO stage (about a minute) |
-| `make tie-report` | the constant-driven input pins of the ECO database by unit and kind (macro pins, flop inputs, clock-gate and logic inputs), tie high or low |
+| `make tie-report [TIE_DB=...] [TIE_FAULT=far_load]` | the constant-driven input pins of the ECO database by unit and kind (macro pins, flop inputs, clock-gate and logic inputs), tie high or low, and every tie cell with its fanout, farthest load and classes; for `dbf` it fails on a net beyond the bounds of flow/dbf.mk, and `TIE_FAULT` reports a faulty copy |
+| `make spare-map [SPARE_DB=...]` | the spare map of `dbf` (every spare cell with its place, cluster, ties, clock net and scan neighbours) into build/dbf/handoff/dbf_spares.csv; `make handoff` writes it too |
 | `python3 model/gen_cases.py` | writes the bench vectors into tests/cases/ |
 
 build/ is not committed. It may be a link to a cache folder. Every stage is
