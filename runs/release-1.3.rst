@@ -220,6 +220,10 @@ the macros and scattered over the datapath, one in each spare cluster.
 What was not checked
 --------------------
 
+- ``dbf8`` was not rebuilt past placement. Its settings do not include
+  flow/dbf.mk, and the tree step of 1.3 wrote the same DEF as that of 1.2
+  (but for its date) on the ``dbf8`` placement of the CI run of commit
+  4b79f2b, which passed with 13 checks in 398 s.
 - No noise analysis of the tie nets was run; their bounds come from the SRAM
   edges and the flop density (specification, Constant pins).
 - The reach of the clusters decides their number at this outline (57, for a

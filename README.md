@@ -114,7 +114,12 @@ commands that rebuild it. doc/integration.rst is written for the SoC team.
 **dbf8 1.0 is signed off.** It is the RTL of `dbf` (frozen at commit 78a20e7)
 with eight beam lanes behind the top module `dbf8`, laid out on its own
 outline of 1,872 x 1,248 um with the flow of `dbf` release 1.2. Nothing of
-`dbf8` stands in signoff/pending.
+`dbf8` stands in signoff/pending. What release 1.3 of `dbf` added is set in
+flow/dbf.mk, which `dbf8` does not read, except the tree step's handling of
+spare flops, which acts only on cells named `spare_*`: on the `dbf8` placement
+of the CI run of commit 4b79f2b, the tree step of 1.3 and that of 1.2 wrote
+the same DEF but for its date. `dbf8` was not rebuilt past placement after
+these changes.
 
 dbf8 1.0 is built from commit 0be963d. `make DESIGN=dbf8 signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 408afbd ended `SIGNOFF
