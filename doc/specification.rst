@@ -558,6 +558,32 @@ the groups balanced they lie within 0.13 ns of it at the tree step. A port
 register more than 0.15 ns after the mean at the tree step, or 0.3 ns in the
 ECO stage, would be hung from an earlier net of its own branch.
 
+Useful skew
+~~~~~~~~~~~
+
+From release 1.3 the ECO stage of ``dbf`` clocks a group or an SRAM later
+than the balance put it where its paths in have less setup slack than its
+paths out (``flow/group_skew.tcl``, set by ``DBF_GROUP_SKEW_STAGES``). It
+works on the routed layout with sign-off's parasitics, after the balance,
+because at the tree step the placement estimate misjudged the slack of the
+same paths by 0.3 to 0.56 ns and in a different order: there the worst paths
+were into the SRAMs and between CORDIC stages 6 and 7, after routing those
+into the calibration multiply.
+
+The stage takes, for each pair of nodes (groups and SRAMs), the worst setup
+slack at the slow corner of the paths between them, and chooses whole stages
+of sg13g2_buf_2 (about 0.12 ns each at the slow corner) in front of each
+node's root: the largest slack that every path between two nodes then keeps,
+with no path to an output port made worse below it. A group may take up to
+three stages, as long as its registers on port paths stay within 0.25 ns
+after the registers' mean arrival, below the 0.3 ns from which the port step
+hangs them from an earlier net. An SRAM takes at most one stage, in front of
+the last buffer of its chain, which lowers its lead by about 0.12 ns (slow)
+and 0.05 ns (fast), and leaves its routed clock pin net as it was. The stages
+are named ``dbf_group_skew_*``. Hold repair follows in the same stage, so the
+hold that a later clock takes from the paths into its group is repaired
+there.
+
 Macro clock lead
 ~~~~~~~~~~~~~~~~
 
@@ -596,16 +622,18 @@ net that the stage changes (clock nets of the group balance, hold cells and
 their nets) with a placement estimate. Routing those nets then took about
 25 ps of hold back in release 1.2 (0.080 ns before routing, 0.052 ns
 extracted, 0.056 ns at sign-off). From release 1.3 ``dbf`` therefore runs up
-to three timing passes after the ECO stage (``flow/eco_timing.tcl``). A pass
+to three hold passes after the ECO stage (``flow/eco_hold.tcl``). A pass
 times the extracted layout of the stage or pass before it, and stops if hold
-is at least 0.085 ns at all three corners (``DBF_HOLD_TARGET``) and setup in
-functional mode at least 0.78 ns at the slow corner (``DBF_SETUP_TARGET``).
-Otherwise it repairs setup to 0.82 ns in functional mode, with ``scan_en``
-and ``test_mode`` held at 0 as sign-off holds them, then hold to 0.095 ns
-with both free, a scan input first with a delay cell of its own as in the ECO
-stage. It routes the changed nets and extracts again. The clock nets are
-routed and extracted by then, so a pass changes only data nets, and its
-estimate and its extraction agree within a few picoseconds.
+is at least 0.085 ns at all three corners (``DBF_HOLD_TARGET``), with
+``scan_en`` and ``test_mode`` free so that the shift paths count. Otherwise
+it repairs hold to 0.095 ns (``DBF_HOLD_MARGIN``), a scan input first with a
+delay cell of its own as in the ECO stage, routes the changed nets and
+extracts again. It reports setup in functional mode, with ``scan_en`` and
+``test_mode`` held at 0 as sign-off holds them, and repairs no setup: a setup
+repair in the pass raised the estimate from 0.715 to 0.777 ns, and the
+extraction after routing read 0.702 ns (run 16). The clock nets are routed
+and extracted by then, so a pass changes only data nets, and its estimate and
+its extraction agree within a few picoseconds.
 
 Eight lanes
 ~~~~~~~~~~~

@@ -25,4 +25,13 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_base.tcl
 export DBF_HOLD_TARGET = 0.085
 export DBF_HOLD_MARGIN = 0.095
 
+# useful skew in the ECO stage
+# after the group balance, with sign-off's parasitics, a clock group may be
+# clocked up to three sg13g2_buf_2 stages (about 0.12 ns each at the slow
+# corner) later, and an SRAM one, where its paths in have less setup slack
+# than its paths out (specification, Useful skew)
+export DBF_GROUP_SKEW_STAGES = 3
+export DBF_GROUP_SKEW_STEP = 0.12
+export DBF_MACRO_SKEW_STAGES = 1
+
 include $(PROJECT_ROOT)/flow/config.mk

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] clock_lead.tcl]
 source [file join [file dirname [info script]] signoff_parasitics.tcl]
+source [file join [file dirname [info script]] group_skew.tcl]
 
 set work $::env(DBF_WORK)
 set output $::env(DBF_OUTPUT)
@@ -234,6 +235,17 @@ for {set pass 0} {$pass < 4} {incr pass} {
   reestimate $touched $work
   set means [group_means $groups]
   report_groups $means "after balance pass $pass"
+}
+
+# useful skew (dbf)
+# Where the design sets DBF_GROUP_SKEW_STAGES, a clock group or an SRAM whose
+# paths in are shorter of slack than its paths out is clocked later by whole
+# stages (flow/group_skew.tcl). The balance above comes first, so that each
+# stage counts from the balanced tree.
+if {[info exists ::env(DBF_GROUP_SKEW_STAGES)]} {
+  lappend touched {*}[dbf_group_skew $::env(DBF_GROUP_SKEW_STEP) $::env(DBF_GROUP_SKEW_STAGES) $::env(DBF_MACRO_SKEW_STAGES)]
+  reestimate $touched $work
+  report_figures "after useful skew"
 }
 
 # port registers
