@@ -4,19 +4,19 @@ dbf,bench_idle_end_ns,324774
 dbf,bench_idle_start_ns,260008
 dbf,bench_load_end_ns,260008
 dbf,bench_load_start_ns,13690
-dbf,cell_area_um2,526920
+dbf,cell_area_um2,527352
 dbf,core_area_um2,1.90924e+06
 dbf,die_area_um2,1.97396e+06
 dbf,excepted_endpoints,6
 dbf,exceptions,5
-dbf,hold_slack_ns,0.090371
+dbf,hold_slack_ns,0.090539
 dbf,max_delays_ns,7.52
 dbf,period_ns,7.52
-dbf,power_mw,38.3367
-dbf,setup_slack_ns,0.695531
+dbf,power_mw,38.3633
+dbf,setup_slack_ns,0.791069
 dbf,synth_cells,31011
 dbf,timed_endpoints,15994
-dbf,wire_length_um,1.4133e+06
+dbf,wire_length_um,1.4136e+06
 dbf8,aspect_ratio,1.5
 dbf8,bench_cycles_per_cell,64
 dbf8,bench_idle_end_ns,263170
