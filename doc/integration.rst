@@ -205,20 +205,25 @@ the groups balanced on the timer. The seven SRAMs hang on a separate chain of
 buffers from a root beside the pin, so that they are clocked early: every
 SRAM's clock leads the earliest register around it by at least 0.8 ns at the
 slow corner and 0.4 ns at the fast one. Insertion delays from the `clk` pin
-(record run, extracted):
+(release 1.3, extracted; ``make clock-tree-report`` on the database of run
+23, whose ``eco.v`` the record run rebuilt byte for byte; the port registers
+from sign-off's record run):
 
 =============================  ===============  ============  ===============
 arrival at                     slow             typical       fast
 =============================  ===============  ============  ===============
-registers, mean                2.81 ns          1.74 ns       1.14 ns
+registers, mean                2.86 ns          1.77 ns       1.16 ns
 SRAM clock pins                0.92 to 1.39 ns  not reported  0.38 to 0.54 ns
-least SRAM lead on registers   1.403 ns         not reported  0.612 ns
-port registers, from the mean  0.135 ns         not reported  not reported
+least SRAM lead on registers   1.462 ns         not reported  0.619 ns
+port registers, from the mean  0.194 ns         not reported  not reported
 =============================  ===============  ============  ===============
 
-The skew across all registers is 0.314 ns at the slow corner (1.55 ns in
-release 1.1, 0.73 ns in 1.0.1), and clock pin slew is at most 105.9 ps at the
-typical corner.
+The skew across all registers is 0.500 ns at the slow corner (0.314 ns in
+release 1.2, 1.55 ns in 1.1, 0.73 ns in 1.0.1), of which part is the useful
+skew of release 1.3: the calibration multiply's capture registers, three
+CORDIC stages and one corner-turn SRAM are clocked one or two buffer stages
+later than the rest (specification, Useful skew). Clock pin slew is at most
+110.7 ps at the typical corner.
 
 Timing budgets
 --------------
@@ -325,27 +330,31 @@ carries the clock: tree buffers, clock gates and the macro clock chains.
 =======  =========  ===================  ========  ===================  ================
 corner   load       of it clock network  idle      of it clock network  SRAMs under load
 =======  =========  ===================  ========  ===================  ================
-slow     34.051 mW  5.406 mW (15.9%)     2.873 mW  2.057 mW (71.6%)     7.382 mW
-typical  41.253 mW  6.650 mW (16.1%)     3.529 mW  2.532 mW (71.7%)     8.571 mW
-fast     50.798 mW  8.073 mW (15.9%)     4.277 mW  3.050 mW (71.3%)     11.333 mW
+slow     34.074 mW  5.426 mW (15.9%)     2.892 mW  2.075 mW (71.8%)     7.382 mW
+typical  41.281 mW  6.674 mW (16.2%)     3.552 mW  2.554 mW (71.9%)     8.571 mW
+fast     50.832 mW  8.103 mW (15.9%)     4.305 mW  3.078 mW (71.5%)     11.333 mW
 =======  =========  ===================  ========  ===================  ================
 
-These are the figures of the release 1.3 record run. The idle-to-load ratio
-of standard-cell power, as the idle-ratio check takes it, is 8.51% at the
-slow corner, 8.59% at the typical one and 8.41% at the fast one (limit 15% at each corner). Between frames every pipeline clock gate is
+These are the figures of release 1.3 (``make power-report`` on the database
+of run 23, whose ``eco.v`` the record run 24 rebuilt byte for byte). The
+idle-to-load ratio of standard-cell power is 8.49% at the slow corner, 8.60%
+at the typical one and 8.47% at the fast one in this report, and the
+idle-ratio check, which takes it its own way, reads at most 8.64% (limit 15%
+at each corner). Between frames every pipeline clock gate is
 closed, so what is left at idle is the clock tree up to the gates, the few
-ungated registers and leakage. Sign-off reads 38.337 mW for the whole
+ungated registers and leakage. Sign-off reads 38.363 mW for the whole
 workload run at the typical corner, SRAMs included, against 38.110 mW for
 release 1.2.
 
 Open items
 ----------
 
-Release 1.3 is not signed off: setup at the slow corner is +0.696 ns
-against its target of +0.75 ns (release 1.2 was signed off at +0.798 ns).
-Sign-off's own limit, a setup slack of at least 0, is met with that margin,
-so the block times at 133 MHz at every corner, and the open item is the
-release's margin target. These limits of what was checked stand:
+Release 1.3 is signed off, with setup at the slow corner at +0.791 ns
+against its target of +0.75 ns (release 1.2: +0.798 ns). A few clock groups
+and one corner-turn SRAM are clocked up to 0.2 ns later than the rest for
+that margin (specification, Useful skew); the spread of the register clock
+arrivals at the slow corner is 0.500 ns, and the models carry it. These
+limits of what was checked stand:
 
 - The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
   clock edge at the pin makes their input hold checks optimistic.
@@ -365,7 +374,7 @@ release's margin target. These limits of what was checked stand:
   figures and the diodes that the ECO stage now adds.
 - Two mutants of the RTL survive the bench. Both add SRAM reads whose data
   nothing takes (verification manual, Mutants).
-- Hold slack is +0.090 ns at the fast corner and in scan shift (release
+- Hold slack is +0.091 ns at the fast corner and in scan shift (release
   1.2: +0.056 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.
 - No noise analysis of the shared tie nets was run.

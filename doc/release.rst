@@ -5,17 +5,16 @@ Release 1.3
 -----------
 
 Release 1.3 of ``dbf`` makes the base layers ready for later fixes in metal
-alone, and is not signed off: setup at the slow corner is +0.696 ns against
-the release's target of +0.75 ns, and that goal stands in signoff/pending.
-Its flow is commit 5a441c3. ``make signoff SIGNOFF_ARGS=--record`` on a clean
-checkout of that commit ended ``SIGNOFF FAIL dbf (not signed off): 28
-passed; failed: goals``, on the setup goal alone, with every own check
-passing, and wrote the record that commit 3397213 carries with the pending
-row. ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of 3397213
-(release run R5) rebuilt the block from RTL with ``eco.v`` equal byte for
-byte to the record run's and ended ``SIGNOFF FAIL dbf (not signed off): 29
-passed; failed: goals``, since the release bars count the pending goal as
-failed, with the 20 recorded figures met and every own check passing. runs/release-1.3.rst is the run record.
+alone, and is signed off. It is built from commit 54e88fc, whose flow is
+that of commit 40df838 and whose record (runs/signoff.csv) ``make signoff
+SIGNOFF_ARGS=--record`` wrote on a clean checkout of 40df838 (run 24), ending
+``SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` with every own check passing. ``make signoff
+SIGNOFF_ARGS=--release`` on a clean checkout of 54e88fc (release run R6)
+rebuilt the block from RTL with ``eco.v`` equal byte for byte to the record
+run's and ended ``SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with every own check passing. An earlier
+record of 1.3 (commit 3397213, flow 5a441c3, without the useful skew) and its
+release run R5 had ended ``SIGNOFF FAIL`` on setup alone (+0.696 ns against
++0.75 ns). runs/release-1.3.rst is the run record.
 
 What changed
 ~~~~~~~~~~~~
@@ -31,6 +30,11 @@ What changed
 - Hold passes: up to three passes after the ECO stage repair hold to
   0.095 ns on the extracted layout where it is below 0.085 ns (specification,
   Hold repair).
+- Useful skew: after its group balance, the ECO stage clocks a clock group
+  (up to three sg13g2_buf_2 stages) or an SRAM (one stage) later where its
+  paths in have less setup slack than its paths out, on sign-off's
+  parasitics (specification, Useful skew). Setup at the slow corner rose
+  from +0.696 to +0.791 ns.
 - ``make tie-report`` gives every tie's fanout, farthest load and classes
   and fails on a net beyond the bounds; the own check ``spare_cells.sh``
   holds the spare cells to the specification; ``make spare-map`` and ``make
@@ -38,8 +42,12 @@ What changed
 - Sign-off holds the targets of 1.3 as goals: workload power at most
   38.5 mW, setup at least +0.75 ns and hold at least +0.08 ns.
 
-These settings are in flow/dbf.mk, which ``dbf8`` does not read, and the
-tree step acts on spare flops only, so the flow of ``dbf8`` is unchanged.
+These settings are in flow/dbf.mk, which ``dbf8`` does not read, the
+tree step acts on spare flops only, and the ECO stage runs the useful skew
+only where ``DBF_GROUP_SKEW_STAGES`` is set, so the flow of ``dbf8`` is
+unchanged: ``make DESIGN=dbf8 eco`` on a clean checkout of commit 40df838
+(run 8-8) rebuilt ``eco.v`` equal byte for byte to that of the ``dbf8`` 1.0
+release run R8e.
 
 What did not change
 ~~~~~~~~~~~~~~~~~~~
@@ -56,18 +64,18 @@ figure                               record run                             rele
 ===================================  =====================================  ====================================
 tie cells                            302, 2,192 um2                         3,857, 27,993 um2
 spare cells                          855 in 57 clusters, 12,204 um2, 2.37%  none
-workload power, sign-off             38.337 mW                              38.110 mW
-clock network, load window, typical  6.650 mW                               6.575 mW
-skew across registers, slow          0.359 ns                               0.314 ns
-setup slack, slow / typical / fast   +0.696 / +2.099 / +2.588 ns            +0.798 / +2.124 / +2.606 ns
-hold slack, slow / typical / fast    +0.273 / +0.173 / +0.090 ns            +0.220 / +0.106 / +0.056 ns
-scan shift hold                      +0.090 ns                              +0.056 ns
-hold cells                           265 (251 of hold repair)               189 (182 of hold repair)
-standard-cell area                   514,716 um2 without spares, 526,920    538,904 um2
-utilization, floorplan and routed    53.3%, 54.8%                           53.3%, 55.5%
+workload power, sign-off             38.363 mW                              38.110 mW
+clock network, load window, typical  6.674 mW                               6.575 mW
+skew across registers, slow          0.500 ns                               0.314 ns
+setup slack, slow / typical / fast   +0.791 / +2.088 / +2.581 ns            +0.798 / +2.124 / +2.606 ns
+hold slack, slow / typical / fast    +0.251 / +0.149 / +0.091 ns            +0.220 / +0.106 / +0.056 ns
+scan shift hold                      +0.091 ns                              +0.056 ns
+hold cells                           291 (251 of hold repair)               189 (182 of hold repair)
+standard-cell area                   515,148 um2 without spares, 527,352    538,904 um2
+utilization, floorplan and routed    53.3%, 54.9%                           53.3%, 55.5%
 antenna, stricter deck               no gate from 200, worst 197.5          no gate from 200, worst 190.6
 hand-off models against flat timing  worst 0.038 ns, none optimistic        worst 0.050 ns, none optimistic
-idle-to-load ratio, own check        8.51% / 8.59% / 8.41%                  8.38% / 8.47% / 8.29%
+idle-to-load ratio, own check        at most 8.64% (typical)                8.38% / 8.47% / 8.29%
 ===================================  =====================================  ====================================
 
 dbf8 1.0
@@ -249,7 +257,7 @@ dbf 1.0     1475740   ``make signoff SIGNOFF_ARGS=--record`` of 97c1e06
 dbf 1.0.1   5bf57a3   ``make signoff SIGNOFF_ARGS=--record`` of 400dee8
 dbf 1.1     ce0caa2   ``make signoff SIGNOFF_ARGS=--record`` of 0bf08c7
 dbf 1.2     4eca3e5   ``make signoff SIGNOFF_ARGS=--record`` of ec85030
-dbf 1.3     3397213   ``make signoff SIGNOFF_ARGS=--record`` of 5a441c3, setup pending
+dbf 1.3     54e88fc   ``make signoff SIGNOFF_ARGS=--record`` of 40df838
 dbf8 1.0    0be963d   ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` of 408afbd
 ==========  ========  ==================================================================
 

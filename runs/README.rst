@@ -67,6 +67,12 @@ B      GDS, 1.2 rebuild        +0.798     0        +0.052   0                   
 19     ECO, timing only        +0.712     0        +0.073   0                                                     `release-1.3.rst`_
 20     record, 1.3             +0.696     0        +0.090   0         0         0          526,920 (54.8%)        `release-1.3.rst`_
 R5     release 1.3, FAIL       +0.696     0        +0.090   0         0         0          526,920 (54.8%)        `release-1.3.rst`_
+21     ECO, no spares, lost    +0.721                                                                             `release-1.3.rst`_
+22     ECO, 1.3 rebuild        +0.689     0        +0.090   0                              526,920 (54.8%)        `release-1.3.rst`_
+23     ECO skew, sign-off      +0.791     0        +0.091   0         0         0          527,352 (54.9%)        `release-1.3.rst`_
+24     record, 1.3             +0.791     0        +0.091   0         0         0          527,352 (54.9%)        `release-1.3.rst`_
+R6     release 1.3             +0.791     0        +0.091   0         0         0          527,352 (54.9%)        `release-1.3.rst`_
+8-8    ECO, dbf8, 1.3 flow                                                                                        `release-1.3.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst

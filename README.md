@@ -18,55 +18,59 @@ input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.3 is not signed off: setup at the slow corner is +0.696 ns
-against its target of +0.75 ns, and that goal stands in signoff/pending.**
-Release 1.2 remains the last signed-off release of `dbf`. Release 1.3 makes
+**Release 1.3 is signed off** (release run R6 of commit 54e88fc: `SIGNOFF PASS dbf`, 30 passed, every own check passing). Release 1.3 makes
 the base layers ready for later fixes in metal alone: the constant inputs
 share 302 tie cells in place of 3,857 (at most 32 loads within 75 um, one
 class of loads each), 57 clusters of 15 spare cells (a scan flop, two muxes,
 NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21, inverters and buffers of two drives)
-cover the standard-cell area, every point within 200 um, and up to three
-hold passes after the ECO stage repair hold on the extracted layout. The
+cover the standard-cell area, every point within 200 um, up to three
+hold passes after the ECO stage repair hold on the extracted layout, and the
+ECO stage clocks a few clock groups and one SRAM later where their paths in
+are shorter of setup slack than their paths out (useful skew), which brought
+setup at the slow corner from +0.696 to +0.791 ns. The
 RTL (frozen at commit 78a20e7), testbench, outline, pins and abstract are
 those of 1.2. The rules are in doc/specification.rst (Constant pins, Spare
-cells, Clock tree, Hold repair), and the run record with the trials and the
-three setup attempts is runs/release-1.3.rst.
+cells, Clock tree with Useful skew, Hold repair), and the run record with
+the trials and the setup attempts is runs/release-1.3.rst.
 
-The flow of release 1.3 is commit 5a441c3. `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of that commit (run 20) ended
-`SIGNOFF FAIL dbf (not signed off): 28 passed; failed: goals`, on the setup
-goal alone, with every own check passing, and wrote the `dbf` rows of
-runs/signoff.csv, which commit 3397213 carries with the pending row. `make signoff SIGNOFF_ARGS=--release`
-on a clean checkout of 3397213 (release run R5) rebuilt the block from RTL
-with `eco.v` equal byte for byte to the record run's and ended `SIGNOFF FAIL
-dbf (not signed off): 29 passed; failed: goals`, the release bars counting
-the pending setup goal as failed, with the 20 recorded figures met and every
-own check passing.
-The figures below come from the record run, its own checks and `make
-power-report` and `make clock-tree-report` on its database with the
-hand-off parasitics; those of 1.2 from its release run.
+The flow of release 1.3 is commit 40df838. `make signoff
+SIGNOFF_ARGS=--record` on a clean checkout of that commit (run 24) ended
+`SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing, and wrote the `dbf` rows of
+runs/signoff.csv, which commit 54e88fc carries. `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of 54e88fc (release run R6)
+rebuilt the block from RTL with `eco.v` equal byte for byte to the record
+run's and ended `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every own check passing.
+signoff/pending holds nothing of `dbf`. `.ci/run` with an empty HOME on a
+clean clone of 54e88fc passed 13 of 13 steps in 396 s; the commit after it
+changes documents only. An earlier record of release 1.3
+(run 20, commit 5a441c3, without the useful skew) and its release run R5
+ended `SIGNOFF FAIL` on setup alone (+0.696 ns).
+The figures below come from the record run and its own checks, and from
+`make power-report` and `make clock-tree-report` with the hand-off
+parasitics on the database of trial run 23, whose `eco.v` the record run
+rebuilt byte for byte; those of 1.2 from its release run.
 
 | target | limit | release 1.3, record run | release 1.2 |
 |---|---|---|---|
 | tie cells | at most 400 | 302 (2,192 um2), largest fanout 32, farthest load 71.8 um | 3,857 (27,993 um2) |
 | tie bounds | no net beyond 32 loads or 75 um, no class mixed, no input on a rail (`make tie-report`) | met | |
 | spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.37% (57 clusters, 855 cells, 12,204 um2), worst point 183.4 um, met | none |
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | **setup +0.696 ns (missed)**, hold +0.273 ns | +0.798 ns, +0.220 ns |
-| clock, typical corner | the same, hold at least +0.08 ns | setup +2.099 ns, hold +0.173 ns | +2.124 ns, +0.106 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.588 ns, hold +0.090 ns | +2.606 ns, +0.056 ns |
-| scan shift | 40 ns, hold at least +0.08 ns | setup +26.71 ns, hold +0.090 ns | +27.35 ns, +0.056 ns |
-| hold cells | reported | 265 (251 from hold repair, 14 delay cells on scan inputs) | 189 |
-| skew across registers, slow corner (clock tree report) | at most 0.73 ns | 0.359 ns | 0.314 ns |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | setup +0.791 ns, hold +0.251 ns | +0.798 ns, +0.220 ns |
+| clock, typical corner | the same, hold at least +0.08 ns | setup +2.088 ns, hold +0.149 ns | +2.124 ns, +0.106 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.581 ns, hold +0.091 ns | +2.606 ns, +0.056 ns |
+| scan shift | 40 ns, hold at least +0.08 ns | setup +26.69 ns, hold +0.091 ns | +27.35 ns, +0.056 ns |
+| hold cells | reported | 291 (251 from hold repair, 40 delay cells of the ECO stage and the hold pass) | 189 |
+| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.500 ns, of which the useful skew is part | 0.314 ns |
 | clock pin slew at typical | 150 ps | 110.7 ps | 105.9 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.128 ns | 0.135 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.463 ns, 0.619 ns | 1.403 ns, 0.612 ns |
-| clock cells without loads | none (own check) | none of 1,107 | none of 1,103 |
-| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.337 mW | 38.110 mW |
-| clock network power, load window, typical corner | at most 6.8 mW | 6.650 mW | 6.575 mW |
-| idle power (own check) | at most 15% of load at each corner | 8.51% slow, 8.59% typical, 8.41% fast | 8.38%, 8.47%, 8.29% |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.194 ns | 0.135 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.462 ns, 0.619 ns | 1.403 ns, 0.612 ns |
+| clock cells without loads | none (own check) | none of 1,113 | none of 1,103 |
+| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.363 mW | 38.110 mW |
+| clock network power, load window, typical corner | at most 6.8 mW | 6.674 mW | 6.575 mW |
+| idle power (own check) | at most 15% of load at each corner | worst 8.64% (typical) | 8.38%, 8.47%, 8.29% |
 | static IR drop | 3% per rail | 0.11% (1.3 mV) | 0.11% |
-| standard-cell area without spares | at most 520,000 um2 | 514,716 um2 (-4.5%), 526,920 with the spares | 538,904 um2 |
-| utilization | 53% at the start | 53.3% at floorplan, 54.8% routed (54.2% without spares) | 53.3%, 55.5% |
+| standard-cell area without spares | at most 520,000 um2 | 515,148 um2 (-4.4%), 527,352 with the spares | 538,904 um2 |
+| utilization | 53% at the start | 53.3% at floorplan, 54.9% routed (54.2% without spares) | 53.3%, 55.5% |
 | outline, abstract | those of release 1.0.1 | 1,720.74 x 1,147.16 um, abstract equal (size, 111 pins, obstructions) | the same |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
 | antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 197.5, 29 gates above 150 | worst 190.6 |
@@ -76,20 +80,21 @@ hand-off parasitics; those of 1.2 from its release run.
 | throughput | at most 162 cycles a cell (20 ms a frame) | 128 | 128 |
 
 The area that sharing the ties gave back (25,801 um2) went to the spare
-cells (12,204 um2), to hold cells (+1,228 um2) and to the buffers and logic
+cells (12,204 um2), to hold cells (+1,605 um2) and to the buffers and logic
 of the changed placement; the outline did not move. The spare map
 (`make spare-map`, `dbf_spares.csv` among the hand-off views) lists every
 spare cell with its place, cluster, ties, clock net and scan neighbours, and
 doc/integration.rst says how a metal-only fix uses it.
 
 Open items and known limits of `dbf` 1.3:
-- Setup at the slow corner is +0.696 ns against the target of +0.75 ns.
-  A setup repair in the hold passes (lost again when the changed nets were
-  routed), ties kept one per load through global placement, and a placement
-  repair margin of 0.5 ns reached +0.70 to +0.715 ns. The worst paths are
-  the calibration multiply and the CORDIC stages, around which the spare
-  clusters and ties are fixed after global placement; a trial without
-  spares, which would separate the two causes, was not run.
+- Setup at the slow corner (+0.791 ns) rests on the useful skew of the ECO
+  stage; without it the flow reads +0.696 to +0.721 ns (runs 18 to 21). The
+  skew was judged on one placement and its rebuilds. The worst paths are the
+  calibration multiply, the input counter's fanout into the control unit's
+  tag registers and the CORDIC stages, each within 0.08 ns of the worst.
+- The skew raised the spread of the register clock arrivals at the slow
+  corner from 0.359 to 0.500 ns (limit 0.73 ns), and the hold cells from
+  265 to 291.
 - The clusters' reach sets their number at this outline (57 against a budget
   of 55), so none follow the logic density.
 - Fifteen spare flops hang from leaf buffers of their own, since no leaf with
@@ -116,10 +121,12 @@ with eight beam lanes behind the top module `dbf8`, laid out on its own
 outline of 1,872 x 1,248 um with the flow of `dbf` release 1.2. Nothing of
 `dbf8` stands in signoff/pending. What release 1.3 of `dbf` added is set in
 flow/dbf.mk, which `dbf8` does not read, except the tree step's handling of
-spare flops, which acts only on cells named `spare_*`: on the `dbf8` placement
-of the CI run of commit 4b79f2b, the tree step of 1.3 and that of 1.2 wrote
-the same DEF but for its date. `dbf8` was not rebuilt past placement after
-these changes.
+spare flops, which acts only on cells named `spare_*`, and the ECO stage's
+useful skew, which runs only where flow/dbf.mk sets `DBF_GROUP_SKEW_STAGES`.
+`make DESIGN=dbf8 eco` on a clean checkout of commit 40df838, the flow of
+`dbf` 1.3 (run 8-8, 47 minutes), rebuilt `eco.v` equal byte for byte to that
+of the `dbf8` 1.0 release run R8e (SHA-256 d9316ecc...cdee82); sign-off was
+not run on it.
 
 dbf8 1.0 is built from commit 0be963d. `make DESIGN=dbf8 signoff
 SIGNOFF_ARGS=--record` on a clean checkout of commit 408afbd ended `SIGNOFF
@@ -265,7 +272,7 @@ KLayout and Python 3 with NumPy.
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
-| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175), then for `dbf` up to three hold passes on the extracted layout, into build/dbf/eco.odb and eco.gds |
+| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, for `dbf` useful skew by clock group and SRAM, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175), then for `dbf` up to three hold passes on the extracted layout, into build/dbf/eco.odb and eco.gds |
 | `make signoff` | every stage as needed, then `signoff run signoff/DESIGN.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads for `dbf` release 1.2, 86 minutes for the `dbf8` record run of 58e5753, 15 of them beside another run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
 | `make power-report REPORT_DB=... [REPORT_VIEWS=DIR]` | power of the workload's load and idle windows at three corners, by group (clock network and its parts, registers, logic, hold cells, diodes, SRAMs) and by unit, from a gate-level run of the database's netlist; without `REPORT_VIEWS` the parasitics are estimated (`REPORT_ESTIMATE=placement` or `global_routing`), so a database from before routing serves too (5 minutes) |
