@@ -45,9 +45,98 @@ def data_after_reset():
     return stream.beats
 
 
+# output rounding at -32768
+# beam 0 of chosen cells sums to a value whose shifted form is negative, with
+# low 16 bits 0x7fff and the rounding bit set, so rounding carries to -32768
+
+COARSE_CHANNELS = 8
+COARSE_WEIGHT = 127
+FINE_CHANNEL = 15
+
+
+def broadcast(sample):
+    return dbf_model.calibrate(dbf_model.cordic(sample, 0), dbf_model.RESET_CALIBRATION)
+
+
+def clip(value):
+    return max(-2048, min(2047, value))
+
+
+def preimage(target):
+    for distance in range(4):
+        for dx in range(-distance, distance + 1):
+            for dy in range(-distance, distance + 1):
+                sample = (clip(target[0] + dx), clip(target[1] + dy))
+                if broadcast(sample) == target:
+                    return sample
+    return None
+
+
+def rounding_target(generator, kind, shift):
+    half = 1 << (shift - 1)
+    if kind == "carry":
+        scaled, round_bit = -32769 - 65536 * generator.randint(0, max(0, 14 >> (shift - 1))), 1
+    elif kind == "floor":
+        scaled, round_bit = -32769, 0
+    elif kind == "least":
+        scaled, round_bit = -32768, 1
+    elif kind == "top":
+        scaled, round_bit = 32767, 1
+    else:
+        scaled, round_bit = generator.randint(-40000, 40000), generator.randint(0, 1)
+    return (scaled << shift) + round_bit * half + generator.randrange(half)
+
+
+def cell_samples(generator, targets):
+    for _ in range(1000):
+        coarse = [tuple(clip(round(target / (COARSE_WEIGHT * COARSE_CHANNELS)) + generator.randint(-300, 300))
+                        for target in targets)
+                  for _ in range(COARSE_CHANNELS - 1)]
+        partial = [sum(broadcast(sample)[part] for sample in coarse) for part in range(2)]
+        last = tuple(clip(round(targets[part] / COARSE_WEIGHT) - partial[part] + generator.randint(-8, 8))
+                     for part in range(2))
+        coarse.append(last)
+        total = [partial[part] + broadcast(last)[part] for part in range(2)]
+        fine = tuple(targets[part] - COARSE_WEIGHT * total[part] for part in range(2))
+        if max(abs(value) for value in fine) > 2000:
+            continue
+        sample = preimage(fine)
+        if sample is not None:
+            return coarse, sample
+    raise dbf_model.ModelError(f"no samples found for beam sums {targets}")
+
+
+def output_rounding():
+    stream = gen_cases.Stream(204)
+    generator = stream.random
+    matrix = gen_cases.random_matrix(generator)
+    for channel in range(16):
+        weight = COARSE_WEIGHT if channel < COARSE_CHANNELS else 1 if channel == FINE_CHANNEL else 0
+        matrix[channel] = (weight, 0)
+    stream.steering(0, matrix)
+
+    kinds = [("carry", "carry"), ("carry", "other"), ("other", "carry"), ("carry", "floor"),
+             ("least", "carry"), ("carry", "top"), ("top", "least"), ("floor", "carry")]
+    for shift in range(1, 6):
+        samples = gen_cases.random_samples(generator)
+        for doppler in range(64):
+            kind = kinds[doppler % len(kinds)] if doppler < 48 else ("other", "other")
+            targets = [rounding_target(generator, kind[part], shift) for part in range(2)]
+            coarse, fine = cell_samples(generator, targets)
+            for channel in range(COARSE_CHANNELS):
+                samples[channel][doppler] = coarse[channel]
+            for channel in range(COARSE_CHANNELS, 16):
+                samples[channel][doppler] = (0, 0)
+            samples[FINE_CHANNEL][doppler] = fine
+        stream.output_shift(shift)
+        stream.data(gen_cases.bin_words(samples), start_of_frame=True)
+    return stream.beats
+
+
 CASE_BUILDERS = {
     "long_packet": long_packet,
     "data_after_reset": data_after_reset,
+    "output_rounding": output_rounding,
 }
 
 

@@ -34,9 +34,10 @@ step sram_views make --no-print-directory sram-views
     step model_cordic python3 model/check_cordic.py
     step model_rules python3 model/check_rules.py
     step vectors_current bash -c 'python3 model/gen_cases.py > /dev/null && git diff --exit-code --stat -- tests/cases'
-    step extra_current bash -c 'python3 model/gen_extra.py > /dev/null && git diff --exit-code --stat -- tests/cases/long_packet tests/cases/data_after_reset'
+    step extra_current bash -c 'python3 model/gen_extra.py > /dev/null && git diff --exit-code --stat -- tests/cases/long_packet tests/cases/data_after_reset tests/cases/output_rounding'
     step function signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
     step stall_phases scripts/own/stall_phases.sh
+    step reset_pins scripts/own/reset_pins.sh
     step xcheck scripts/own/xcheck.sh
     step flow make NUM_CORES=7 ci-flow
 ) &

@@ -43,11 +43,11 @@ sdc = ["constraints/dbf_func.sdc"]
 name = "shift"
 sdc = ["constraints/dbf_shift.sdc"]
 
-# two more cases, on a bench of their own
+# three more cases, on a bench of their own
 [[extra_bench]]
 top = "dbf_extra_tb"
 files = ["tb/dbf_extra_tb.sv"]
-plusargs = ["+case=long_packet", "+case=data_after_reset"]
+plusargs = ["+case=long_packet", "+case=data_after_reset", "+case=output_rounding"]
 
 # scan
 [[inserted]]

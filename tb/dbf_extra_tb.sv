@@ -5,7 +5,7 @@
 
 module dbf_extra_tb;
 
-  localparam int Depth = 8192;
+  localparam int Depth = 16384;
   localparam int ReportLimit = 10;
   localparam int InputWaitLimit = 100000;
   localparam int QuietLimit = 40000;
