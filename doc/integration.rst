@@ -276,7 +276,8 @@ The output delivers one 32-beat packet per range-Doppler cell, one beat in four
 cycles on average, with no gaps inside a packet while `m_axis_tready` is high.
 When `m_axis_tready` is held low the output FIFO fills, and at 56 to 60 words
 the whole pipeline stalls. The input then goes on filling the free bank pair,
-and `s_axis_tready` falls once both pairs are full. No result is lost or
+and `s_axis_tready` falls once both pairs are full and the first beat of the
+next bin is held. No result is lost or
 repeated by a stall.
 
 Test

@@ -20,8 +20,9 @@ item           behaviour
 =============  ==========================================================
 
 While the internal reset is asserted `s_axis_tready` and `m_axis_tvalid` are
-low. After release `s_axis_tready` can rise in the first cycle, and a beat
-offered then is taken like any other. Reset has the effects listed in the
+low. After release `s_axis_tready` rises at the next rising edge at the
+earliest, the third after `rst_n` rises, so a beat offered from the rise of
+`rst_n` transfers at the fourth. Reset has the effects listed in the
 specification's Reset section. A reset during a packet ends it without
 `m_axis_tlast`, and the receiver must discard a packet cut short in this way.
 
@@ -31,19 +32,21 @@ Input stream
 `s_axis_tready` comes from a register, and the input holds one beat at a time.
 `s_axis_tready` is low in the cycle after every transfer. It rises again once
 the held beat has moved on and the beat now offered is seen not to be a
-configuration header, or once a header may be taken. The input therefore
+configuration header, or once a header may be taken. A header is taken at the
+earliest three cycles after the beat before it. The input therefore
 takes at most one beat every two cycles, eight times the average rate that
 four lanes need. `s_axis_tready` is low in these cases:
 
-=========================================================  ==================================
-case                                                       until
-=========================================================  ==================================
-internal reset asserted                                    release
-the cycle after a transfer                                 the next cycle at the earliest
-a bin starts and the next pair is still being read         the read side returns the pair
-a configuration header is offered                          every earlier result is in the FIFO
-a steering beat is being written                           its writes are done
-=========================================================  ==================================
+====================================================================  ======================================================================
+case                                                                  until
+====================================================================  ======================================================================
+internal reset asserted                                               release
+the cycle after a transfer                                            the next cycle at the earliest
+a start of frame has ended an open bin                                one cycle more
+the first beat of a bin is held because its pair is still being read  the read side returns the pair; beats that are dropped are still taken
+a configuration header is offered                                     every earlier result is in the FIFO
+a steering beat is being written                                      its writes are done
+====================================================================  ======================================================================
 
 A header offered at the port ends the open bin at once, so that the read side
 can drain it while the header waits. Dropped beats (before the first start of

@@ -75,6 +75,7 @@ Samples are two's complement. Virtual channel c belongs to transmit slot
 c[3:2] and receiver c[1:0]. A frame is 256 range bins of 64 Doppler cells.
 `s_axis_tuser[1]` marks the first data beat of a frame and `s_axis_tlast` the
 last beat of a range bin. `s_axis_tuser[0]` is low on data beats.
+`s_axis_tuser[1]` is ignored on a beat with `s_axis_tuser[0]` high.
 
 Output beat
 ~~~~~~~~~~~
@@ -193,7 +194,8 @@ Steering store
 
 Two 256 x 64 macros, COEF0 and COEF1, hold four matrices of 32 beams by 16
 channels. A coefficient is 16 bits in a word, AI in the low byte and AQ in the
-high byte, and each word holds four 16-bit fields. Coefficient (m, b, c) lies at:
+high byte, both two's complement, and each word holds four 16-bit fields.
+Coefficient (m, b, c) lies at:
 
 ======  ===================  ========================  =================  =======
 LANES   lane l, group k      macro                     address            field
@@ -230,15 +232,15 @@ Each data beat writes the target's entries at the current index, starting at
 the start index and counting up by one for each entry, until the header's
 length of entries has been written:
 
-======  =========================  =========  ===========  ==============================  ====================
-target  registers                  entries    per beat     data bits                       reset value
-======  =========================  =========  ===========  ==============================  ====================
-0       calibration coefficients   16         1            CI 15:0, CQ 31:16               CI 9949, CQ 0
-1       phase steps                4          1            11:0                            0
-2       output shift               1          1            3:0                             0
-3       matrix select              1          1            1:0                             0
-4       steering coefficients      2048       3            15:0, 31:16, 47:32              not reset
-======  =========================  =========  ===========  ==============================  ====================
+======  =========================  =========  ===========  ==========================================================================================  =============
+target  registers                  entries    per beat     data bits                                                                                   reset value
+======  =========================  =========  ===========  ==========================================================================================  =============
+0       calibration coefficients   16         1            CI 15:0, CQ 31:16                                                                           CI 9949, CQ 0
+1       phase steps                4          1            11:0                                                                                        0
+2       output shift               1          1            3:0                                                                                         0
+3       matrix select              1          1            1:0                                                                                         0
+4       steering coefficients      2048       3            15:0, 31:16, 47:32, each with AI in its low byte and AQ in its high byte, two's complement  not reset
+======  =========================  =========  ===========  ==========================================================================================  =============
 
 A calibration coefficient of 9949 is 1/K, so a channel after reset passes its
 sample with unit gain. The index of steering coefficient (m, b, c) is
@@ -247,7 +249,9 @@ three fields in that order, taking one cycle and one macro write for each
 entry, with the bit mask of the entry's field, so no other coefficient
 changes. The last beat of a packet writes only the entries that remain of the
 length, so a single coefficient can be written alone. The steering
-macros keep their contents through reset.
+macros keep their contents through reset. A reset during a steering beat
+leaves each of its entries with its old or its new word and changes no other
+entry.
 
 Order with the data
 ~~~~~~~~~~~~~~~~~~~
