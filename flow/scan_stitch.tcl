@@ -23,32 +23,45 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# reset synchronizer
-# its two stages stay together, first stage first, so that no chain ends on the
-# first stage and the first stage feeds only the second
+# reset synchronizers
+# each chain of stages stays together, first stage first, so that no scan chain
+# ends on a first stage and a first stage feeds only the stage after it
 set synchronizer {}
 foreach inst $flops {
   if {[string match *reset_sync* [$inst getName]]} {
     lappend synchronizer $inst
   }
 }
-set first_stage {}
+set next_stage {}
+set first_stages {}
 foreach inst $synchronizer {
   set data_net [[$inst findITerm D] getNet]
   set driven_by_stage 0
   foreach other $synchronizer {
     if {[[$other findITerm Q] getNet] eq $data_net} {
       set driven_by_stage 1
+      dict set next_stage $other $inst
     }
   }
   if {!$driven_by_stage} {
-    lappend first_stage $inst
+    lappend first_stages $inst
   }
 }
-if {[llength $synchronizer] != 2 || [llength $first_stage] != 1} {
-  utl::error FLW 911 "reset synchronizer not found as two flops in series: [lmap inst $synchronizer {$inst getName}]"
+set synchronizer_chains {}
+foreach inst $first_stages {
+  set chain [list $inst]
+  while {[dict exists $next_stage [lindex $chain end]]} {
+    lappend chain [dict get $next_stage [lindex $chain end]]
+  }
+  if {[llength $chain] != 2} {
+    utl::error FLW 911 "reset synchronizer stage [$inst getName] starts a chain of [llength $chain] flops, not two"
+  }
+  dict set synchronizer_chains $inst $chain
 }
-set second_stage [lsearch -inline -not -exact $synchronizer $first_stage]
+if {[llength $synchronizer] != 4 || [dict size $synchronizer_chains] != 2} {
+  utl::error FLW 911 "reset synchronizers not found as two chains of two flops: [lmap inst $synchronizer {$inst getName}]"
+}
+set later_stages [lmap chain [dict values $synchronizer_chains] {lindex $chain 1}]
 
 # order by location
 # flops are taken band by band across the die, in alternating directions
@@ -57,13 +70,13 @@ set bands [expr {4 * $chains}]
 set band_height [expr {([$die yMax] - [$die yMin]) / double($bands)}]
 set keyed {}
 foreach inst $flops {
-  if {$inst eq $second_stage} {
+  if {$inst in $later_stages} {
     continue
   }
   lassign [location $inst] x y
   set band [expr {min($bands - 1, int(($y - [$die yMin]) / $band_height))}]
   set along [expr {$band % 2 ? -$x : $x}]
-  set item [expr {$inst eq $first_stage ? [list $first_stage $second_stage] : [list $inst]}]
+  set item [expr {[dict exists $synchronizer_chains $inst] ? [dict get $synchronizer_chains $inst] : [list $inst]}]
   lappend keyed [list $band $along $item]
 }
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]

@@ -28,12 +28,14 @@ module dbf #(
   assign scan_out = 8'd0;
 
   wire reset_n;
+  wire reset_clocked_n;
 
   dbf_reset_sync reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_sync_n(reset_n)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .rst_sync_n   (reset_n),
+    .rst_clocked_n(reset_clocked_n)
   );
 
   // input and configuration
@@ -262,6 +264,7 @@ module dbf #(
   );
 
   // steering store and beam lanes
+  // the steering store's enable flops take the clocked reset
   wire [16*LANES-1:0] coefficients;
   wire [50*LANES-1:0] lane_sums;
 
@@ -269,7 +272,7 @@ module dbf #(
     .LANES(LANES)
   ) steering (
     .clk         (clk),
-    .rst_n       (reset_n),
+    .rst_n       (reset_clocked_n),
     .scan_en     (scan_en),
     .stall       (stall),
     .read_valid  (valid[10]),
@@ -308,6 +311,7 @@ module dbf #(
   ) output_stage (
     .clk              (clk),
     .rst_n            (reset_n),
+    .rst_clocked_n    (reset_clocked_n),
     .scan_en          (scan_en),
     .stall            (stall),
     .sum_valid        (valid[17]),

@@ -3,6 +3,7 @@ module dbf_out #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
+  input  wire                rst_clocked_n,
   input  wire                scan_en,
   input  wire                stall,
   input  wire                sum_valid,
@@ -167,7 +168,8 @@ module dbf_out #(
       wire top = (value == 16'h7fff) & round;
       wire [15:0] rounded = value + {15'd0, round};
 
-      assign result_word[16*part +: 16] = (high | top) ? 16'h7fff : low ? 16'h8000 : rounded;
+      // low comes first, because a carry out of a negative value's low 16 bits ends at -32768
+      assign result_word[16*part +: 16] = low ? 16'h8000 : (high | top) ? 16'h7fff : rounded;
     end
   endgenerate
 
@@ -192,8 +194,6 @@ module dbf_out #(
       write_pointer <= 6'd0;
       read_pointer <= 6'd0;
       count <= 7'd0;
-      fifo_over60 <= 1'b0;
-      fifo_over56 <= 1'b0;
       frame_first <= 4'd0;
       memory_enable <= 1'b0;
       memory_write <= 1'b0;
@@ -204,13 +204,23 @@ module dbf_out #(
       if (read_issue)
         read_pointer <= read_pointer + 6'd1;
       count <= count_next;
-      fifo_over60 <= count_next >= 7'd60;
-      fifo_over56 <= count_next >= 7'd56;
       if (write_now & (write_pointer[3:0] == 4'd0))
         frame_first[write_pointer[5:4]] <= o1_first;
       memory_enable <= write_now | read_issue;
       memory_write <= write_now;
       memory_read <= read_issue;
+    end
+  end
+
+  // fill flags
+  // the stall gates the steering macros' enable pins, so these take the clocked reset
+  always @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
+      fifo_over60 <= 1'b0;
+      fifo_over56 <= 1'b0;
+    end else begin
+      fifo_over60 <= count_next >= 7'd60;
+      fifo_over56 <= count_next >= 7'd56;
     end
   end
 
@@ -334,12 +344,17 @@ module dbf_out #(
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid <= 1'b0;
-      ready_last <= 1'b0;
     end else begin
       m_axis_tvalid <= ~main_free | skid_valid | beat_take;
       skid_valid <= skid_valid ? ~main_free : skid_load;
-      ready_last <= m_axis_tready;
     end
+  end
+
+  always @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n)
+      ready_last <= 1'b0;
+    else
+      ready_last <= m_axis_tready;
   end
 
   // also open in reset, because a simulation that starts in reset has no reset edge
