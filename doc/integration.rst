@@ -139,8 +139,8 @@ the SoC reads the file of the corner it times. The input budget of 3.0 ns of
 ``s_axis_*`` is an input delay of 5.952 ns at the slow corner (release run).
 
 ``rst_n`` has no arc in the models. It is asserted asynchronously and
-released through the block's two-flop synchronizer, so the SoC need not time
-it against ``clk``. Inside the block the path from the pin to the synchronizer
+released through the block's two-flop synchronizers, so the SoC need not time
+it against ``clk``. Inside the block the path from the pin to the synchronizers
 is bound by a ``set_max_delay`` of 7.52 ns that ignores clock latency, and
 flat timing met it with 7.046 ns to spare at the slow corner and 7.338 ns at
 the fast one in release 1.1, and the path does not pass the clock tree. The
@@ -259,7 +259,9 @@ release is synchronized: the internal reset ends on the second rising edge of
 mid-stream loses every result in flight and ends an output packet without
 `m_axis_tlast`, so the receiver must discard a packet cut short this way. A
 configuration packet cut off by reset is not completed, and the SRAMs keep
-their contents. After release, `s_axis_tready` first rises at the third edge,
+their contents. A fall of `rst_n` changes the steering macros' enable pins
+only just after a rising edge of `clk`, so the steering coefficients need no
+reload after a reset, but for the entries of a packet that the reset cut off. After release, `s_axis_tready` first rises at the third edge,
 and a beat offered from the release transfers at the fourth. The models carry
 no arc for `rst_n`, and the SoC treats it as asynchronous (Views).
 
@@ -287,7 +289,7 @@ Every register is a scan flop, stitched by location into eight chains of 436
 or 437 flops from `scan_in[i]` to `scan_out[i]`, the 57 spare flops of
 release 1.3 among them. Shift is entered by holding
 `scan_en`, `test_mode` and `rst_n` at 1, which also opens every clock gate and
-bypasses the reset synchronizer, and runs at 25 MHz. The SRAMs are not in the
+bypasses the reset synchronizers, and runs at 25 MHz. The SRAMs are not in the
 chains.
 
 Spare cells and metal-only fixes

@@ -13,10 +13,11 @@ Clock and reset
 item           behaviour
 =============  ==========================================================
 `clk`          every register is clocked on its rising edge
-`rst_n` low    asserts the internal reset at once, without a clock edge
-`rst_n` high   the internal reset is released on the second rising edge
-               of `clk` after `rst_n` rises
-`test_mode`    1 bypasses the reset synchronizer (scan only)
+`rst_n` low    asserts the internal reset at once, without a clock edge,
+               and the clocked reset on the second rising edge of `clk`
+`rst_n` high   both resets are released on the second rising edge of
+               `clk` after `rst_n` rises
+`test_mode`    1 bypasses the reset synchronizers (scan only)
 =============  ==========================================================
 
 While the internal reset is asserted `s_axis_tready` and `m_axis_tvalid` are

@@ -29,7 +29,7 @@ port                      dir   width   function
 ``m_axis_tvalid``         out   1       output beat valid
 ``m_axis_tready``         in    1       output beat accepted
 ``scan_en``               in    1       scan shift enable, also the clock gates' test enable
-``test_mode``             in    1       bypasses the reset synchronizer
+``test_mode``             in    1       bypasses the reset synchronizers
 ``scan_in``               in    8       scan chain inputs
 ``scan_out``              out   8       scan chain outputs, tied low in the RTL
 ========================  ====  ======  ==============================================
@@ -385,10 +385,17 @@ output handshake.
 Reset
 -----
 
-`rst_n` enters through `dbf_reset_sync`, two flops that assert asynchronously
-and release on the second rising edge of `clk` after `rst_n` rises. In
-`test_mode` the synchronizer is bypassed. The block has one clock domain, so
-this reset is the only one.
+`rst_n` enters through `dbf_reset_sync`, which gives two resets of the one
+clock domain. The internal reset comes from two flops that assert
+asynchronously and release on the second rising edge of `clk` after `rst_n`
+rises. The clocked reset comes from two flops that sample `rst_n`, so it
+asserts on the second rising edge after `rst_n` falls and releases on the
+same edge as the internal reset. The clocked reset clears the registers behind
+the steering macros' A_MEN, A_WEN and A_REN pins: each macro's write and read
+enables, the FIFO fill flags and the registered `m_axis_tready`, which form the
+stall. These pins therefore change only just after a rising edge of `clk`,
+never inside the macros' setup and hold window. Every other register takes the
+internal reset. In `test_mode` both synchronizers are bypassed.
 
 While the synchronized reset is asserted, `s_axis_tready` and `m_axis_tvalid`
 are low, so no port accepts or offers a transfer. Reset returns every register
