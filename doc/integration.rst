@@ -375,8 +375,9 @@ limits of what was checked stand:
   passed because it leaves out the metal inside the SRAM that the SRAM's LEF
   gives for each input. The specification (Antenna protection) gives the
   figures and the diodes that the ECO stage now adds.
-- Two mutants of the RTL survive the bench. Both add SRAM reads whose data
-  nothing takes (verification manual, Mutants).
+- Sign-off sets aside mutants of two kinds that no test at the ports
+  reaches. Both add SRAM reads whose data nothing takes (verification
+  manual, Mutants).
 - Hold slack is +0.091 ns at the fast corner and in scan shift (release
   1.2: +0.056 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.

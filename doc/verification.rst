@@ -272,9 +272,11 @@ stay out for the whole hold. A header taken during the hold fails the run as
 an early header. The bench does not probe the stall itself, because it does
 not reach inside the design.
 
-On the RTL frozen at 78a20e7 the draw changed with the line numbers, and two
-mutants survive it at four lanes. No test at the ports reaches them, and the
-first of them also survived an earlier draw at eight lanes:
+On the RTL of commit 5481638 the draw at four lanes holds two kinds of
+mutant that no test at the ports reaches. The sign-off command sets them aside
+by rule and draws others in their place (mutants 1 and 21 over all modules and
+93 in control logic), so 30 of 30 and 20 of 20 are caught, every one by
+``dbf_tb``:
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +284,12 @@ first of them also survived an earlier draw at eight lanes:
 
    * - mutant
      - why the ports do not show it
-   * - read request of a steering macro stuck at 1
+   * - read request of a steering macro stuck at 1, or the stall stuck at 0
+       in a corner-turn macro's enable
      - The read enable is the request masked by the stall, so the stuck
        request only adds reads while the store is idle or being written,
-       whose data nothing uses.
+       and the unmasked enable only adds reads during a stall. The data
+       registers take none of these words.
    * - read enable register of a corner-turn bank stuck at 1
      - The macro then reads in every cycle without a stall, at the address of
        its last read, since the address register loads only with a read or a
@@ -315,6 +319,16 @@ seen to fail on the bad input named in the table.
        the top-level bench cannot reach.
      - ``--fault ctb_read_enable`` and ``--fault coef_read_enable``, copies of
        the RTL whose macro enables ignore the stall
+   * - ``scripts/own/reset_pins.sh``
+     - A unit bench of ``dbf`` at 4 and 8 lanes drops ``rst_n`` 0.4, 2.9, 5.1
+       and 7.2 ns after a rising edge during a steering read, during a read
+       held by the stall and during one of the three writes of a steering
+       beat. A_MEN, A_WEN and A_REN of both steering macros, and the stall
+       and enable registers behind them, must change only in the time step
+       of a rising edge of ``clk``, and three edges into the reset no
+       steering macro is enabled.
+     - ``--rtl DIR`` with the RTL of commit 78a20e7, whose enables clear at
+       the fall of ``rst_n`` (28 errors in 12 trials at 4 lanes, 32 at 8)
    * - ``scripts/own/xcheck.sh``
      - A four-state Icarus run of the RTL with the kit's SRAM models. After
        reset has acted, no control output (``s_axis_tready``,
@@ -495,7 +509,8 @@ at eight lanes.
      - load from 13,690 to 136,830 ns, idle until 263,170 ns
      - ``+case=workload`` of the same run
    * - coverage
-     - lines 99.7% (389 of 390), branches 98.7% (153 of 155)
+     - lines 99.7% (397 of 398), branches 98.1% (158 of 161), on the RTL of
+       commit 5481638
      - the same run
    * - mutants
      - 29 of 30 over all modules and 19 of 20 in control logic with
@@ -575,6 +590,15 @@ mutants.
        must be dropped, and a frame at the reset values. The samples of that
        frame lie within 32 of zero, because full-scale samples would saturate
        at an output shift of 0.
+   * - ``+case=output_rounding``
+     - One frame of one bin at each output shift from 1 to 5, with the reset
+       calibration and phase steps. Beam 0 weighs channels 0 to 7 by 127 and
+       channel 15 by 1, and the samples of 48 of the 64 cells are chosen so
+       that its I and Q sums land on chosen cases. At each shift the I sum of
+       24 cells and the Q sum of 24 cells, both sums in 6 of them, shift to a
+       negative value whose low 16 bits are 0x7fff with the rounding bit set,
+       which must leave as -32768. Beside these lie sums that shift to -32769
+       without the rounding bit, to -32768 with it and to 32767 with it.
 
 The bench checks data, extra and missing beats as ``dbf_tb`` does, and that
 ``s_axis_tready`` and ``m_axis_tvalid`` are low at every rising edge with
@@ -599,9 +623,9 @@ cycles in all. ``+vectors=DIR`` reads the cases from ``DIR`` instead of
      - ``signoff run signoff/dbf8.toml --only
        lock,design,bench,coverage,mutants``
    * - ``dbf`` mutants
-     - 29 of 30 and 19 of 20, the same as without the extra bench. The draw
-       contains neither mutant, and its two survivors are those described
-       under Mutants. Every run passes without a mutant.
+     - 30 of 30 and 20 of 20, the same as without the extra bench, with three
+       mutants set aside as described under Mutants. Every run passes without
+       a mutant.
      - ``signoff run signoff/dbf.toml --only
        lock,design,bench,coverage,mutants``
    * - the same faults in ``dbf``
@@ -611,12 +635,21 @@ cycles in all. ``+vectors=DIR`` reads the cases from ``DIR`` instead of
        other run passes with each copy.
      - Verilator build of ``dbf_extra_tb`` with the copies in place of the
        RTL files
+   * - ``output_rounding`` on the RTL of commit 78a20e7
+     - 210 of 10,240 beats mismatch, each a component that leaves as 32767
+       where -32768 is due. The RTL of commit 5481638 passes.
+     - Icarus build of ``dbf_extra_tb`` with each RTL, and ``signoff run
+       signoff/dbf.toml --only coverage`` on commit d140cea, which fails on
+       this run
    * - bad input
      - A copy of ``long_packet`` whose ``out.hex`` has bit 0 of beat 3,000
        inverted fails with 1 mismatch.
      - ``+case=long_packet +vectors=DIR``
    * - coverage
-     - unchanged at both lane counts (lines 99.7%, branches 98.7%)
+     - lines 99.8% (404 of 405) and branches 98.2% (160 of 163) for ``dbf``,
+       99.7% and 98.1% for ``dbf8``, on the RTL of commit 5481638. Neither
+       synchronizer's ``test_mode`` bypass is reached, nor the default of the
+       angle table's case statement in ``dbf_mc.v``.
      - the sign-off runs above
 
 Sign-off does not count an extra bench at a release. The release run's
