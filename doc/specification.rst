@@ -588,7 +588,10 @@ node's root: the largest slack that every path between two nodes then keeps,
 with no path to an output port made worse below it. A group may take up to
 three stages, as long as its registers on port paths stay within 0.25 ns
 after the registers' mean arrival, below the 0.3 ns from which the port step
-hangs them from an earlier net. An SRAM takes at most one stage, in front of
+hangs them from an earlier net, and its latest register stays within 0.68 ns
+(``DBF_GROUP_SKEW_SPREAD``) after the earliest register. That bound keeps
+the skew across registers within its limit of 0.73 ns, since the stage's
+arrivals read about 0.04 ns more spread than sign-off's. An SRAM takes at most one stage, in front of
 the last buffer of its chain, which lowers its lead by about 0.12 ns (slow)
 and 0.05 ns (fast), and leaves its routed clock pin net as it was. The stages
 are named ``dbf_group_skew_*``. Hold repair follows in the same stage, so the
@@ -1069,13 +1072,16 @@ legalize around them and never move them.
 Places. Every point of the standard-cell area must lie within 200 um
 (Manhattan) of a cluster's centre. The flow samples the rows every 10 um along
 every third row, so that no point is more than 11 um from a sample, and brings
-every sample within 185 um of a cluster: each pick is the place that reaches
-most samples still unreached, the one with more logic within 100 um on a tie.
-The clusters that the area allows beyond these, ``DBF_SPARE_AREA_PCT`` (2.4%)
-of the standard-cell area of the global placement without its ties, go where
-most logic is still farther than 100 um from any cluster. At this outline the
-reach alone took 52 to 57 clusters in the trials, so the area leaves few or
-none to follow the logic, and the clusters spread almost evenly over the rows.
+every sample within 170 um of a cluster (``DBF_SPARE_SITE_REACH``): each pick
+is the place that reaches most samples still unreached, the one with more
+logic within 100 um on a tie. A pick whose samples the other picks all
+reach is then dropped, the latest first, since the greedy picks can leave
+such a pick behind. The clusters that the area allows beyond these,
+``DBF_SPARE_AREA_PCT`` (2.4%) of the standard-cell area of the global
+placement without its ties, go where most logic is still farther than 100 um
+from any cluster. At this outline the reach alone took 52 to 60 clusters in
+the trials without the drop, so the area leaves few or none to follow the
+logic, and the clusters spread almost evenly over the rows.
 
 Connections. Every input of a spare cell hangs on a shared tie, low for the
 logic inputs and the flop's ``D`` (its functional input), high for the flop's

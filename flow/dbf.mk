@@ -34,4 +34,10 @@ export DBF_GROUP_SKEW_STAGES = 3
 export DBF_GROUP_SKEW_STEP = 0.12
 export DBF_MACRO_SKEW_STAGES = 1
 
+# no register is clocked more than 0.68 ns after the earliest, as the ECO stage
+# reads arrivals, which keeps sign-off's skew across registers within 0.73 ns.
+# On the first layout with the clocked reset that measure gave 0.798 ns where
+# sign-off read 0.760 ns
+export DBF_GROUP_SKEW_SPREAD = 0.68
+
 include $(PROJECT_ROOT)/flow/config.mk

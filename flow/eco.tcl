@@ -243,7 +243,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # stages (flow/group_skew.tcl). The balance above comes first, so that each
 # stage counts from the balanced tree.
 if {[info exists ::env(DBF_GROUP_SKEW_STAGES)]} {
-  lappend touched {*}[dbf_group_skew $::env(DBF_GROUP_SKEW_STEP) $::env(DBF_GROUP_SKEW_STAGES) $::env(DBF_MACRO_SKEW_STAGES)]
+  lappend touched {*}[dbf_group_skew $::env(DBF_GROUP_SKEW_STEP) $::env(DBF_GROUP_SKEW_STAGES) $::env(DBF_MACRO_SKEW_STAGES) \
+    $::env(DBF_GROUP_SKEW_SPREAD)]
   reestimate $touched $work
   report_figures "after useful skew"
 }

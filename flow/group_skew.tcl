@@ -22,7 +22,8 @@
 # over the edges (difference constraints); t is found by bisection.
 #
 # A group that holds a register on a port path moves only while that register
-# stays within 0.25 ns after the registers' mean arrival. An SRAM moves by at
+# stays within 0.25 ns after the registers' mean arrival, and no group moves
+# its latest register beyond DBF_GROUP_SKEW_SPREAD after the earliest. An SRAM moves by at
 # most DBF_MACRO_SKEW_STAGES, which its lead over its neighbour registers
 # bounds (specification, Clock tree).
 
@@ -188,6 +189,36 @@ proc dbf_skew::port_room {groups step most} {
   return $room
 }
 
+# the stages that each group may take while its latest register stays within
+# spread of the earliest register at the slow corner, so that the skew across
+# registers stays within the specification's limit
+proc dbf_skew::spread_room {groups step most spread} {
+  set earliest ""
+  set latest {}
+  dict for {name group} $groups {
+    foreach pin [lindex $group 1] {
+      set time [clock_arrival $pin slow]
+      if {$time eq ""} {
+        continue
+      }
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+      }
+      if {![dict exists $latest $name] || $time > [dict get $latest $name]} {
+        dict set latest $name $time
+      }
+    }
+  }
+  set room {}
+  dict for {name limit} $most {
+    if {[dict exists $latest $name]} {
+      set limit [expr {max(0, min($limit, int(floor(($earliest + $spread - [dict get $latest $name]) / $step))))}]
+    }
+    dict set room $name $limit
+  }
+  return $room
+}
+
 # stages of sg13g2_buf_2 in front of a clock pin, beside its cell; returns the
 # nets that changed
 proc dbf_skew::delay_pin {term stages name} {
@@ -211,17 +242,24 @@ proc dbf_skew::delay_pin {term stages name} {
 }
 
 # plan and insert: at most group_most stages for a clock group and macro_most
-# for an SRAM, of about step ns each at the slow corner; returns the nets that
-# changed
-proc dbf_group_skew {step group_most macro_most} {
+# for an SRAM, of about step ns each at the slow corner, with no register
+# clocked more than spread after the earliest; returns the nets that changed
+proc dbf_group_skew {step group_most macro_most spread} {
   set groups [clock_groups]
   set macros [dbf_skew::macro_nodes]
   set nodes [dict merge $groups $macros]
-  set most [dbf_skew::port_room $groups $step $group_most]
+  set port_most [dbf_skew::port_room $groups $step $group_most]
   set held 0
-  dict for {name room} $most {
+  dict for {name room} $port_most {
     if {$room < $group_most} {
       incr held
+    }
+  }
+  set most [dbf_skew::spread_room $groups $step $port_most $spread]
+  set spread_held 0
+  dict for {name room} $most {
+    if {$room < [dict get $port_most $name]} {
+      incr spread_held
     }
   }
   dict for {name macro} $macros {
@@ -241,8 +279,8 @@ proc dbf_group_skew {step group_most macro_most} {
   set threshold [expr {$worst + 2 * max($group_most, $macro_most) * $step}]
   set edges [dbf_skew::edges $nodes $threshold]
   lassign [dbf_skew::plan $edges $step $most] t stages
-  utl::report [format "useful skew: %d edges below %.3f ns, worst %.3f ns, plan %.3f ns; %d groups (%d held back by port registers), %d SRAMs" \
-    [llength $edges] $threshold $worst $t [dict size $groups] $held [dict size $macros]]
+  utl::report [format "useful skew: %d edges below %.3f ns, worst %.3f ns, plan %.3f ns; %d groups (%d held back by port registers, %d more by the spread), %d SRAMs" \
+    [llength $edges] $threshold $worst $t [dict size $groups] $held $spread_held [dict size $macros]]
   foreach edge [lrange [lsort -real -index 2 $edges] 0 11] {
     lassign $edge from to slack
     utl::report [format "  edge %-44s -> %-44s %.3f ns" $from [expr {$to eq "" ? "(ports)" : $to}] $slack]

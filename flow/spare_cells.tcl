@@ -228,6 +228,41 @@ while {$uncovered > 0} {
     dict set taken $bin 1
   }
 }
+
+# the greedy cover can leave a pick whose samples later picks all reach, so
+# such picks are dropped, the latest first
+set reached {}
+foreach pick $chosen {
+  foreach sample [lindex $covers $pick] {
+    dict incr reached $sample
+  }
+}
+set kept {}
+foreach pick [lreverse $chosen] {
+  set needed 0
+  foreach sample [lindex $covers $pick] {
+    if {[dict get $reached $sample] == 1} {
+      set needed 1
+      break
+    }
+  }
+  if {$needed} {
+    lappend kept $pick
+  } else {
+    foreach sample [lindex $covers $pick] {
+      dict incr reached $sample -1
+    }
+  }
+}
+set chosen [lreverse $kept]
+set blocked {}
+set taken {}
+foreach pick $chosen {
+  block_near $candidates $pick $apart_x $apart_y blocked
+  foreach bin [lindex $near_logic $pick] {
+    dict set taken $bin 1
+  }
+}
 set reach_clusters [llength $chosen]
 while {[llength $chosen] < $clusters} {
   set best -1
