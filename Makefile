@@ -11,7 +11,7 @@ FLOW_SETTINGS = flow/config.mk flow/dbf8.mk
 OUT = build/dbf8
 WORK = build/flow/work-dbf8
 FLOW_LOGS = build/flow/dbf8
-ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\|DBF_GATE_DIODE_RATIO\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HANG_FARTHEST\|DBF_GATE_DIODE_RATIO\|DBF_GROUP_SKEW_STAGES\|DBF_GROUP_SKEW_STEP\|DBF_GROUP_SKEW_SPREAD\|DBF_MACRO_SKEW_STAGES\) = \(.*\)/\1=\2/p' flow/dbf8.mk)
 else
 DESIGN_FILE = design.json
 FLOW_SETTINGS = flow/config.mk flow/dbf.mk

@@ -41,6 +41,12 @@ export DBF_HANG_FARTHEST = 400
 # stops at 200, and the stricter deck marked one gate at 200.2 without it
 export DBF_GATE_DIODE_RATIO = 175
 
+# useful skew in the ECO stage, as in dbf (flow/dbf.mk)
+export DBF_GROUP_SKEW_STAGES = 3
+export DBF_GROUP_SKEW_STEP = 0.12
+export DBF_MACRO_SKEW_STAGES = 1
+export DBF_GROUP_SKEW_SPREAD = 0.68
+
 # global routing
 # more rip-up rounds than the stock 30, for the crowded mouths of the pair channels
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

@@ -64,8 +64,14 @@ proc dbf_skew::edges {nodes threshold} {
     set paths [find_timing_paths -from [lindex $node 1] -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max $threshold -corner slow]
     foreach path $paths {
-      set end [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
-      set to [expr {[dict exists $owner $end] ? [dict get $owner $end] : ""}]
+      set endpoint [get_property $path endpoint]
+      set to ""
+      if {![$endpoint is_top_level_port]} {
+        set end [get_full_name [get_cells -of_objects $endpoint]]
+        if {[dict exists $owner $end]} {
+          set to [dict get $owner $end]
+        }
+      }
       set slack [get_property $path slack]
       if {![dict exists $edges $name $to] || $slack < [dict get $edges $name $to]} {
         dict set edges $name $to $slack
@@ -197,6 +203,10 @@ proc dbf_skew::spread_room {groups step most spread} {
   set latest {}
   dict for {name group} $groups {
     foreach pin [lindex $group 1] {
+      # antenna diodes on the clock nets are not registers
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        continue
+      }
       set time [clock_arrival $pin slow]
       if {$time eq ""} {
         continue
