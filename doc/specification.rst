@@ -572,9 +572,11 @@ ECO stage, would be hung from an earlier net of its own branch.
 Useful skew
 ~~~~~~~~~~~
 
-From release 1.3 the ECO stage of ``dbf`` clocks a group or an SRAM later
-than the balance put it where its paths in have less setup slack than its
-paths out (``flow/group_skew.tcl``, set by ``DBF_GROUP_SKEW_STAGES``). It
+The ECO stage clocks a group or an SRAM later than the balance put it where
+its paths in have less setup slack than its paths out
+(``flow/group_skew.tcl``, set by ``DBF_GROUP_SKEW_STAGES`` in
+``flow/dbf.mk`` from release 1.3 of ``dbf`` and in ``flow/dbf8.mk`` from
+release 1.1 of ``dbf8``). It
 works on the routed layout with sign-off's parasitics, after the balance,
 because at the tree step the placement estimate misjudged the slack of the
 same paths by 0.3 to 0.56 ns and in a different order: there the worst paths
@@ -589,11 +591,13 @@ with no path to an output port made worse below it. A group may take up to
 three stages, as long as its registers on port paths stay within 0.25 ns
 after the registers' mean arrival, below the 0.3 ns from which the port step
 hangs them from an earlier net, and its latest register stays within 0.68 ns
-(``DBF_GROUP_SKEW_SPREAD``) after the earliest register. That bound keeps
+(``DBF_GROUP_SKEW_SPREAD``) after the earliest register, antenna diodes on
+the clock nets aside. That bound keeps
 the skew across registers within its limit of 0.73 ns, since the stage's
-arrivals read about 0.04 ns more spread than sign-off's. An SRAM takes at most one stage, in front of
-the last buffer of its chain, which lowers its lead by about 0.12 ns (slow)
-and 0.05 ns (fast), and leaves its routed clock pin net as it was. The stages
+arrivals read about 0.04 ns more spread than sign-off's. An SRAM takes at
+most two stages in ``dbf`` and one in ``dbf8``, in front of the last buffer
+of its chain. Each stage lowers its lead by about 0.12 ns (slow) and 0.05 ns
+(fast) and leaves its routed clock pin net as it was. The stages
 are named ``dbf_group_skew_*``. Hold repair follows in the same stage, so the
 hold that a later clock takes from the paths into its group is repaired
 there.

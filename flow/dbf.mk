@@ -28,11 +28,13 @@ export DBF_HOLD_MARGIN = 0.095
 # useful skew in the ECO stage
 # after the group balance, with sign-off's parasitics, a clock group may be
 # clocked up to three sg13g2_buf_2 stages (about 0.12 ns each at the slow
-# corner) later, and an SRAM one, where its paths in have less setup slack
-# than its paths out (specification, Useful skew)
+# corner) later, and an SRAM two, where its paths in have less setup slack
+# than its paths out (specification, Useful skew). Two SRAM stages take about
+# 0.24 ns of the SRAM's clock lead at the slow corner and 0.10 ns at the fast
+# one, where the leads were 1.548 and 0.658 ns against limits of 0.8 and 0.4
 export DBF_GROUP_SKEW_STAGES = 3
 export DBF_GROUP_SKEW_STEP = 0.12
-export DBF_MACRO_SKEW_STAGES = 1
+export DBF_MACRO_SKEW_STAGES = 2
 
 # no register is clocked more than 0.68 ns after the earliest, as the ECO stage
 # reads arrivals, which keeps sign-off's skew across registers within 0.73 ns.
