@@ -160,7 +160,7 @@ $(OUT)/eco.odb: $(STAMPS)/eco
 		DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 		DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \
 		$(OPENROAD) flow/eco.tcl > $(ECO_WORK)/eco.log 2>&1 || { tail -n 40 $(ECO_WORK)/eco.log; exit 1; }
-	grep -E "^(routed|after|  slew|  clock|  setup|nets to route|SRAM|gate|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
+	grep -E "^(spare cells|routed|after|  slew|  clock|  setup|nets to route|SRAM|gate|instances|antenna|port|clock pin|clock buffer|clock groups)" $(ECO_WORK)/eco.log
 	$(if $(ECO_HOLD),for pass in 1 2 3; do \
 		$(ECO_ENV) $(ECO_SETTINGS) DBF_OUTPUT=$(ECO_WORK)/eco PLATFORM_DIR=$(KIT) DBF_SDC=constraints/dbf_func.sdc DBF_SCAN_FREE=1 \
 			DBF_SLOW_LIBS="$(SLOW_LIBS)" DBF_TYP_LIBS="$(TYP_LIBS)" DBF_FAST_LIBS="$(FAST_LIBS)" \

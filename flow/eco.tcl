@@ -15,6 +15,18 @@ foreach corner {slow typ fast} {
 read_db $::env(DBF_ODB)
 set block [ord::get_db_block]
 
+# spare cells
+# global and detailed routing left two spare flops of one build PLACED where
+# they stood, so every spare cell is fixed again before the stage legalizes
+set refixed {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[0-9]+_} [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    lappend refixed [$inst getName]
+  }
+}
+utl::report "spare cells fixed again: [llength $refixed] $refixed"
+
 # parasitics
 # the routed nets keep sign-off's parasitics, extracted from the same database
 # beforehand, and every net that a repair changes gets a placement estimate
