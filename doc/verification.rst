@@ -355,8 +355,10 @@ seen to fail on the bad input named in the table.
        buffers and delay cells to the inputs it reaches. Hold cells are those
        of hold repair (``hold<N>``) and every delay cell, the ECO stage's
        ``eco_hold_buffer<N>`` included. No hold cell may reach both a scan
-       input (SCD) and a functional input.
-     - The routed databases of runs 4, 7 and 8, in which 13, 14 and 4 hold
+       input (SCD) and a functional input. Antenna diodes are not inputs.
+     - A copy of the ``dbf8`` database of record run 8-10 with an inverter
+       input on the scan net behind ``hold15348`` (1 shared hold cell). The
+       routed databases of runs 4, 7 and 8, in which 13, 14 and 4 hold
        cells delay a scan input and a functional input together, and a copy
        of the routed ``dbf8`` database of run R8b in which one of the ECO stage's delay
        cells also drives a D input (the check before commit 75343e3 passed

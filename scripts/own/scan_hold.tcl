@@ -20,6 +20,10 @@ proc sinks {net} {
       continue
     }
     set inst [$term getInst]
+    # an antenna diode is no input
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
     if {[passes_through $inst]} {
       set output [[$inst getFirstOutput] getNet]
       if {$output ne "NULL"} {
