@@ -25,8 +25,36 @@ proc judge {condition text} {
 }
 
 # timing setup
+# check_setup lists a flop input that only a path delay bound times, such as the
+# clocked reset synchronizer's first stage behind rst_n, so an endpoint it lists
+# passes where a path to it has a finite slack
+sta::redirect_string_begin
 set clean [check_setup -verbose -unconstrained_endpoints]
-judge {$clean} "no unconstrained endpoint in $::env(DBF_SDC)"
+set report [sta::redirect_string_end]
+set listed 0
+set unconstrained {}
+foreach line [split $report "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  incr listed
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set slack ""
+  if {[llength $pin] == 1} {
+    foreach path [find_timing_paths -to $pin -path_delay max] {
+      set slack [get_property $path slack]
+    }
+  }
+  if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e6} {
+    lappend unconstrained $name
+  } else {
+    puts "bound by a path delay: $name, slack $slack"
+  }
+}
+foreach name $unconstrained {
+  puts "unconstrained: $name"
+}
+judge {$clean || ($listed > 0 && [llength $unconstrained] == 0)} "no unconstrained endpoint in $::env(DBF_SDC)"
 set clean [check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]
 judge {$clean} "no unclocked register, clock conflict, loop or generated clock fault"
 
