@@ -205,25 +205,22 @@ the groups balanced on the timer. The seven SRAMs hang on a separate chain of
 buffers from a root beside the pin, so that they are clocked early: every
 SRAM's clock leads the earliest register around it by at least 0.8 ns at the
 slow corner and 0.4 ns at the fast one. Insertion delays from the `clk` pin
-(release 1.3, extracted; ``make clock-tree-report`` on the database of run
-23, whose ``eco.v`` the record run rebuilt byte for byte; the port registers
-from sign-off's record run):
+(release 1.4, sign-off's record run 30 and its own checks):
 
 =============================  ===============  ============  ===============
 arrival at                     slow             typical       fast
 =============================  ===============  ============  ===============
-registers, mean                2.86 ns          1.77 ns       1.16 ns
-SRAM clock pins                0.92 to 1.39 ns  not reported  0.38 to 0.54 ns
-least SRAM lead on registers   1.462 ns         not reported  0.619 ns
-port registers, from the mean  0.194 ns         not reported  not reported
+registers, mean                2.86 ns          not reported  not reported
+least SRAM lead on registers   1.537 ns         not reported  0.647 ns
+port registers, from the mean  0.246 ns         not reported  not reported
 =============================  ===============  ============  ===============
 
-The skew across all registers is 0.500 ns at the slow corner (0.314 ns in
-release 1.2, 1.55 ns in 1.1, 0.73 ns in 1.0.1), of which part is the useful
-skew of release 1.3: the calibration multiply's capture registers, three
-CORDIC stages and one corner-turn SRAM are clocked one or two buffer stages
-later than the rest (specification, Useful skew). Clock pin slew is at most
-110.7 ps at the typical corner.
+The skew across all registers is 0.512 ns at the slow corner (0.500 ns in
+release 1.3, 0.314 ns in 1.2), of which part is the useful skew: the
+calibration multiply's capture registers, five CORDIC stages and two
+corner-turn SRAMs are clocked one to three buffer stages later than the rest
+(specification, Useful skew). Clock pin slew is at most 107.3 ps at the
+typical corner.
 
 Timing budgets
 --------------
@@ -285,9 +282,9 @@ repeated by a stall.
 Test
 ----
 
-Every register is a scan flop, stitched by location into eight chains of 436
-or 437 flops from `scan_in[i]` to `scan_out[i]`, the 57 spare flops of
-release 1.3 among them. Shift is entered by holding
+Every register is a scan flop, stitched by location into eight chains of 437
+or 438 flops from `scan_in[i]` to `scan_out[i]`, the 58 spare flops among
+them. Shift is entered by holding
 `scan_en`, `test_mode` and `rst_n` at 1, which also opens every clock gate and
 bypasses the reset synchronizers, and runs at 25 MHz. The SRAMs are not in the
 chains.
@@ -333,31 +330,31 @@ carries the clock: tree buffers, clock gates and the macro clock chains.
 =======  =========  ===================  ========  ===================  ================
 corner   load       of it clock network  idle      of it clock network  SRAMs under load
 =======  =========  ===================  ========  ===================  ================
-slow     34.074 mW  5.426 mW (15.9%)     2.892 mW  2.075 mW (71.8%)     7.382 mW
-typical  41.281 mW  6.674 mW (16.2%)     3.552 mW  2.554 mW (71.9%)     8.571 mW
-fast     50.832 mW  8.103 mW (15.9%)     4.305 mW  3.078 mW (71.5%)     11.333 mW
+slow     34.140 mW  5.577 mW (16.3%)     2.983 mW  2.161 mW (72.4%)     7.382 mW
+typical  41.365 mW  6.852 mW (16.6%)     3.659 mW  2.654 mW (72.5%)     8.571 mW
+fast     50.932 mW  8.310 mW (16.3%)     4.426 mW  3.193 mW (72.1%)     11.333 mW
 =======  =========  ===================  ========  ===================  ================
 
-These are the figures of release 1.3 (``make power-report`` on the database
-of run 23, whose ``eco.v`` the record run 24 rebuilt byte for byte). The
-idle-to-load ratio of standard-cell power is 8.49% at the slow corner, 8.60%
-at the typical one and 8.47% at the fast one in this report, and the
-idle-ratio check, which takes it its own way, reads at most 8.64% (limit 15%
-at each corner). Between frames every pipeline clock gate is
+These are the figures of release 1.4 (``make power-report`` on the database
+of record run 30 with its hand-off parasitics). The idle-to-load ratio of
+standard-cell power is 8.74% at the slow corner, 8.84% at the typical one
+and 8.69% at the fast one in this report, and the idle-ratio check, which
+takes it its own way, reads at most 8.88% (limit 15% at each corner). Between frames every pipeline clock gate is
 closed, so what is left at idle is the clock tree up to the gates, the few
-ungated registers and leakage. Sign-off reads 38.363 mW for the whole
-workload run at the typical corner, SRAMs included, against 38.110 mW for
-release 1.2.
+ungated registers and leakage. Sign-off reads 38.449 mW for the whole
+workload run at the typical corner, SRAMs included (release 1.3:
+38.363 mW).
 
 Open items
 ----------
 
-Release 1.3 is signed off, with setup at the slow corner at +0.791 ns
-against its target of +0.75 ns (release 1.2: +0.798 ns). A few clock groups
-and one corner-turn SRAM are clocked up to 0.2 ns later than the rest for
-that margin (specification, Useful skew); the spread of the register clock
-arrivals at the slow corner is 0.500 ns, and the models carry it. These
-limits of what was checked stand:
+Release 1.4 is signed off, with setup at the slow corner at +0.808 ns
+against its target of +0.75 ns. Eight clock groups and SRAMs are clocked up
+to three buffer stages later than the rest for that margin (specification,
+Useful skew); the spread of the register clock arrivals at the slow corner
+is 0.512 ns, and the models carry it. The clock network under load draws
+6.852 mW at the typical corner, above the target of 6.8 mW. These limits of
+what was checked stand:
 
 - The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
   clock edge at the pin makes their input hold checks optimistic.
@@ -369,7 +366,7 @@ limits of what was checked stand:
 - The kit's antenna deck in its stricter form, which counts a driver only from
   the layer that joins it, lists 39 standard-cell input gates between
   cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 29 up to
-  197.5 in the release 1.3 record run, and no SRAM input from 150. The flow's
+  194.1 in the release 1.4 record run, and no SRAM input from 150. The flow's
   own antenna check reads those gates below 200 as well. On the GDS of release
   1.0 the deck had marked three SRAM inputs above 200, which the flow's check
   passed because it leaves out the metal inside the SRAM that the SRAM's LEF
@@ -378,10 +375,14 @@ limits of what was checked stand:
 - Sign-off sets aside mutants of two kinds that no test at the ports
   reaches. Both add SRAM reads whose data nothing takes (verification
   manual, Mutants).
-- Hold slack is +0.091 ns at the fast corner and in scan shift (release
-  1.2: +0.056 ns). The SoC's own hold margin at the block's ports should not
+- Hold slack is +0.095 ns at the fast corner and in scan shift (release
+  1.3: +0.091 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.
 - No noise analysis of the shared tie nets was run.
+- At the first rising edge after `rst_n` falls, a steering enable register
+  can sample a register that the internal reset has just cleared and go
+  metastable. It has the rest of the cycle to settle before a macro samples
+  its pin; that rate was not computed.
 
 The eight-lane block dbf8
 -------------------------
@@ -410,11 +411,12 @@ south   Metal2  ``clk``, ``rst_n``, test ports (20)          x = 628 to 1,056 um
 ======  ======  ===========================================  ==========================
 
 The supplies, the grid and its pins are those of ``dbf``, with the static
-drop inside the block at 0.11% (1.3 mV). ``clk`` drives the block's own tree
-of 1,239 cells behind 98 clock gates. At the register clock pins it arrives
-2.871 ns after the pin at the slow corner, 1.772 ns at typical and 1.166 ns
-at fast, with 0.346 ns of skew at slow, and the seven SRAMs are clocked at
-least 1.524 ns (slow) and 0.658 ns (fast) ahead of the registers. The
+drop inside the block at 0.11% (1.37 mV). ``clk`` drives the block's own
+tree of 1,251 cells, and sign-off reads 0.566 ns of skew across the
+registers at the slow corner, of which the useful skew of release 1.1 is
+part. The seven SRAMs are clocked at least 1.414 ns (slow) and 0.609 ns
+(fast) ahead of the registers. The table below holds figures of ``dbf8``
+1.0 that were not measured again for 1.1. The
 hand-off models agree with flat timing within 0.030 ns at three corners, and
 no hold check against them is optimistic.
 
@@ -429,8 +431,8 @@ idle-to-load ratio, slow / typ / fast          5.79% / 5.85% / 5.73%
 energy of the workload run                     13,918 nJ in 347.8 us
 =============================================  ==========================
 
-Release 1.0 of ``dbf8`` is signed off, from commit 0be963d
-(``SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults``). The stricter antenna deck passes, with its worst gate at
-173.9. Setup at the slow corner is +0.513 ns, the smallest margin of either
-block, and hold at the fast corner and in scan shift +0.068 ns. The limits of
+Release 1.1 of ``dbf8`` is signed off (README). The stricter antenna deck
+passes, with its worst gate at 173.6. Setup at the slow corner is +0.754 ns,
+and hold at the fast corner and in scan shift +0.074 ns, the smallest margin
+of either block. The limits of
 what was checked for ``dbf`` hold for ``dbf8`` too.

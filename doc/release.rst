@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.4 of dbf and 1.1 of dbf8
+----------------------------------
+
+Both blocks carry two fixes of the RTL and are laid out anew. ``dbf`` 1.4 is
+built from commit 009b68a, whose flow is that of commit 9ba7b96 and whose
+record (runs/signoff.csv) ``make signoff SIGNOFF_ARGS=--record`` wrote on a
+clean checkout of 9ba7b96 (run 30). ``dbf8`` 1.1 is built from the same
+commit, whose ``dbf8`` record ``make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--record`` wrote on a clean checkout of commit 1c94dc1 (run
+8-10); the commits between change nothing that the ``dbf8`` build reads but
+the ECO step that fixes spare cells, of which ``dbf8`` has none.
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of 009b68a
+(release run R7) and ``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release``
+(release run R8f, in a clone built at 9ba7b96 and fast-forwarded to 009b68a)
+rebuilt both blocks with ``eco.v`` equal byte for byte to their records and
+ended ``SIGNOFF PASS`` (30 passed each), with every own check passing.
+runs/release-1.4.rst is the run record.
+
+What changed
+~~~~~~~~~~~~
+
+- Output rounding: a component whose shifted value is below -32768 leaves as
+  -32768 even where the rounding bit carries its low 16 bits from 0x7fff
+  (specification, Output). 1.3 gave +32767 there.
+- Reset: ``dbf_reset_sync`` also gives a clocked reset, asserted on the
+  second rising edge after ``rst_n`` falls and released with the internal
+  reset. The steering macros' write and read enables and the three
+  registers of the stall take it, so A_MEN, A_WEN and A_REN change only just
+  after a rising edge of ``clk`` (specification, Reset). Two flops more, and
+  the scan stitching keeps both synchronizers' stages together.
+- Tests: the extra case ``output_rounding`` and the own check
+  ``scripts/own/reset_pins.sh``, in CI and in ``make signoff``.
+- Flow of ``dbf``: the spare cover drops clusters that the others make
+  redundant (58 clusters, 2.42%), the useful skew keeps every register within
+  0.68 ns of the earliest and may delay an SRAM by two stages, and the ECO
+  stage fixes every spare cell again.
+- Flow of ``dbf8``: the useful skew of ``dbf`` (three stages for a group, one
+  for an SRAM), which raised setup at the slow corner from +0.462 to
+  +0.754 ns.
+- Own check ``scan_hold.sh``: an antenna diode is no input.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The bench and its locked cases, the constraints, the outlines, the
+floorplans, the power grids and the pins. ``make handoff`` found the
+abstract of ``dbf`` equal to that of release 1.0.1.
+
+Figures
+~~~~~~~
+
+The figures of both records stand in the README and in
+runs/release-1.4.rst. ``dbf`` 1.4 misses one target of 1.3: the clock network
+under load draws 6.852 mW at the typical corner against 6.8 mW.
+
 Release 1.3
 -----------
 

@@ -1117,7 +1117,9 @@ review or a failing test, and a change to the architecture is reviewed as the
 plan was.
 
 The freeze was reopened once, for the register stage of the selected sample
-(stage 3 in the Pipeline section), and the RTL is now frozen at commit 78a20e7.
+(stage 3 in the Pipeline section), and again for two faults of the output
+rounding and of the steering macros' enables at reset (commit 5481638), at
+which the RTL is now frozen.
 The routed runs 2 to 4 showed the path from the corner-turn data registers
 through the sample select, a long wire and the quadrant step into
 the first CORDIC stage 0.36 ns short at the slow corner (run 3). Run 4 met it

@@ -73,6 +73,16 @@ R5     release 1.3, FAIL       +0.696     0        +0.090   0         0         
 24     record, 1.3             +0.791     0        +0.091   0         0         0          527,352 (54.9%)        `release-1.3.rst`_
 R6     release 1.3             +0.791     0        +0.091   0         0         0          527,352 (54.9%)        `release-1.3.rst`_
 8-8    ECO, dbf8, 1.3 flow                                                                                        `release-1.3.rst`_
+25     GDS, sign-off, trial    +0.837     0        +0.097   0         0         0          526,508 (54.8%)        `release-1.4.rst`_
+27     stopped in the ECO      +0.735                                                                             `release-1.4.rst`_
+28     stopped in the ECO      +0.735                                                                             `release-1.4.rst`_
+29     GDS, sign-off           +0.808     0        +0.095   0         0         0          526,232 (54.8%)        `release-1.4.rst`_
+30     record, 1.4             +0.808     0        +0.095   0         0         0          526,232 (54.8%)        `release-1.4.rst`_
+R7     release 1.4             +0.808     0        +0.095   0         0         0          526,232 (54.8%)        `release-1.4.rst`_
+8-9    GDS, sign-off, dbf8     +0.462     0        +0.083   0         0         0          740,638 (55.6%)        `release-1.4.rst`_
+8-9s   ECO, skew, dbf8         +0.663              +0.083                                                         `release-1.4.rst`_
+8-10   record, dbf8 1.1        +0.754     0        +0.074   0         0         0          740,957 (55.6%)        `release-1.4.rst`_
+R8f    release, dbf8 1.1       +0.754     0        +0.074   0         0         0          740,957 (55.6%)        `release-1.4.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -97,3 +107,4 @@ R6     release 1.3             +0.791     0        +0.091   0         0         
 .. _trial-placement-dbf8.rst: trial-placement-dbf8.rst
 .. _dbf8-1.0.rst: dbf8-1.0.rst
 .. _release-1.3.rst: release-1.3.rst
+.. _release-1.4.rst: release-1.4.rst
