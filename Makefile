@@ -324,6 +324,7 @@ signoff: $(OUT)/eco.odb
 	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \
 	$(call own_check,clock_lead.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/$(DESIGN)/parasitics) \
+	$(call own_check,steering_reset.sh,--odb $(OUT)/eco.odb --parasitics build/signoff/$(DESIGN)/parasitics --jobs 8) \
 	$(call own_check,clock_loads.sh,--odb $(OUT)/eco.odb) \
 	$(if $(filter dbf,$(DESIGN)),$(call own_check,spare_cells.sh,--odb $(OUT)/eco.odb)) \
 	make --no-print-directory handoff > $(FLOW_LOGS)/signoff/handoff.log 2>&1 || status=1; \

@@ -372,6 +372,41 @@ seen to fail on the bad input named in the table.
      - The routed database of run 4, whose ``steering/coef[1]`` leads by
        0.726 ns and 0.375 ns; the ``dbf8`` database of run 8-5 with the fast
        bound set to 0.7 ns (two leads short at 0.658 ns)
+   * - ``scripts/own/steering_reset.sh``
+     - A timing simulation of the routed netlist in Icarus, with the kit's
+       cell and SRAM models and an SDF of the slow corner's cell and wire
+       delays that OpenSTA writes from the routed database and the SPEF that
+       sign-off extracted from it, without the OCV derates. Both steering
+       macros start with known words, and a steering packet of nine entries
+       (target 4, start 1107, three data beats) is sent at full rate. A
+       reference packet without reset must write its nine entries and
+       nothing else. Then ``rst_n`` falls at every 20 ps from the cycle
+       before the header to the cycle after the last write (6,017 trials for
+       either block), and four edges into the reset both macros are read by
+       back door. Entries of a beat transferred before the last transfer must
+       hold their new words, those of the last transferred beat and of a
+       beat that the port offered with ``s_axis_tready`` high at the fall
+       either word, and every other entry its old word. An X on a macro's
+       enables, or on its address and mask during a write, fails, as do an
+       SDF that does not annotate in full and a job that does not finish
+       its share. Icarus applies no timing check, so a register whose data
+       or clear changes inside its setup or hold window takes one value or
+       the other, never X; the SDF that it reads leaves out the timing
+       checks, the SRAMs' clock-to-output delays (read data, which no trial
+       checks) and the wires that end on a top-level port or on an antenna
+       diode. The kit's cell models give delays in steps of 10 ps. Icarus
+       drops their ``ifnone`` edge paths (68, in 17 cells), and an input
+       change that no other path of its cell covers would pass with no
+       delay. The flops of the netlist (``sg13g2_sdfrbpq``) have paths for
+       both values of SCE beside them, and in ``sg13g2_a21o`` and
+       ``sg13g2_xor2`` the conditional paths cover every state in which the
+       input changes the output; the other cells were not read for this.
+     - The routed database of release 1.4, rebuilt from RTL at commit
+       a52d95d with ``eco.v`` equal byte for byte to its record, with the
+       slow SPEF of its ECO stage: 604 of 6,017 falls fail, in windows of
+       about 1 ns before each edge that loads an entry; in the first of
+       them COEF0 is written at address 0x00, field 0 (entry 0 takes
+       0x60f6, neither its word nor one of the packet)
    * - ``make check-floorplan`` (``scripts/check_floorplan.tcl``, run in CI)
      - The floorplan and placement against the plan: the outline fixed at
        RTL freeze (1,720.74 x 1,147.16 um, at most 1,974,000 um2),
