@@ -18,7 +18,7 @@ FLOW_SETTINGS = flow/config.mk flow/dbf.mk
 OUT = build/dbf
 WORK = build/flow/work-lanes4
 FLOW_LOGS = build/flow
-ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HOLD_TARGET\|DBF_HOLD_MARGIN\|DBF_GROUP_SKEW_STAGES\|DBF_GROUP_SKEW_STEP\|DBF_GROUP_SKEW_SPREAD\|DBF_MACRO_SKEW_STAGES\) = \(.*\)/\1=\2/p' flow/dbf.mk)
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HOLD_TARGET\|DBF_HOLD_MARGIN\|DBF_SETUP_TARGET\|DBF_GROUP_SKEW_STAGES\|DBF_GROUP_SKEW_STEP\|DBF_GROUP_SKEW_SPREAD\|DBF_MACRO_SKEW_STAGES\) = \(.*\)/\1=\2/p' flow/dbf.mk)
 ECO_HOLD = flow/eco_hold.tcl
 endif
 

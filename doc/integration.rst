@@ -249,16 +249,17 @@ output comes from a register.
 Reset
 -----
 
-`rst_n` asserts the block's reset at once, without a clock edge, and the
-release is synchronized: the internal reset ends on the second rising edge of
-`clk` after `rst_n` rises. While it is asserted `s_axis_tready`,
-`m_axis_tvalid`, `m_axis_tuser` and `m_axis_tlast` are low. A reset in
+A fall of `rst_n` clears `s_axis_tready`, `m_axis_tvalid`, `m_axis_tuser`
+and `m_axis_tlast` at once, without a clock edge, and resets the rest of the
+block on the second rising edge of `clk`. The release is synchronized: both
+resets end on the second rising edge of `clk` after `rst_n` rises. Until then
+the four port outputs stay low. A reset in
 mid-stream loses every result in flight and ends an output packet without
 `m_axis_tlast`, so the receiver must discard a packet cut short this way. A
 configuration packet cut off by reset is not completed, and the SRAMs keep
-their contents. A fall of `rst_n` changes the steering macros' enable pins
-only just after a rising edge of `clk`, so the steering coefficients need no
-reload after a reset, but for the entries of a packet that the reset cut off. After release, `s_axis_tready` first rises at the third edge,
+their contents. A fall of `rst_n` changes no macro pin between clock edges,
+so the steering coefficients need no reload after a reset, but for the
+entries of a packet that the reset cut off. After release, `s_axis_tready` first rises at the third edge,
 and a beat offered from the release transfers at the fourth. The models carry
 no arc for `rst_n`, and the SoC treats it as asynchronous (Views).
 
@@ -379,10 +380,11 @@ what was checked stand:
   1.3: +0.091 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.
 - No noise analysis of the shared tie nets was run.
-- At the first rising edge after `rst_n` falls, a steering enable register
-  can sample a register that the internal reset has just cleared and go
-  metastable. It has the rest of the cycle to settle before a macro samples
-  its pin; that rate was not computed.
+- The first flop of the internal reset's synchronizer samples `rst_n`,
+  which the SoC does not time against `clk`, and can go metastable; the
+  second flop gives it the rest of the cycle to settle. No register but
+  the port flops is cleared between clock edges. The failure rate of the
+  synchronizer was not computed.
 
 The eight-lane block dbf8
 -------------------------

@@ -13,15 +13,15 @@ Clock and reset
 item           behaviour
 =============  ==========================================================
 `clk`          every register is clocked on its rising edge
-`rst_n` low    asserts the internal reset at once, without a clock edge,
-               and the clocked reset on the second rising edge of `clk`
+`rst_n` low    clears the port flops at once, without a clock edge, and
+               asserts the internal reset on the second rising edge of `clk`
 `rst_n` high   both resets are released on the second rising edge of
                `clk` after `rst_n` rises
 `test_mode`    1 bypasses the reset synchronizers (scan only)
 =============  ==========================================================
 
-While the internal reset is asserted `s_axis_tready` and `m_axis_tvalid` are
-low. After release `s_axis_tready` rises at the next rising edge at the
+From the fall of `rst_n` to the release `s_axis_tready` and `m_axis_tvalid`
+are low. After release `s_axis_tready` rises at the next rising edge at the
 earliest, the third after `rst_n` rises, so a beat offered from the rise of
 `rst_n` transfers at the fourth. Reset has the effects listed in the
 specification's Reset section. A reset during a packet ends it without
@@ -41,7 +41,7 @@ four lanes need. `s_axis_tready` is low in these cases:
 ====================================================================  ======================================================================
 case                                                                  until
 ====================================================================  ======================================================================
-internal reset asserted                                               release
+port reset asserted, from the fall of `rst_n`                        release
 the cycle after a transfer                                            the next cycle at the earliest
 a start of frame has ended an open bin                                one cycle more
 the first beat of a bin is held because its pair is still being read  the read side returns the pair; beats that are dropped are still taken

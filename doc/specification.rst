@@ -386,23 +386,34 @@ Reset
 -----
 
 `rst_n` enters through `dbf_reset_sync`, which gives two resets of the one
-clock domain. The internal reset comes from two flops that assert
-asynchronously and release on the second rising edge of `clk` after `rst_n`
-rises. The clocked reset comes from two flops that sample `rst_n`, so it
-asserts on the second rising edge after `rst_n` falls and releases on the
-same edge as the internal reset. The clocked reset clears the registers behind
-the steering macros' A_MEN, A_WEN and A_REN pins: each macro's write and read
-enables, the FIFO fill flags and the registered `m_axis_tready`, which form the
-stall. These pins therefore change only just after a rising edge of `clk`,
-never inside the macros' setup and hold window. Every other register takes the
-internal reset. In `test_mode` both synchronizers are bypassed.
+clock domain. The port reset comes from two flops that assert asynchronously
+and release on the second rising edge of `clk` after `rst_n` rises. It clears
+the four output flops of the stream ports (`s_axis_tready`, `m_axis_tvalid`,
+`m_axis_tuser` and `m_axis_tlast`) as soon as `rst_n` falls. The internal
+reset comes from two flops that sample `rst_n`, so it asserts on the second
+rising edge after `rst_n` falls and releases on the same edge as the port
+reset. Every other register takes the internal reset, and no logic reads the
+port flops: the input stage keeps its own copy of `s_axis_tready` and the
+output stage its own copy of `m_axis_tvalid`. A fall of `rst_n` therefore
+changes no register between clock edges but the port flops, and every macro
+pin changes only just after a rising edge of `clk`, never inside the macros'
+setup and hold window. In `test_mode` both synchronizers are bypassed.
 
-While the synchronized reset is asserted, `s_axis_tready` and `m_axis_tvalid`
+Between the fall of `rst_n` and the internal reset the block runs on for one
+or two edges with its ports closed. A steering write in those edges is one
+of the packet's own entries, at its own address and field. The internal copy
+of `s_axis_tready` can take a beat that the port did not, at the first edge
+after the fall. The internal reset then clears it before any of its entries
+is written, because the port flop clears through the two synchronizer flops
+and the reset tree while the first internal reset flop samples `rst_n`
+directly, so that edge is also the first that sees `rst_n` low.
+
+While the port reset is asserted, `s_axis_tready` and `m_axis_tvalid`
 are low, so no port accepts or offers a transfer. Reset returns every register
 to its reset value: configuration registers as given above, both pairs free,
 the FIFO empty, the pipeline empty and the input dropping data beats until a
 start of frame. Results in flight are lost, and a packet cut off by reset is
-not completed. The macros keep their contents. While the internal reset is
+not completed. The macros keep their contents. While the port reset is
 asserted `m_axis_tuser` and `m_axis_tlast` are low as well. With nothing else
 holding it low, `s_axis_tready` first rises at the third rising edge of `clk`
 after `rst_n` rises, so a beat offered from the moment `rst_n` rises transfers
@@ -1118,8 +1129,9 @@ plan was.
 
 The freeze was reopened once, for the register stage of the selected sample
 (stage 3 in the Pipeline section), and again for two faults of the output
-rounding and of the steering macros' enables at reset (commit 5481638), at
-which the RTL is now frozen.
+rounding and of the steering macros' enables at reset (commit 5481638), and
+for the reset of every register that feeds a macro pin, at which the RTL is
+now frozen.
 The routed runs 2 to 4 showed the path from the corner-turn data registers
 through the sample select, a long wire and the quadrant step into
 the first CORDIC stage 0.36 ns short at the slow corner (run 3). Run 4 met it

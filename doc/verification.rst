@@ -326,9 +326,12 @@ seen to fail on the bad input named in the table.
        beat. A_MEN, A_WEN and A_REN of both steering macros, and the stall
        and enable registers behind them, must change only in the time step
        of a rising edge of ``clk``, and three edges into the reset no
-       steering macro is enabled.
+       steering macro is enabled and the clock gate of the output registers
+       is open, so that they load their cleared values.
      - ``--rtl DIR`` with the RTL of commit 78a20e7, whose enables clear at
-       the fall of ``rst_n`` (28 errors in 12 trials at 4 lanes, 32 at 8)
+       the fall of ``rst_n`` (28 errors in 12 trials at 4 lanes, 32 at 8),
+       and with a copy of the present RTL whose output clock gate ignores
+       the port reset (12 errors in 12 trials at 4 lanes)
    * - ``scripts/own/xcheck.sh``
      - A four-state Icarus run of the RTL with the kit's SRAM models. After
        reset has acted, no control output (``s_axis_tready``,

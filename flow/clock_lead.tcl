@@ -357,7 +357,9 @@ proc clock_groups {} {
   return $groups
 }
 
-# stages sg13g2_buf_2 in front of a root pin, beside it
+# stages sg13g2_buf_1 in front of a root pin, beside it
+# A stage drives only the next stage or the root, where sg13g2_buf_1 gives
+# about the delay of sg13g2_buf_2 for 40% less internal power.
 proc pad_clock_pin {term stages name} {
   set block [ord::get_db_block]
   lassign [[$term getInst] getLocation] x y
@@ -367,7 +369,7 @@ proc pad_clock_pin {term stages name} {
     $net setSigType CLOCK
     $term disconnect
     $term connect $net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_${stage}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_${stage}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input

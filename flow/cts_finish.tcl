@@ -22,7 +22,7 @@ proc add_buffer {master name x y input output} {
 # depth and wire, so their mean arrivals at the slow corner spread over about
 # 0.7 ns once the tree is built. They are balanced on the timer to the 80th
 # percentile of the means: a group more than 0.08 ns later is hung from an
-# earlier net up the top tree, and an earlier one gets sg13g2_buf_2 stages in
+# earlier net up the top tree, and an earlier one gets sg13g2_buf_1 stages in
 # front of its root, until its mean lies within 0.08 ns of the target.
 set_propagated_clock [all_clocks]
 set groups [clock_groups]

@@ -21,9 +21,11 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_base.tcl
 # estimated, and their routing took about 25 ps back in release 1.2 (0.080 ns
 # before, 0.052 ns extracted). Each pass times the extracted layout and, where
 # hold is below 0.085 ns, repairs it to 0.095 ns, routes the changed nets and
-# extracts again, up to three passes.
+# extracts again, up to three passes. A pass also repairs functional setup
+# below 0.8 ns at the slow corner, 0.05 ns above the sign-off target.
 export DBF_HOLD_TARGET = 0.085
 export DBF_HOLD_MARGIN = 0.095
+export DBF_SETUP_TARGET = 0.8
 
 # useful skew in the ECO stage
 # after the group balance, with sign-off's parasitics, a clock group may be

@@ -5,6 +5,7 @@ set work $::env(DBF_WORK)
 set output $::env(DBF_OUTPUT)
 set hold_target $::env(DBF_HOLD_TARGET)
 set hold_margin $::env(DBF_HOLD_MARGIN)
+set setup_target $::env(DBF_SETUP_TARGET)
 
 # corners
 define_corners slow typ fast
@@ -58,8 +59,11 @@ proc report_timing_figures {stage} {
 }
 
 report_timing_figures "extracted layout"
-if {[worst_hold] >= $hold_target} {
-  utl::report "hold pass: hold met on the extracted layout, nothing changed"
+functional 1
+set setup_short [expr {[worst slow max] < $setup_target}]
+functional 0
+if {[worst_hold] >= $hold_target && !$setup_short} {
+  utl::report "hold pass: hold and setup met on the extracted layout, nothing changed"
   exit
 }
 
@@ -139,6 +143,17 @@ foreach pin $missed {
   }
   utl::report [format "%s: %s %s, hold %.3f ns, setup %.3f ns" [get_full_name $pin] [get_full_name $buffer] \
     [get_property $buffer ref_name] $hold $setup]
+}
+
+# functional setup
+# The ECO stage's clock edits are timed on estimated wires, and once routed
+# they can leave a path below the sign-off target that the estimate put above
+# it. Such paths are repaired here on the extracted wires, in functional mode.
+if {$setup_short} {
+  functional 1
+  repair_timing -setup -setup_margin $setup_target
+  functional 0
+  report_timing_figures "after setup repair, estimated"
 }
 
 # functional paths

@@ -27,15 +27,17 @@ module dbf #(
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
 
+  // the port flops clear as soon as rst_n falls and every other register two edges later, so nothing that feeds a
+  // macro pin changes between clock edges
+  wire port_reset_n;
   wire reset_n;
-  wire reset_clocked_n;
 
   dbf_reset_sync reset_sync (
     .clk          (clk),
     .rst_n        (rst_n),
     .test_mode    (test_mode),
-    .rst_sync_n   (reset_n),
-    .rst_clocked_n(reset_clocked_n)
+    .rst_sync_n   (port_reset_n),
+    .rst_clocked_n(reset_n)
   );
 
   // input and configuration
@@ -63,6 +65,7 @@ module dbf #(
   dbf_in input_stage (
     .clk          (clk),
     .rst_n        (reset_n),
+    .port_rst_n   (port_reset_n),
     .scan_en      (scan_en),
     .s_axis_tdata (s_axis_tdata),
     .s_axis_tuser (s_axis_tuser),
@@ -264,7 +267,6 @@ module dbf #(
   );
 
   // steering store and beam lanes
-  // the steering store's enable flops take the clocked reset
   wire [16*LANES-1:0] coefficients;
   wire [50*LANES-1:0] lane_sums;
 
@@ -272,7 +274,7 @@ module dbf #(
     .LANES(LANES)
   ) steering (
     .clk         (clk),
-    .rst_n       (reset_clocked_n),
+    .rst_n       (reset_n),
     .scan_en     (scan_en),
     .stall       (stall),
     .read_valid  (valid[10]),
@@ -311,7 +313,7 @@ module dbf #(
   ) output_stage (
     .clk              (clk),
     .rst_n            (reset_n),
-    .rst_clocked_n    (reset_clocked_n),
+    .port_rst_n       (port_reset_n),
     .scan_en          (scan_en),
     .stall            (stall),
     .sum_valid        (valid[17]),

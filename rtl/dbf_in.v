@@ -1,6 +1,7 @@
 module dbf_in (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        port_rst_n,
   input  wire        scan_en,
 
   input  wire [47:0] s_axis_tdata,
@@ -39,13 +40,14 @@ module dbf_in (
   reg [1:0]  head_user;
   reg        port_in_packet;
   reg        header_seen;
+  reg        ready;
 
   wire take;
   wire safe;
-  wire accept = s_axis_tvalid & s_axis_tready;
+  wire accept = s_axis_tvalid & ready;
   wire head_valid_next = accept | (head_valid & ~take);
   wire port_in_packet_next = accept ? s_axis_tuser[0] & ~s_axis_tlast : port_in_packet;
-  wire waiting_beat = s_axis_tvalid & ~s_axis_tready;
+  wire waiting_beat = s_axis_tvalid & ~ready;
   wire waiting_header = waiting_beat & s_axis_tuser[0] & ~port_in_packet;
   wire head_clk;
 
@@ -64,18 +66,28 @@ module dbf_in (
 
   // ready falls after every beat and rises once the waiting beat is seen not to be a header, or once a header may
   // be taken, because a header must not transfer before every earlier result is in the FIFO
+  wire ready_next = ~head_valid_next & (port_in_packet_next | safe | (waiting_beat & ~waiting_header));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       port_in_packet <= 1'b0;
       header_seen <= 1'b0;
-      s_axis_tready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       port_in_packet <= port_in_packet_next;
       header_seen <= waiting_header;
-      s_axis_tready <= ~head_valid_next & (port_in_packet_next | safe | (waiting_beat & ~waiting_header));
+      ready <= ready_next;
     end
+  end
+
+  // the port copy of ready clears at once, and no logic reads it, because the rest of the block resets on a clock edge
+  always @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n)
+      s_axis_tready <= 1'b0;
+    else
+      s_axis_tready <= ready_next;
   end
 
   assign beat_valid = head_valid;

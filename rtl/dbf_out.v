@@ -3,7 +3,7 @@ module dbf_out #(
 ) (
   input  wire                clk,
   input  wire                rst_n,
-  input  wire                rst_clocked_n,
+  input  wire                port_rst_n,
   input  wire                scan_en,
   input  wire                stall,
   input  wire                sum_valid,
@@ -213,9 +213,8 @@ module dbf_out #(
   end
 
   // fill flags
-  // the stall gates the steering macros' enable pins, so these take the clocked reset
-  always @(posedge clk or negedge rst_clocked_n) begin
-    if (!rst_clocked_n) begin
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fifo_over60 <= 1'b0;
       fifo_over56 <= 1'b0;
     end else begin
@@ -331,7 +330,8 @@ module dbf_out #(
   wire [31:0] beat_data = word_half ? word[63:32] : word[31:0];
   wire        beat_user = word_first & ~word_half;
   wire        beat_last = word_last & word_half;
-  wire        main_free = ~m_axis_tvalid | m_axis_tready;
+  reg         out_valid;
+  wire        main_free = ~out_valid | m_axis_tready;
   wire        main_load = main_free & (skid_valid | beat_take);
   wire        skid_load = beat_take & ~main_free;
   reg  [31:0] skid_data;
@@ -340,18 +340,28 @@ module dbf_out #(
   wire        main_clk;
   wire        skid_clk;
 
+  wire        out_valid_next = ~main_free | skid_valid | beat_take;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      m_axis_tvalid <= ~main_free | skid_valid | beat_take;
+      out_valid <= out_valid_next;
       skid_valid <= skid_valid ? ~main_free : skid_load;
     end
   end
 
-  always @(posedge clk or negedge rst_clocked_n) begin
-    if (!rst_clocked_n)
+  // the port flops clear at once, and no logic reads them, because the rest of the block resets on a clock edge
+  always @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n)
+      m_axis_tvalid <= 1'b0;
+    else
+      m_axis_tvalid <= out_valid_next;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       ready_last <= 1'b0;
     else
       ready_last <= m_axis_tready;
@@ -360,7 +370,7 @@ module dbf_out #(
   // also open in reset, because a simulation that starts in reset has no reset edge
   dbf_clock_gate gate_main (
     .clk      (clk),
-    .enable   (main_load | ~rst_n),
+    .enable   (main_load | ~port_rst_n),
     .scan_en  (scan_en),
     .gated_clk(main_clk)
   );
@@ -372,8 +382,8 @@ module dbf_out #(
     .gated_clk(skid_clk)
   );
 
-  always @(posedge main_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge main_clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
     end else begin

@@ -16,8 +16,8 @@ module dbf_reset_sync (
       stages <= {stages[0], 1'b1};
   end
 
-  // asserted on a clock edge too, for the flops behind the steering macros'
-  // enable pins, whose setup and hold checks an asynchronous clear would break
+  // asserted on a clock edge, for every register but the port flops, so that
+  // no register feeding a macro pin changes between edges
   always @(posedge clk) begin
     clocked_stages <= {clocked_stages[0], rst_n};
   end

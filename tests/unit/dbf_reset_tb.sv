@@ -190,6 +190,13 @@ module dbf_reset_tb;
       errors++;
       $display("trial %0d: steering pins %b three edges into reset", trials, pins);
     end
+
+    // the output registers' gate stays open in reset
+    if (dut.output_stage.gate_main.enable !== 1'b1) begin
+      errors++;
+      $display("trial %0d: output register gate enable %b three edges into reset", trials,
+               dut.output_stage.gate_main.enable);
+    end
     @(negedge clk);
     checking = 1'b0;
   endtask
