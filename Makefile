@@ -18,7 +18,7 @@ FLOW_SETTINGS = flow/config.mk flow/dbf.mk
 OUT = build/dbf
 WORK = build/flow/work-lanes4
 FLOW_LOGS = build/flow
-ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HOLD_TARGET\|DBF_HOLD_MARGIN\|DBF_SETUP_TARGET\|DBF_GROUP_SKEW_STAGES\|DBF_GROUP_SKEW_STEP\|DBF_GROUP_SKEW_SPREAD\|DBF_MACRO_SKEW_STAGES\) = \(.*\)/\1=\2/p' flow/dbf.mk)
+ECO_SETTINGS = $(shell sed -n 's/^export \(DBF_HOLD_TARGET\|DBF_HOLD_MARGIN\|DBF_SETUP_TARGET\|DBF_TIE_FANOUT\|DBF_TIE_REACH\|DBF_GROUP_SKEW_STAGES\|DBF_GROUP_SKEW_STEP\|DBF_GROUP_SKEW_SPREAD\|DBF_MACRO_SKEW_STAGES\) = \(.*\)/\1=\2/p' flow/dbf.mk)
 ECO_HOLD = flow/eco_hold.tcl
 endif
 
@@ -150,7 +150,7 @@ ECO_ENV = DBF_WORK=$(ECO_WORK) DBF_TECH_LEF=$(KIT)/lef/sg13g2_tech.lef \
 
 
 $(STAMPS)/eco: $(OUT)/final.odb FORCE
-	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/group_skew.tcl $(ECO_HOLD) flow/sram_antenna.tcl flow/gate_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
+	$(call stamp,$(OUT)/final.odb $(FLOW_SETTINGS) flow/eco.tcl flow/tie_reach.tcl flow/group_skew.tcl $(ECO_HOLD) flow/sram_antenna.tcl flow/gate_antenna.tcl flow/signoff_parasitics.tcl flow/clock_lead.tcl flow/scan_hold.tcl flow/parasitics.tcl constraints/dbf_func.sdc $(MACRO_LIBS))
 
 $(OUT)/eco.odb: $(STAMPS)/eco
 	@mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(WORK)/logs/ihp-sg13g2/$(DESIGN)/eco

@@ -272,6 +272,20 @@ stay out for the whole hold. A header taken during the hold fails the run as
 an early header. The bench does not probe the stall itself, because it does
 not reach inside the design.
 
+On the RTL of commit 20ba9a9, whose reset gives the port flops a reset of
+their own, the draw over all modules at four lanes keeps two survivors
+besides the mutant that the sign-off command sets aside (22): mutant 1, the
+read pin of steering macro 1 stuck at 1, and mutant 25, the port reset stuck
+at 1 in the enable of the output registers' clock gate. Neither changes a
+port. The first raises A_REN while A_MEN is low, where the macro ignores it,
+or during a write. The second leaves the output data registers unloaded
+during reset, while ``m_axis_tvalid`` is low. The locked bench stays as it
+is, so the unit benches catch both: ``stall_phases.sh`` fails when a steering
+macro's A_REN is high without A_MEN, and ``reset_pins.sh`` when the output
+clock gate is closed three edges into reset (Own checks). The sign-off
+command counts 28 of 30 over all modules (93.3%) and 20 of
+20 in control logic, and its mutants check passes.
+
 On the RTL of commit 5481638 the draw at four lanes holds two kinds of
 mutant that no test at the ports reaches. The sign-off command sets them aside
 by rule and draws others in their place (mutants 1 and 21 over all modules and
@@ -315,10 +329,13 @@ seen to fail on the bad input named in the table.
      - A unit bench around the corner-turn and steering read paths drives the
        stall at each of the 64 cycle phases of a cell for 1, 2 and 300 cycles,
        and with random stalls, at 4 and 8 lanes. Every read word must arrive
-       once and in order. This covers review finding R1 at the phases that
-       the top-level bench cannot reach.
+       once and in order, and a steering macro's read pin (A_REN) may be high
+       only while the macro is enabled (A_MEN). This covers review finding R1
+       at the phases that the top-level bench cannot reach.
      - ``--fault ctb_read_enable`` and ``--fault coef_read_enable``, copies of
-       the RTL whose macro enables ignore the stall
+       the RTL whose macro enables ignore the stall, and ``--fault
+       coef_read_idle``, a copy whose steering read pin is held high
+       (330,088 errors at 4 lanes)
    * - ``scripts/own/reset_pins.sh``
      - A unit bench of ``dbf`` at 4 and 8 lanes drops ``rst_n`` 0.4, 2.9, 5.1
        and 7.2 ns after a rising edge during a steering read, during a read

@@ -608,6 +608,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# tie reach (dbf)
+if {[info exists ::env(DBF_TIE_REACH)] && $::env(DBF_TIE_REACH) ne ""} {
+  source [file join [file dirname [info script]] tie_reach.tcl]
+  tie_reach_repair $block $::env(DBF_TIE_REACH) $::env(DBF_TIE_FANOUT)
+}
+
 # wires of the changed nets
 set after [net_shapes $block]
 set rerouted {}

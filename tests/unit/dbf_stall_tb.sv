@@ -364,6 +364,14 @@ module dbf_stall_tb;
     end
   end
 
+  // a steering macro's read pin (A_REN) is high only while the macro is enabled (A_MEN)
+  always @(posedge clk) begin
+    if (rst_n && steering.coef[0].memory.read === 1'b1 && steering.coef[0].memory.enable !== 1'b1)
+      report("steering macro 0 read pin high without its enable", count13);
+    if (rst_n && steering.coef[1].memory.read === 1'b1 && steering.coef[1].memory.enable !== 1'b1)
+      report("steering macro 1 read pin high without its enable", count13);
+  end
+
   // run and verdict
   initial begin
     repeat (3) @(negedge clk);
