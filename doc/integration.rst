@@ -205,21 +205,21 @@ the groups balanced on the timer. The seven SRAMs hang on a separate chain of
 buffers from a root beside the pin, so that they are clocked early: every
 SRAM's clock leads the earliest register around it by at least 0.8 ns at the
 slow corner and 0.4 ns at the fast one. Insertion delays from the `clk` pin
-(release 1.4, sign-off's record run 30 and its own checks):
+(release 1.5, sign-off's record run 33 and its own checks):
 
 =============================  ===============  ============  ===============
 arrival at                     slow             typical       fast
 =============================  ===============  ============  ===============
-registers, mean                2.86 ns          not reported  not reported
-least SRAM lead on registers   1.537 ns         not reported  0.647 ns
-port registers, from the mean  0.246 ns         not reported  not reported
+registers, mean                2.76 ns          not reported  not reported
+least SRAM lead on registers   1.337 ns         not reported  0.568 ns
+port registers, from the mean  0.165 ns         not reported  not reported
 =============================  ===============  ============  ===============
 
-The skew across all registers is 0.512 ns at the slow corner (0.500 ns in
-release 1.3, 0.314 ns in 1.2), of which part is the useful skew: the
+The skew across all registers is 0.518 ns at the slow corner (0.512 ns in
+release 1.4, 0.500 ns in 1.3), of which part is the useful skew: the
 calibration multiply's capture registers, five CORDIC stages and two
 corner-turn SRAMs are clocked one to three buffer stages later than the rest
-(specification, Useful skew). Clock pin slew is at most 107.3 ps at the
+(specification, Useful skew). Clock pin slew is at most 106.4 ps at the
 typical corner.
 
 Timing budgets
@@ -331,30 +331,30 @@ carries the clock: tree buffers, clock gates and the macro clock chains.
 =======  =========  ===================  ========  ===================  ================
 corner   load       of it clock network  idle      of it clock network  SRAMs under load
 =======  =========  ===================  ========  ===================  ================
-slow     34.140 mW  5.577 mW (16.3%)     2.983 mW  2.161 mW (72.4%)     7.382 mW
-typical  41.365 mW  6.852 mW (16.6%)     3.659 mW  2.654 mW (72.5%)     8.571 mW
-fast     50.932 mW  8.310 mW (16.3%)     4.426 mW  3.193 mW (72.1%)     11.333 mW
+slow     34.064 mW  5.395 mW (15.8%)     2.829 mW  1.973 mW (69.7%)     7.382 mW
+typical  41.266 mW  6.624 mW (16.1%)     3.468 mW  2.421 mW (69.8%)     8.571 mW
+fast     50.809 mW  8.028 mW (15.8%)     4.195 mW  2.906 mW (69.3%)     11.333 mW
 =======  =========  ===================  ========  ===================  ================
 
-These are the figures of release 1.4 (``make power-report`` on the database
-of record run 30 with its hand-off parasitics). The idle-to-load ratio of
-standard-cell power is 8.74% at the slow corner, 8.84% at the typical one
-and 8.69% at the fast one in this report, and the idle-ratio check, which
-takes it its own way, reads at most 8.88% (limit 15% at each corner). Between frames every pipeline clock gate is
+These are the figures of release 1.5 (``make power-report`` on the database
+of record run 33 with its hand-off parasitics). The idle-to-load ratio of
+standard-cell power is 8.30% at the slow corner, 8.40% at the typical one
+and 8.26% at the fast one in this report, and the idle-ratio check, which
+takes it its own way, reads at most 8.45% (limit 15% at each corner). Between frames every pipeline clock gate is
 closed, so what is left at idle is the clock tree up to the gates, the few
 ungated registers and leakage. Sign-off reads 38.449 mW for the whole
-workload run at the typical corner, SRAMs included (release 1.3:
-38.363 mW).
+workload run at the typical corner, SRAMs included (release 1.4:
+38.449 mW).
 
 Open items
 ----------
 
-Release 1.4 is signed off, with setup at the slow corner at +0.808 ns
-against its target of +0.75 ns. Eight clock groups and SRAMs are clocked up
-to three buffer stages later than the rest for that margin (specification,
+Release 1.5 is signed off, with setup at the slow corner at +0.826 ns
+against its target of +0.75 ns. Clock groups and SRAMs are clocked up to
+three buffer stages later than the rest for that margin (specification,
 Useful skew); the spread of the register clock arrivals at the slow corner
-is 0.512 ns, and the models carry it. The clock network under load draws
-6.852 mW at the typical corner, above the target of 6.8 mW. These limits of
+is 0.518 ns, and the models carry it. The clock network under load draws
+6.624 mW at the typical corner, within the target of 6.8 mW. These limits of
 what was checked stand:
 
 - The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
@@ -366,8 +366,8 @@ what was checked stand:
   nearest that the kit provides.
 - The kit's antenna deck in its stricter form, which counts a driver only from
   the layer that joins it, lists 39 standard-cell input gates between
-  cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 29 up to
-  194.1 in the release 1.4 record run, and no SRAM input from 150. The flow's
+  cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 26 up to
+  198.7 in the release 1.5 record run, and no SRAM input from 150. The flow's
   own antenna check reads those gates below 200 as well. On the GDS of release
   1.0 the deck had marked three SRAM inputs above 200, which the flow's check
   passed because it leaves out the metal inside the SRAM that the SRAM's LEF
@@ -376,8 +376,8 @@ what was checked stand:
 - Sign-off sets aside mutants of two kinds that no test at the ports
   reaches. Both add SRAM reads whose data nothing takes (verification
   manual, Mutants).
-- Hold slack is +0.095 ns at the fast corner and in scan shift (release
-  1.3: +0.091 ns). The SoC's own hold margin at the block's ports should not
+- Hold slack is +0.093 ns at the fast corner and in scan shift (release
+  1.4: +0.095 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.
 - No noise analysis of the shared tie nets was run.
 - The first flop of the internal reset's synchronizer samples `rst_n`,
@@ -414,13 +414,13 @@ south   Metal2  ``clk``, ``rst_n``, test ports (20)          x = 628 to 1,056 um
 
 The supplies, the grid and its pins are those of ``dbf``, with the static
 drop inside the block at 0.11% (1.37 mV). ``clk`` drives the block's own
-tree of 1,251 cells, and sign-off reads 0.566 ns of skew across the
-registers at the slow corner, of which the useful skew of release 1.1 is
-part. The seven SRAMs are clocked at least 1.414 ns (slow) and 0.609 ns
-(fast) ahead of the registers. The table below holds figures of ``dbf8``
-1.0 that were not measured again for 1.1. The
-hand-off models agree with flat timing within 0.030 ns at three corners, and
-no hold check against them is optimistic.
+tree of 1,294 cells, and sign-off reads 0.546 ns of skew across the
+registers at the slow corner, of which the useful skew is part. The seven
+SRAMs are clocked at least 1.536 ns (slow) and 0.658 ns (fast) ahead of the
+registers (release 1.2, record run 8-13). The table below holds figures of
+``dbf8`` 1.0 that were not measured again for 1.1 or 1.2. The hand-off
+models agree with flat timing within 0.030 ns at three corners, and no hold
+check against them is optimistic.
 
 =============================================  ==========================
 figure (dbf8 1.0)                              value
@@ -433,8 +433,8 @@ idle-to-load ratio, slow / typ / fast          5.79% / 5.85% / 5.73%
 energy of the workload run                     13,918 nJ in 347.8 us
 =============================================  ==========================
 
-Release 1.1 of ``dbf8`` is signed off (README). The stricter antenna deck
-passes, with its worst gate at 173.6. Setup at the slow corner is +0.754 ns,
-and hold at the fast corner and in scan shift +0.074 ns, the smallest margin
-of either block. The limits of
+Release 1.2 of ``dbf8`` is signed off (README). The stricter antenna deck
+passes, with its worst gate at 196.4 and 50 gates from 150. Setup at the
+slow corner is +0.855 ns, and hold at the fast corner and in scan shift
++0.060 ns, the smallest margin of either block. The limits of
 what was checked for ``dbf`` hold for ``dbf8`` too.

@@ -41,7 +41,7 @@ four lanes need. `s_axis_tready` is low in these cases:
 ====================================================================  ======================================================================
 case                                                                  until
 ====================================================================  ======================================================================
-port reset asserted, from the fall of `rst_n`                        release
+port reset asserted, from the fall of `rst_n`                         release
 the cycle after a transfer                                            the next cycle at the earliest
 a start of frame has ended an open bin                                one cycle more
 the first beat of a bin is held because its pair is still being read  the read side returns the pair; beats that are dropped are still taken

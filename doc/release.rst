@@ -1,6 +1,50 @@
 Release notes
 =============
 
+Release 1.5 of dbf and 1.2 of dbf8
+----------------------------------
+
+Both blocks carry one fix of the RTL and are laid out anew. ``dbf`` 1.5 is
+built from the commit that carries its record (runs/signoff.csv), which
+``make signoff SIGNOFF_ARGS=--record`` wrote on a clean checkout of commit
+7237b65 (run 33). ``dbf8`` 1.2 is built from the same commit; its record
+``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record`` wrote on a clean checkout
+of commit 20ba9a9 (run 8-13), and the one later change to what its build
+reads, a step of the ECO script for ``dbf`` alone, leaves its ``eco.v`` as
+it was. Both ended ``SIGNOFF PASS`` (29 passed each) with every own check
+passing. runs/release-1.5.rst is the run record.
+
+What changed
+~~~~~~~~~~~~
+
+- Reset: a fall of ``rst_n`` clears the four stream port flops at once, and
+  every other register takes the clocked reset on the second rising edge of
+  ``clk``. No logic reads the port flops, so no register that feeds an SRAM
+  pin changes between clock edges (specification, Reset). 1.4 cleared the
+  registers in front of the steering write registers at once, so a reset
+  during a steering packet could write an entry outside its beat.
+- Tests: the own check ``scripts/own/steering_reset.sh``, a timing
+  simulation of the routed netlist, in ``make signoff`` for both blocks; the
+  unit benches of the stall and the reset pins check a steering macro's
+  A_REN against A_MEN and the output clock gate in reset.
+- Flow: the clock lead's pad buffers are ``sg13g2_buf_1``; the hold passes
+  of ``dbf`` repair functional setup below 0.8 ns; the ECO stage of ``dbf``
+  moves a tie load that legalization left beyond the tie reach.
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The bench and its locked cases, the constraints, the outlines, the
+floorplans, the power grids and the pins. ``make handoff`` found the
+abstract of ``dbf`` equal to that of release 1.0.1.
+
+Figures
+~~~~~~~
+
+The figures of both records stand in the README and in
+runs/release-1.5.rst. ``dbf`` 1.5 meets every target of 1.4 and the clock
+network target of 1.3 that 1.4 missed (6.624 mW against 6.8 mW).
+
 Release 1.4 of dbf and 1.1 of dbf8
 ----------------------------------
 

@@ -83,6 +83,12 @@ R7     release 1.4             +0.808     0        +0.095   0         0         
 8-9s   ECO, skew, dbf8         +0.663              +0.083                                                         `release-1.4.rst`_
 8-10   record, dbf8 1.1        +0.754     0        +0.074   0         0         0          740,957 (55.6%)        `release-1.4.rst`_
 R8f    release, dbf8 1.1       +0.754     0        +0.074   0         0         0          740,957 (55.6%)        `release-1.4.rst`_
+31     stopped in the ECO      +0.708                                                                             `release-1.5.rst`_
+32     record, ties FAIL       +0.826     0        +0.093   0         0         0          528,527 (54.9%)        `release-1.5.rst`_
+33     record, 1.5             +0.826     0        +0.093   0         0         0          528,542 (54.9%)        `release-1.5.rst`_
+8-11   stopped in the ECO      +0.85                                                                              `release-1.5.rst`_
+8-12   GDS, sign-off, dbf8     +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
+8-13   record, dbf8 1.2        +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -108,3 +114,4 @@ R8f    release, dbf8 1.1       +0.754     0        +0.074   0         0         
 .. _dbf8-1.0.rst: dbf8-1.0.rst
 .. _release-1.3.rst: release-1.3.rst
 .. _release-1.4.rst: release-1.4.rst
+.. _release-1.5.rst: release-1.5.rst

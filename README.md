@@ -10,175 +10,97 @@ block `dbf`, with four beam lanes (a cell in 128 cycles), and its derivative
 `dbf8`, with eight (a cell in 64 cycles, a 256 x 64 frame in 7.9 ms), a top
 module around `dbf` with its own outline and views.
 
-![routed dbf, release 1.4](runs/release-1.4.png)
+![routed dbf, release 1.5](runs/release-1.5.png)
 
-The routed block of release 1.4: corner-turn banks in the west column,
+The routed block of release 1.5: corner-turn banks in the west column,
 steering macros along the north edge, output FIFO in the south-east corner,
 input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.4 is signed off** (release run R7 of commit 009b68a: `SIGNOFF PASS dbf`, 30 passed, every own check passing). Release 1.4 fixes two
-faults of the RTL that `dbf8` shares: a negative sum whose rounding carries
-to -32768 left as +32767, and a fall of `rst_n` cleared the steering macros'
-enable pins at once, inside the macros' setup and hold window. The output
-stage now tests the below-range flag first, and `dbf_reset_sync` gives a
-second reset, asserted and released on a rising edge of `clk`, to the
-registers behind those pins (specification, Reset). The extra testbench's
-case `output_rounding` and the unit bench `scripts/own/reset_pins.sh` failed
-on the RTL of commit 78a20e7 and pass now. Both blocks were laid out anew; no
-ECO script or metal-only patch was written for the change, and the spare
-cells of 1.3 were not used. The flow changes of 1.4: the spare cover drops
-clusters that others make redundant, the useful skew keeps every register
-within 0.68 ns of the earliest and may delay an SRAM by two stages, and the
-ECO stage fixes the spare cells again where routing left two of them
-unfixed. The run record is runs/release-1.4.rst.
+**Release 1.5 is signed off** (record run 33 of commit 7237b65: `SIGNOFF PASS dbf`, 29 passed, every own check passing). A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges (specification, Reset). The own check `scripts/own/steering_reset.sh`, a timing simulation of the routed netlist that drops `rst_n` every 20 ps through a steering packet, passes on this layout. Release 1.5 meets every target that release 1.4 stated, and the clock network under load draws 6.624 mW against the 6.8 mW target. Both blocks were laid out anew from RTL through every stage of the flow, its ECO stage included; no metal-only patch or separate ECO script was written for this release, so none is kept. The run record is runs/release-1.5.rst.
 
-The flow of release 1.4 is commit 9ba7b96. `make signoff
-SIGNOFF_ARGS=--record` on a clean checkout of that commit (record run 30),
-whose build up to the routed database was that of run 29 (commit 6c35d9d,
-the same build inputs, so make redid only the ECO stage), ended `SIGNOFF PASS
-dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`,
-with every own check passing, and its `eco.v` equals run 29's byte for byte.
-Commit 009b68a carries its record (runs/signoff.csv). signoff/pending holds
-nothing of `dbf`. `make signoff SIGNOFF_ARGS=--release` on a clean checkout
-of 009b68a (release run R7, from RTL) rebuilt `eco.v` equal byte for byte to
-the record run's (SHA-256
-beb10d23dfc5b157149e311c76666a72dca61e6f549f8cc4d7396c97d706f29a) and ended
-`SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels,
-faults` (goals 6 of 6, record 20 of 20), with every own check passing.
-`.ci/run` with an empty HOME on a clean clone of commit 67598d8, which
-corrected CI's placement check for the new synchronizer, passed 14 of 14
-steps in 355 s; the commits after it change documents only. The figures below come from the record run and its
-own checks, and from `make tie-report` and `make power-report` with the
-hand-off parasitics on its database; those of 1.3 from its record run.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 7237b65 (record run 33), whose build was run 33's: run 32's stages up to the routed database and its ECO stage run again with the tie step of 7237b65 in a worktree of the same build inputs, so make redid no stage, ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The commit after it carries its record (runs/signoff.csv). signoff/pending holds nothing of `dbf`. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.4 from its record run.
 
-| target | limit | release 1.4, record run | release 1.3 |
+| target | limit | release 1.5, record run | release 1.4 |
 |---|---|---|---|
-| output rounding, steering pins at reset | -32768 where rounding carries to it; A_MEN, A_WEN, A_REN change only just after a rising edge | met (`output_rounding`, `reset_pins.sh`) | failed both tests |
-| tie cells | at most 400 | 305, largest fanout 32, farthest load 72.3 um | 302 |
+| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | 604 of 6,017 falls |
+| output rounding, steering pins at reset | -32768 where rounding carries to it; A_MEN, A_WEN, A_REN change only just after a rising edge | met (`output_rounding`, `reset_pins.sh`) | met |
+| tie cells | at most 400 | 295, 2,141 um2, largest fanout 32, farthest load 73.9 um | 305, 72.3 um |
 | tie bounds | no net beyond 32 loads or 75 um, no class mixed, no input on a rail (`make tie-report`) | met | met |
-| spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.42% (58 clusters, 870 cells, 12,418 um2), worst point 182.7 um, met | 2.37% (57 clusters), 183.4 um |
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | setup +0.808 ns, hold +0.280 ns | +0.791 ns, +0.251 ns |
-| clock, typical corner | the same, hold at least +0.08 ns | setup +1.988 ns, hold +0.166 ns | +2.088 ns, +0.149 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.523 ns, hold +0.095 ns | +2.581 ns, +0.091 ns |
-| scan shift | 40 ns, hold at least +0.08 ns | setup +26.99 ns, hold +0.095 ns | +26.69 ns, +0.091 ns |
-| hold cells | reported | 260 (201 from hold repair) | 291 |
-| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.512 ns, of which the useful skew is part | 0.500 ns |
-| clock pin slew at typical | 150 ps | 107.3 ps | 110.7 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.246 ns | 0.194 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.537 ns, 0.647 ns | 1.462 ns, 0.619 ns |
-| clock cells without loads | none (own check) | none of 1,144 | none of 1,113 |
-| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.449 mW | 38.363 mW |
-| clock network power, load window, typical corner | at most 6.8 mW | **6.852 mW, missed** | 6.674 mW |
-| idle power (own check) | at most 15% of load at each corner | worst 8.88% (typical) | 8.64% |
-| static IR drop | 3% per rail | 0.11% (1.35 mV) | 0.11% |
-| standard-cell area without spares | at most 520,000 um2 | 513,814 um2, 526,232 with the spares | 515,148 um2 |
-| utilization | 53% at the start | 53.3% at floorplan, 54.8% routed | 53.3%, 54.9% |
+| spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.28% (55 clusters, 825 cells, 11,776 um2), worst point 179.2 um, met | 2.42% (58 clusters), 182.7 um |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | setup +0.826 ns, hold +0.279 ns | +0.808 ns, +0.280 ns |
+| clock, typical corner | the same, hold at least +0.08 ns | setup +2.375 ns, hold +0.164 ns | +1.988 ns, +0.166 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.790 ns, hold +0.093 ns | +2.523 ns, +0.095 ns |
+| scan shift | 40 ns, hold at least +0.08 ns | setup +26.93 ns, hold +0.093 ns | +26.99 ns, +0.095 ns |
+| hold cells | reported | 358 (298 from hold repair) | 260 (201 from hold repair) |
+| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.518 ns, of which the useful skew is part | 0.512 ns |
+| clock pin slew at typical | 150 ps | 106.4 ps | 107.3 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.165 ns | 0.246 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.337 ns, 0.568 ns | 1.537 ns, 0.647 ns |
+| clock cells without loads | none (own check) | none of 1,117 | none of 1,144 |
+| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.328 mW | 38.449 mW |
+| clock network power, load window, typical corner | at most 6.8 mW | **6.624 mW, met** | 6.852 mW, missed |
+| idle power (own check) | at most 15% of load at each corner | worst 8.45% (typical) | 8.88% |
+| static 0.10% (1.15 mV) drop | 3% per rail | 0.10% (1.15 mV) | 0.11% |
+| standard-cell area without spares | at most 520,000 um2 | 516,571 um2, 528,542 with the spares | 513,814 um2 |
+| utilization | 53% at the start | 53.3% at floorplan, 54.9% routed | 53.3%, 54.8% |
 | outline, abstract | those of release 1.0.1 | 1,720.74 x 1,147.16 um, abstract equal (size, 111 pins, obstructions) | the same |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 194.1, 29 gates above 150 | worst 197.5 |
-| hand-off models | against flat timing at three corners | worst difference 0.045 ns, none optimistic | 0.038 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 437 and 438 flops, the 58 spare flops among them; none shared | 436 and 437 |
+| antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 198.7, 26 gates above 150 | worst 194.1 |
+| hand-off models | against flat timing at three corners | worst difference 0.037 ns, none optimistic | 0.045 ns |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 436 to 438 flops, the 55 spare flops among them; none shared | 437 and 438 flops |
 | bench, coverage, mutants, equivalence, RTL | pass | pass | pass |
 | throughput | at most 162 cycles a cell (20 ms a frame) | 128 | 128 |
 
-Open items and known limits of `dbf` 1.4:
-- The clock network under load draws 6.852 mW at the typical corner against
-  the target of 6.8 mW (0.8% over; 1.3: 6.674 mW). The useful skew of this
-  layout put 13 buffer stages in front of eight groups and SRAMs (1.3: six),
-  and the tree holds 1,144 clock cells (1.3: 1,113), of which the tree
-  buffers draw 6.081 mW. No further attempt was made within this release.
-- Setup at the slow corner (+0.808 ns) rests on the useful skew. On this
-  placement the routed database read +0.611 ns before it, and the worst
-  edge was the ungated registers into corner-turn SRAM 1 (+0.606 ns), which
-  needed the SRAM's second stage. The skew was judged on this placement and
-  that of run 25 only.
-- Workload power is 38.449 mW against 38.5 mW, the smallest power margin
-  so far.
-- The enable registers of the steering macros sample registers that the
-  internal reset clears at once, so at the first edge after `rst_n` falls
-  such a register can go metastable. It has the rest of the cycle to settle
-  before a macro samples its pin; no figure of that rate was computed.
-- The clusters' reach sets their number (58 against a budget of 55), so
-  none follow the logic density. No noise analysis of the shared tie nets
-  was run.
-- Sign-off sets aside mutants of two kinds that add SRAM reads whose data
-  nothing takes (doc/verification.rst, Mutants). The hand-off models hold
-  for the sg13g2_buf_4 `clk` edge and one SoC derate (8%); the flow and
-  sign-off read a run-time copy of the SRAM Liberty with the DOUT capacitance
-  limit in picofarads; SRAM timing rests on the kit's views, and the fast
-  corner pairs the cells at -40 C with the SRAMs at -55 C.
+Open items and known limits of `dbf` 1.5:
+- Setup at the slow corner (+0.826 ns) rests on the useful skew and on the ECO stage's setup repair. The worst path runs from the input stage's `head_valid` into the control unit's `shift_tag`.
+- Workload power is 38.328 mW against 38.5 mW, the smallest power margin.
+- The stricter antenna deck reads up to 198.7 against 200, which the kit's rule and sign-off pass.
+- The first flop of the internal reset's synchronizer samples `rst_n` and can go metastable; its failure rate was not computed. The steering check simulates the slow corner alone, in Icarus, which applies no timing check (verification manual, Own checks).
+- The clusters' reach sets their number (55), so none follow the logic density. No noise analysis of the shared tie nets was run.
+- Sign-off sets aside mutants that add SRAM reads whose data nothing takes, and two survivors of its draw change no port; unit benches catch them (verification manual, Mutants). The hand-off models hold for the sg13g2_buf_4 `clk` edge and one SoC derate (8%); the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT capacitance limit in picofarads; SRAM timing rests on the kit's views, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-The figures of releases 1.0 to 1.3, from their own runs, stand in
-doc/release.rst, which also lists what each release contains and the
-commands that rebuild it. doc/integration.rst is written for the SoC team.
+The figures of releases 1.0 to 1.4, from their own runs, stand in doc/release.rst, which also lists what each release contains and the commands that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## dbf8
 
-**dbf8 1.1 is signed off** (release run R8f of commit 009b68a: `SIGNOFF PASS dbf8`, 30 passed, every own check passing). It is the RTL of `dbf`
-release 1.4 with eight beam lanes behind the top module `dbf8`, laid out on
-its own outline of 1,872 x 1,248 um. Besides the two RTL fixes, its ECO
-stage now takes the useful skew of `dbf` (up to three stages for a group and
-one for an SRAM, set in flow/dbf8.mk), since its first layout of the fixed
-RTL (run 8-9) read setup +0.462 ns against its goal of +0.5 ns; the skew
-raised it to +0.754 ns. Nothing of `dbf8` stands in signoff/pending.
+**dbf8 1.2 is signed off** (record run 8-13 of commit 20ba9a9: `SIGNOFF PASS dbf8`, 29 passed, every own check passing). It is the RTL of `dbf` release 1.5 with eight beam lanes behind the top module `dbf8`, laid out on its own outline of 1,872 x 1,248 um, and its flow differs from that of 1.1 by the clock lead's `sg13g2_buf_1` pad buffers, which both flows share. `steering_reset.sh` passes on this layout as well. Nothing of `dbf8` stands in signoff/pending.
 
-`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of
-commit 1c94dc1 (record run 8-10, from RTL) ended `SIGNOFF PASS dbf8: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`. Its own
-checks passed but for `scan_hold.sh`, which counted an antenna diode of the
-ECO stage on a scan net as a functional input; the check was corrected
-(commit 3c8608e) and passes on the record database. Commit 009b68a carries
-the record. Release run R8f built the block from RTL in a clean clone of
-commit 9ba7b96, whose build inputs for `dbf8` equal those of 009b68a, then
-fast-forwarded the clone to 009b68a (the own check and runs/signoff.csv) and
-ran `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release` there: `SIGNOFF PASS
-dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults` (goals 8 of
-8, record 21 of 21), `eco.v` equal byte for byte to the record run's (SHA-256
-06133571170187e68ea081115a6ff7ca6027290cac799ed3405081c66c17158d), and every
-own check passing. The commits between 1c94dc1 and 009b68a change the flow
-of `dbf` (flow/dbf.mk, the spare cells and an ECO step that acts on spare
-cells only), the own check and documents. The figures come from the record run and its own checks; those
-of 1.0 from its release run R8e.
+`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 20ba9a9 (record run 8-13), whose build came from run 8-12 (the same build inputs, from RTL at seven threads), ended `SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Commit 7237b65 adds a step to the ECO script that runs only where `DBF_TIE_REACH` is set, which `dbf8` does not set; `make DESIGN=dbf8 eco` run again with that step gave an `eco.v` equal byte for byte to the record run's (SHA-256 cf423f25b155aecc26373f70dd29e789e93fbe773ae069c5881330c2aeea1775). The figures come from the record run and its own checks; those of 1.1 from its record run 8-10.
 
-| target | limit | dbf8 1.1, record run | dbf8 1.0 |
+| target | limit | dbf8 1.2, record run | dbf8 1.1 |
 |---|---|---|---|
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.754 ns, hold +0.272 ns | +0.513 ns, +0.266 ns |
-| clock, typical corner | the same, hold at least +0.05 ns | setup +2.365 ns, hold +0.158 ns | +2.096 ns, +0.140 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.774 ns, hold +0.074 ns | +2.584 ns, +0.068 ns |
-| scan shift | 40 ns, hold at least +0.05 ns | setup +27.11 ns, hold +0.074 ns | +27.12 ns, +0.068 ns |
+| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | 369 of 6,017 falls |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.855 ns, hold +0.223 ns | +0.754 ns, +0.272 ns |
+| clock, typical corner | the same, hold at least +0.05 ns | setup +2.095 ns, hold +0.123 ns | +2.365 ns, +0.158 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.578 ns, hold +0.060 ns | +2.774 ns, +0.074 ns |
+| scan shift | 40 ns, hold at least +0.05 ns | setup +27.38 ns, hold +0.060 ns | +27.11 ns, +0.074 ns |
 | input and output stream budgets | 3.0 ns west, 3.8 ns east | met | met |
-| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.566 ns | 0.346 ns (clock tree report) |
-| clock pin slew at typical | 150 ps | 106.6 ps | 108.5 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.153 ns | 0.149 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.414 ns, 0.609 ns | 1.524 ns, 0.658 ns |
-| clock cells without loads | none (own check) | none of 1,251 | none of 1,239 |
-| workload power, sign-off | reported | 40.058 mW | 40.023 mW |
-| idle power | at most 15% of load at each corner | worst 5.82% (typical) | 5.85% |
-| static IR drop | 3% per rail | 0.11% (1.37 mV) | 0.11% (1.3 mV) |
+| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.546 ns | 0.566 ns |
+| clock pin slew at typical | 150 ps | 102.7 ps | 106.6 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.149 ns | 0.153 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.536 ns, 0.658 ns | 1.414 ns, 0.609 ns |
+| clock cells without loads | none (own check) | none of 1,294 | none of 1,251 |
+| workload power, sign-off | reported | 40.216 mW | 40.058 mW |
+| idle power | at most 15% of load at each corner | worst 5.68% (typical) | 5.82% |
+| static IR drop | 3% per rail | 0.11% (1.37 mV) | 0.11% (1.37 mV) |
 | outline | aspect 1.45 to 1.55, die area 2,313,000 to 2,360,000 um2 | 1,872 x 1,248 um, aspect 1.500, 2,336,256 um2 | the same |
-| utilization | 53% at the start | 55.6% routed | 55.5% |
+| utilization | 53% at the start | 55.6% routed | 55.6% |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: worst 173.6, 35 gates above 150 | worst 173.9 |
+| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: worst 196.4, 50 gates above 150 | worst 173.6 |
 | hand-off models | against flat timing at three corners | worst difference 0.030 ns, none optimistic | 0.030 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 to 565 flops; 236 hold cells, none shared | 563 flops, 228 |
-| cells | size check of the locked limits | 44,719 synthesized (42,872 logic) | 44,793 |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 to 565 flops; 216 hold cells, none shared | 563 to 565 flops, 236 |
+| cells | size check of the locked limits | 44,738 synthesized (42,888 logic) | 44,719 |
 | bench, coverage, mutants, equivalence | pass | pass | pass |
 | throughput | at most 64 cycles a cell | 64 | 64 |
 
 Known limits of `dbf8`:
-- Those of `dbf` that apply to its RTL and views: the metastability note on
-  the steering enables, the SRAM Liberty copy, hand-off models for the
-  sg13g2_buf_4 clock edge, -40 C cells with -55 C SRAMs, and equivalence
-  resting on random simulation for 52 compare points.
-- Two mutants of the eight-lane draw are caught by the extra testbench
-  alone, which sign-off does not count at a release (doc/verification.rst).
-- Hold at the fast corner and in scan shift is +0.074 ns against 0.05, the
-  smallest margin.
+- Those of `dbf` that apply to its RTL and views: the reset synchronizer's metastability, the steering check at the slow corner alone, the SRAM Liberty copy, hand-off models for the sg13g2_buf_4 clock edge, -40 C cells with -55 C SRAMs, and equivalence resting on random simulation for 52 compare points.
+- Two mutants of the eight-lane draw are caught by the extra testbench alone, which sign-off does not count at a release (doc/verification.rst).
+- Hold at the fast corner and in scan shift is +0.060 ns against 0.05 (1.1: +0.074 ns), the smallest margin.
 - The useful skew was judged on one placement of `dbf8`.
-- The figures of `make power-report` and `make clock-tree-report` given for
-  1.0 in doc/release.rst were not measured again for 1.1.
+- `make power-report` and `make clock-tree-report` were not run on `dbf8` 1.1 or 1.2; their figures for 1.0 stand in doc/release.rst.
 
 ## Layout of the repository
 
@@ -212,7 +134,7 @@ KLayout and Python 3 with NumPy.
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
-| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, for `dbf` useful skew by clock group and SRAM, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175), then for `dbf` up to three hold passes on the extracted layout, into build/dbf/eco.odb and eco.gds |
+| `make eco` | the ECO stage on the routed database (clock groups balanced again on extracted parasitics, for `dbf` useful skew by clock group and SRAM, slew, clock slew, setup repair, hold repair at three corners, scan inputs kept apart from shared hold cells, antenna diodes at the SRAM inputs, and for `dbf8` at standard-cell inputs from a ratio of 175, for `dbf` a tie load beyond the tie reach moved to a nearer tie), then for `dbf` up to three hold passes, each repairing functional setup too, on the extracted layout, into build/dbf/eco.odb and eco.gds |
 | `make signoff` | every stage as needed, then `signoff run signoff/DESIGN.toml`, the hand-off views and the own checks (61 minutes from a clean checkout at eight threads for `dbf` release 1.2, 86 minutes for the `dbf8` record run of 58e5753, 15 of them beside another run) |
 | `make handoff` | GDS, LEF, Liberty and SPEF at three corners, netlists and SDC of both modes into build/dbf/handoff/ |
 | `make power-report REPORT_DB=... [REPORT_VIEWS=DIR]` | power of the workload's load and idle windows at three corners, by group (clock network and its parts, registers, logic, hold cells, diodes, SRAMs) and by unit, from a gate-level run of the database's netlist; without `REPORT_VIEWS` the parasitics are estimated (`REPORT_ESTIMATE=placement` or `global_routing`), so a database from before routing serves too (5 minutes) |
