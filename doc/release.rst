@@ -12,7 +12,11 @@ built from the commit that carries its record (runs/signoff.csv), which
 of commit 20ba9a9 (run 8-13), and the one later change to what its build
 reads, a step of the ECO script for ``dbf`` alone, leaves its ``eco.v`` as
 it was. Both ended ``SIGNOFF PASS`` (29 passed each) with every own check
-passing. runs/release-1.5.rst is the run record.
+passing. ``make signoff SIGNOFF_ARGS=--release`` on a clone built from RTL at
+7237b65 and fast-forwarded to the commit of the records (release run R9)
+rebuilt ``dbf`` with ``eco.v`` equal byte for byte to its record and ended
+``SIGNOFF PASS dbf: 30 passed``, with every own check passing; ``dbf8`` 1.2
+had no release run. runs/release-1.5.rst is the run record.
 
 What changed
 ~~~~~~~~~~~~

@@ -86,6 +86,7 @@ R8f    release, dbf8 1.1       +0.754     0        +0.074   0         0         
 31     stopped in the ECO      +0.708                                                                             `release-1.5.rst`_
 32     record, ties FAIL       +0.826     0        +0.093   0         0         0          528,527 (54.9%)        `release-1.5.rst`_
 33     record, 1.5             +0.826     0        +0.093   0         0         0          528,542 (54.9%)        `release-1.5.rst`_
+R9     release 1.5             +0.826     0        +0.093   0         0         0          528,542 (54.9%)        `release-1.5.rst`_
 8-11   stopped in the ECO      +0.85                                                                              `release-1.5.rst`_
 8-12   GDS, sign-off, dbf8     +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
 8-13   record, dbf8 1.2        +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_

@@ -177,13 +177,24 @@ modules, one in control logic), and its mutants check passed.
 Release runs
 ------------
 
-A clean clone of commit 7237b65 rebuilt ``dbf`` from RTL at six threads
-(``make eco NUM_CORES=6``) with ``eco.v`` equal byte for byte to record run
-33's (SHA-256 d258773023bc1804a6aeb58420922cf6b75936d0e5d93a25fdebbcbeae62d70f).
-Its release sign-off, on the commit that carries the records, is release
-run R9 below once it has run. No release run of ``dbf8`` 1.2 was made: its
-record run 8-13 built from RTL at commit 20ba9a9 in run 8-12, and run 33's
-worktree rebuilt its ECO stage with the same ``eco.v``.
+Release run R9 built ``dbf`` from RTL in a clean clone of commit 7237b65
+(``make eco NUM_CORES=6``), whose ``eco.v`` equals record run 33's byte for
+byte (SHA-256 d258773023bc1804a6aeb58420922cf6b75936d0e5d93a25fdebbcbeae62d70f),
+fast-forwarded the clone to d123a9f, which carries the records and changes
+no build input, and ran ``make signoff SIGNOFF_ARGS=--release`` there. Every
+own check passed, and ``make tie-report`` on its database too:
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    steering_reset.sh: PASS steering reset: none of 6017 reset falls, 20 ps apart, changed a steering entry outside the rule (540 s)
+
+No release run of ``dbf8`` 1.2 was made: its record run 8-13 judged a build
+from RTL at commit 20ba9a9 (run 8-12), and run 33's worktree rebuilt its ECO
+stage at 7237b65 with the same ``eco.v``. ``.ci/run`` with an empty HOME on a
+clean clone of d123a9f passed 14 of 14 steps in 499 s, beside R9.
 
 Figures
 -------

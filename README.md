@@ -18,9 +18,9 @@ input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.5 is signed off** (record run 33 of commit 7237b65: `SIGNOFF PASS dbf`, 29 passed, every own check passing). A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges (specification, Reset). The own check `scripts/own/steering_reset.sh`, a timing simulation of the routed netlist that drops `rst_n` every 20 ps through a steering packet, passes on this layout. Release 1.5 meets every target that release 1.4 stated, and the clock network under load draws 6.624 mW against the 6.8 mW target. Both blocks were laid out anew from RTL through every stage of the flow, its ECO stage included; no metal-only patch or separate ECO script was written for this release, so none is kept. The run record is runs/release-1.5.rst.
+**Release 1.5 is signed off** (release run R9 of commit d123a9f: `SIGNOFF PASS dbf`, 30 passed, every own check passing). A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges (specification, Reset). The own check `scripts/own/steering_reset.sh`, a timing simulation of the routed netlist that drops `rst_n` every 20 ps through a steering packet, passes on this layout. Release 1.5 meets every target that release 1.4 stated, and the clock network under load draws 6.624 mW against the 6.8 mW target. Both blocks were laid out anew from RTL through every stage of the flow, its ECO stage included; no metal-only patch or separate ECO script was written for this release, so none is kept. The run record is runs/release-1.5.rst.
 
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 7237b65 (record run 33), whose build was run 33's: run 32's stages up to the routed database and its ECO stage run again with the tie step of 7237b65 in a worktree of the same build inputs, so make redid no stage, ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The commit after it carries its record (runs/signoff.csv). signoff/pending holds nothing of `dbf`. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.4 from its record run.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 7237b65 (record run 33), whose build was run 33's: run 32's stages up to the routed database and its ECO stage run again with the tie step of 7237b65 in a worktree of the same build inputs, so make redid no stage, ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Commit d123a9f carries its record (runs/signoff.csv). signoff/pending holds nothing of `dbf`. Release run R9 built the block from RTL in a clean clone of 7237b65 (`make eco NUM_CORES=6`), fast-forwarded the clone to d123a9f, which changes documents and runs/signoff.csv only, and ran `make signoff SIGNOFF_ARGS=--release` there: `eco.v` equal byte for byte to the record run's (SHA-256 d258773023bc1804a6aeb58420922cf6b75936d0e5d93a25fdebbcbeae62d70f), `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults` (goals 6 of 6, record 20 of 20), every own check passing, and `make tie-report` passing. `.ci/run` with an empty HOME on a clean clone of d123a9f passed 14 of 14 steps in 499 s. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.4 from its record run.
 
 | target | limit | release 1.5, record run | release 1.4 |
 |---|---|---|---|
@@ -130,7 +130,7 @@ KLayout and Python 3 with NumPy.
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (355 s on commit 67598d8 with an empty HOME, beside the own checks of a release run) |
+| `scripts/ci.sh` | the test command: model checks, bench vectors (both testbenches) and the generated `dbf8` testbench current, then for `dbf` and `dbf8` side by side the bench, coverage and mutants through `signoff`, own unit checks, and the flow through placement with its checks and the early sign-off (499 s on commit d123a9f with an empty HOME, beside a release sign-off run) |
 | `make ... DESIGN=dbf8` | every target below for `dbf8`, into build/dbf8/ (default `DESIGN=dbf`) |
 | `make place` | synthesis, floorplan, power grid, scan and placement into build/dbf/placed.odb |
 | `make final` | clock tree, routing, fill and GDS into build/dbf/final.odb and final.gds |
