@@ -320,6 +320,7 @@ signoff: $(OUT)/eco.odb
 	echo "check_floorplan: $$(tail -n 1 $(FLOW_LOGS)/signoff/check_floorplan.log)"; \
 	$(call own_check,stall_phases.sh) \
 	$(call own_check,reset_pins.sh) \
+	$(call own_check,reset_align.sh) \
 	$(call own_check,xcheck.sh) \
 	$(call own_check,scan_shift.py,--netlist $(OUT)/eco.v) \
 	$(call own_check,scan_hold.sh,--odb $(OUT)/eco.odb) \

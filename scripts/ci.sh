@@ -38,6 +38,7 @@ step sram_views make --no-print-directory sram-views
     step function signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j 6
     step stall_phases scripts/own/stall_phases.sh
     step reset_pins scripts/own/reset_pins.sh
+    step reset_align scripts/own/reset_align.sh
     step xcheck scripts/own/xcheck.sh
     step flow make NUM_CORES=7 ci-flow
 ) &
