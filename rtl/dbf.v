@@ -28,7 +28,7 @@ module dbf #(
   assign scan_out = 8'd0;
 
   // the port flops clear as soon as rst_n falls and every other register two edges later, so nothing that feeds a
-  // macro pin changes between clock edges
+  // macro pin changes between clock edges, and both resets are released on the same edge
   wire port_reset_n;
   wire reset_n;
 

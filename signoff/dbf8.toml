@@ -70,7 +70,8 @@ reason = "constant registers of the residual angle chain, removed by synthesis"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside reset pin, released through dbf_reset_sync"
+gated_by = ["beamformer.reset_sync.assert_stages[1]"]
+reason = "outside reset pin, released through dbf_reset_sync, whose first stage takes the release only once the clocked reset is asserted"
 
 [power]
 mode = "func"
