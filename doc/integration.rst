@@ -205,22 +205,21 @@ the groups balanced on the timer. The seven SRAMs hang on a separate chain of
 buffers from a root beside the pin, so that they are clocked early: every
 SRAM's clock leads the earliest register around it by at least 0.8 ns at the
 slow corner and 0.4 ns at the fast one. Insertion delays from the `clk` pin
-(release 1.5, sign-off's record run 33 and its own checks):
+(release 1.6, sign-off's record run 34 and its own checks):
 
 =============================  ===============  ============  ===============
 arrival at                     slow             typical       fast
 =============================  ===============  ============  ===============
-registers, mean                2.76 ns          not reported  not reported
-least SRAM lead on registers   1.337 ns         not reported  0.568 ns
-port registers, from the mean  0.165 ns         not reported  not reported
+registers, mean                2.74 ns          not reported  not reported
+least SRAM lead on registers   1.472 ns         not reported  0.624 ns
+port registers, from the mean  0.409 ns         not reported  not reported
 =============================  ===============  ============  ===============
 
-The skew across all registers is 0.518 ns at the slow corner (0.512 ns in
-release 1.4, 0.500 ns in 1.3), of which part is the useful skew: the
-calibration multiply's capture registers, five CORDIC stages and two
-corner-turn SRAMs are clocked one to three buffer stages later than the rest
-(specification, Useful skew). Clock pin slew is at most 106.4 ps at the
-typical corner.
+The skew across all registers is 0.720 ns at the slow corner (0.518 ns in
+release 1.5), of which part is the useful skew: clock groups and SRAMs can be
+clocked one to three buffer stages later than the rest (specification, Useful
+skew), and in release 1.6 one CORDIC stage is. Clock pin slew is at most
+109.9 ps at the typical corner.
 
 Timing budgets
 --------------
@@ -251,16 +250,19 @@ Reset
 
 A fall of `rst_n` clears `s_axis_tready`, `m_axis_tvalid`, `m_axis_tuser`
 and `m_axis_tlast` at once, without a clock edge, and resets the rest of the
-block on the second rising edge of `clk`. The release is synchronized: both
-resets end on the second rising edge of `clk` after `rst_n` rises. Until then
-the four port outputs stay low. A reset in
+block on the second rising edge of `clk`. This holds for every fall, also for
+a glitch that no clock edge samples. The release is synchronized: both resets
+end on one rising edge of `clk`, the second after `rst_n` rises or the fourth
+after it fell, whichever is later. Until then the four port outputs stay
+low. A reset in
 mid-stream loses every result in flight and ends an output packet without
 `m_axis_tlast`, so the receiver must discard a packet cut short this way. A
 configuration packet cut off by reset is not completed, and the SRAMs keep
 their contents. A fall of `rst_n` changes no macro pin between clock edges,
 so the steering coefficients need no reload after a reset, but for the
-entries of a packet that the reset cut off. After release, `s_axis_tready` first rises at the third edge,
-and a beat offered from the release transfers at the fourth. The models carry
+entries of a packet that the reset cut off. After a reset that was low at two
+or more rising edges, `s_axis_tready` first rises at the third edge after
+`rst_n` rises, and a beat offered from the rise transfers at the fourth. The models carry
 no arc for `rst_n`, and the SoC treats it as asynchronous (Views).
 
 Streams at the ports
@@ -331,30 +333,31 @@ carries the clock: tree buffers, clock gates and the macro clock chains.
 =======  =========  ===================  ========  ===================  ================
 corner   load       of it clock network  idle      of it clock network  SRAMs under load
 =======  =========  ===================  ========  ===================  ================
-slow     34.064 mW  5.395 mW (15.8%)     2.829 mW  1.973 mW (69.7%)     7.382 mW
-typical  41.266 mW  6.624 mW (16.1%)     3.468 mW  2.421 mW (69.8%)     8.571 mW
-fast     50.809 mW  8.028 mW (15.8%)     4.195 mW  2.906 mW (69.3%)     11.333 mW
+slow     34.191 mW  5.419 mW (15.8%)     2.825 mW  1.990 mW (70.4%)     7.382 mW
+typical  41.430 mW  6.656 mW (16.1%)     3.467 mW  2.443 mW (70.5%)     8.571 mW
+fast     51.026 mW  8.070 mW (15.8%)     4.195 mW  2.934 mW (69.9%)     11.333 mW
 =======  =========  ===================  ========  ===================  ================
 
-These are the figures of release 1.5 (``make power-report`` on the database
-of record run 33 with its hand-off parasitics). The idle-to-load ratio of
-standard-cell power is 8.30% at the slow corner, 8.40% at the typical one
-and 8.26% at the fast one in this report, and the idle-ratio check, which
-takes it its own way, reads at most 8.45% (limit 15% at each corner). Between frames every pipeline clock gate is
+These are the figures of release 1.6 (``make power-report`` on the database
+of record run 34 with its hand-off parasitics). The idle-to-load ratio of
+standard-cell power is 8.26% at the slow corner, 8.37% at the typical one
+and 8.22% at the fast one in this report, and the idle-ratio check, which
+takes it its own way, reads at most 8.42% (limit 15% at each corner). Between frames every pipeline clock gate is
 closed, so what is left at idle is the clock tree up to the gates, the few
-ungated registers and leakage. Sign-off reads 38.449 mW for the whole
-workload run at the typical corner, SRAMs included (release 1.4:
-38.449 mW).
+ungated registers and leakage. Sign-off reads 38.450 mW for the whole
+workload run at the typical corner, SRAMs included (release 1.5:
+38.328 mW).
 
 Open items
 ----------
 
-Release 1.5 is signed off, with setup at the slow corner at +0.826 ns
-against its target of +0.75 ns. Clock groups and SRAMs are clocked up to
+Release 1.6 is signed off, with setup at the slow corner at +0.829 ns
+against its target of +0.75 ns. Clock groups and SRAMs can be clocked up to
 three buffer stages later than the rest for that margin (specification,
 Useful skew); the spread of the register clock arrivals at the slow corner
-is 0.518 ns, and the models carry it. The clock network under load draws
-6.624 mW at the typical corner, within the target of 6.8 mW. These limits of
+is 0.720 ns against 0.73 ns, and the models carry it. The clock network
+under load draws 6.656 mW at the typical corner, within the target of
+6.8 mW. These limits of
 what was checked stand:
 
 - The models hold for the edge of sg13g2_buf_4 at `clk` (Views). A slower
@@ -366,8 +369,8 @@ what was checked stand:
   nearest that the kit provides.
 - The kit's antenna deck in its stricter form, which counts a driver only from
   the layer that joins it, lists 39 standard-cell input gates between
-  cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 26 up to
-  198.7 in the release 1.5 record run, and no SRAM input from 150. The flow's
+  cumulative ratios of 150 and 190.6 against 200 in release 1.2, and 33 up to
+  194.8 in the release 1.6 record run, and no SRAM input from 150. The flow's
   own antenna check reads those gates below 200 as well. On the GDS of release
   1.0 the deck had marked three SRAM inputs above 200, which the flow's check
   passed because it leaves out the metal inside the SRAM that the SRAM's LEF
@@ -376,15 +379,16 @@ what was checked stand:
 - Sign-off sets aside mutants of two kinds that no test at the ports
   reaches. Both add SRAM reads whose data nothing takes (verification
   manual, Mutants).
-- Hold slack is +0.093 ns at the fast corner and in scan shift (release
-  1.4: +0.095 ns). The SoC's own hold margin at the block's ports should not
+- Hold slack is +0.095 ns at the fast corner and in scan shift (release
+  1.5: +0.093 ns). The SoC's own hold margin at the block's ports should not
   count on more than the models give.
 - No noise analysis of the shared tie nets was run.
-- The first flop of the internal reset's synchronizer samples `rst_n`,
-  which the SoC does not time against `clk`, and can go metastable; the
-  second flop gives it the rest of the cycle to settle. No register but
-  the port flops is cleared between clock edges. The failure rate of the
-  synchronizer was not computed.
+- The first flop of the reset synchronizer takes the rise of `rst_n`,
+  which the SoC does not time against `clk`, and the first flop of the
+  internal reset takes the fall of the port reset. Either can go
+  metastable, and the flop after it gives it the rest of the cycle to
+  settle. No register but the port flops is cleared between clock edges.
+  The failure rate of the synchronizer was not computed.
 
 The eight-lane block dbf8
 -------------------------

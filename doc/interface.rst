@@ -15,16 +15,19 @@ item           behaviour
 `clk`          every register is clocked on its rising edge
 `rst_n` low    clears the port flops at once, without a clock edge, and
                asserts the internal reset on the second rising edge of `clk`
-`rst_n` high   both resets are released on the second rising edge of
-               `clk` after `rst_n` rises
+`rst_n` high   both resets are released on the same rising edge of `clk`,
+               the second after `rst_n` rises or the fourth after it fell,
+               whichever is later
 `test_mode`    1 bypasses the reset synchronizers (scan only)
 =============  ==========================================================
 
-From the fall of `rst_n` to the release `s_axis_tready` and `m_axis_tvalid`
-are low. After release `s_axis_tready` rises at the next rising edge at the
-earliest, the third after `rst_n` rises, so a beat offered from the rise of
-`rst_n` transfers at the fourth. Reset has the effects listed in the
-specification's Reset section. A reset during a packet ends it without
+Every fall of `rst_n` resets the whole block, also a low pulse that no rising
+edge of `clk` samples. From the fall of `rst_n` to the release
+`s_axis_tready` and `m_axis_tvalid` are low. After release `s_axis_tready`
+rises at the next rising edge at the earliest. After a reset that was low at
+two or more rising edges this is the third edge after `rst_n` rises, so a
+beat offered from the rise of `rst_n` transfers at the fourth. Reset has the
+effects listed in the specification's Reset section. A reset during a packet ends it without
 `m_axis_tlast`, and the receiver must discard a packet cut short in this way.
 
 Input stream

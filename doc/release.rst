@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.6 of dbf and 1.3 of dbf8
+----------------------------------
+
+Both blocks carry one fix of the RTL and are laid out anew. ``dbf`` 1.6 and
+``dbf8`` 1.3 are built from commit 3fac6cc, on whose clean checkout ``make
+signoff SIGNOFF_ARGS=--record`` and ``make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--record`` wrote the records (runs/signoff.csv) of record runs
+34 and 8-14. Both ended ``SIGNOFF PASS`` (29 passed each) with every own
+check passing. runs/release-1.6.rst is the run record.
+
+What changed
+~~~~~~~~~~~~
+
+- Reset: both resets come from one synchronizer in ``dbf_reset_sync``. The
+  first flop of the port reset is the only flop that ``rst_n`` reaches, and
+  it takes the rise of ``rst_n`` only once the internal reset is asserted;
+  the release of the port reset clears the internal reset (specification,
+  Reset). In 1.5 two synchronizers took ``rst_n`` on their own, so a low
+  pulse that no clock edge sampled closed the ports and left the logic
+  behind them running, and a rise inside their sampling window could release
+  the port and the input stage at different edges.
+- Tests: the own check ``scripts/own/reset_align.sh``, in CI and in ``make
+  signoff`` for both blocks.
+- Sign-off configuration: the reset crossing names the internal reset as the
+  enable of the synchronizer's first stage (``gated_by``).
+
+What did not change
+~~~~~~~~~~~~~~~~~~~
+
+The flow, the bench and its locked cases, the constraints, the outlines, the
+floorplans, the power grids and the pins. A reset that holds ``rst_n`` low
+at two or more rising edges is released at the same edge as in 1.5, so
+``s_axis_tready`` still first rises at the third edge after ``rst_n`` rises.
+``make handoff`` found the abstract of ``dbf`` equal to that of release
+1.0.1.
+
+Figures
+~~~~~~~
+
+The figures of both records stand in the README and in
+runs/release-1.6.rst. ``dbf`` 1.6 meets every target of 1.5.
+
 Release 1.5 of dbf and 1.2 of dbf8
 ----------------------------------
 
@@ -45,8 +87,8 @@ abstract of ``dbf`` equal to that of release 1.0.1.
 Figures
 ~~~~~~~
 
-The figures of both records stand in the README and in
-runs/release-1.5.rst. ``dbf`` 1.5 meets every target of 1.4 and the clock
+The figures of both records stand in runs/release-1.5.rst. ``dbf`` 1.5
+meets every target of 1.4 and the clock
 network target of 1.3 that 1.4 missed (6.624 mW against 6.8 mW).
 
 Release 1.4 of dbf and 1.1 of dbf8

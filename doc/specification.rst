@@ -386,27 +386,40 @@ Reset
 -----
 
 `rst_n` enters through `dbf_reset_sync`, which gives two resets of the one
-clock domain. The port reset comes from two flops that assert asynchronously
-and release on the second rising edge of `clk` after `rst_n` rises. It clears
-the four output flops of the stream ports (`s_axis_tready`, `m_axis_tvalid`,
-`m_axis_tuser` and `m_axis_tlast`) as soon as `rst_n` falls. The internal
-reset comes from two flops that sample `rst_n`, so it asserts on the second
-rising edge after `rst_n` falls and releases on the same edge as the port
-reset. Every other register takes the internal reset, and no logic reads the
-port flops: the input stage keeps its own copy of `s_axis_tready` and the
-output stage its own copy of `m_axis_tvalid`. A fall of `rst_n` therefore
-changes no register between clock edges but the port flops, and every macro
-pin changes only just after a rising edge of `clk`, never inside the macros'
-setup and hold window. In `test_mode` both synchronizers are bypassed.
+clock domain from one synchronizer.
 
-Between the fall of `rst_n` and the internal reset the block runs on for one
-or two edges with its ports closed. A steering write in those edges is one
-of the packet's own entries, at its own address and field. The internal copy
-of `s_axis_tready` can take a beat that the port did not, at the first edge
-after the fall. The internal reset then clears it before any of its entries
-is written, because the port flop clears through the two synchronizer flops
-and the reset tree while the first internal reset flop samples `rst_n`
-directly, so that edge is also the first that sees `rst_n` low.
+=================  ==========================================================
+flops              function
+=================  ==========================================================
+release_stages     cleared by `rst_n` at once. `release_stages[1]` is the port
+                   reset. `release_stages[0]` is set at a rising edge at
+                   which `rst_n` is high only while the internal reset is
+                   asserted.
+assert_stages      cleared while the port reset is released, set two edges
+                   after the port reset asserts. `assert_stages[1]` is the
+                   internal reset.
+=================  ==========================================================
+
+The port reset clears the four output flops of the stream ports
+(`s_axis_tready`, `m_axis_tvalid`, `m_axis_tuser` and `m_axis_tlast`) as soon
+as `rst_n` falls. The internal reset asserts on the second rising edge after
+`rst_n` falls and releases on the same edge as the port reset, because the
+release of the port reset clears `assert_stages`. The release waits for the
+internal reset, so every fall of `rst_n` resets the whole block, even a pulse
+that no edge samples. `release_stages[0]` is the only flop that `rst_n` reaches, so the two resets
+cannot take one rise of `rst_n` at different edges. Every other register
+takes the internal reset, and no logic reads the port flops: the input stage
+keeps its own copy of `s_axis_tready` and the output stage its own copy of
+`m_axis_tvalid`. A fall of `rst_n` therefore changes no register between
+clock edges but the port flops, and every macro pin changes only just after a
+rising edge of `clk`, never inside the macros' setup and hold window. In
+`test_mode` both resets follow `rst_n`.
+
+Between the fall of `rst_n` and the internal reset the block runs on for two
+edges with its ports closed, and in them the internal copy of
+`s_axis_tready` can take a beat that the port did not transfer. A steering
+write in those edges is one of the packet's own entries, at its own address
+and field.
 
 While the port reset is asserted, `s_axis_tready` and `m_axis_tvalid`
 are low, so no port accepts or offers a transfer. Reset returns every register
@@ -415,9 +428,9 @@ the FIFO empty, the pipeline empty and the input dropping data beats until a
 start of frame. Results in flight are lost, and a packet cut off by reset is
 not completed. The macros keep their contents. While the port reset is
 asserted `m_axis_tuser` and `m_axis_tlast` are low as well. With nothing else
-holding it low, `s_axis_tready` first rises at the third rising edge of `clk`
-after `rst_n` rises, so a beat offered from the moment `rst_n` rises transfers
-at the fourth edge and is taken like any other.
+holding it low, `s_axis_tready` first rises at the rising edge of `clk` after
+the release, at the edge that the interface manual gives (Clock and reset),
+and a beat offered from the moment `rst_n` rises is taken like any other.
 
 Timing structures
 -----------------

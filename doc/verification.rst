@@ -272,19 +272,17 @@ stay out for the whole hold. A header taken during the hold fails the run as
 an early header. The bench does not probe the stall itself, because it does
 not reach inside the design.
 
-On the RTL of commit 20ba9a9, whose reset gives the port flops a reset of
-their own, the draw over all modules at four lanes keeps two survivors
-besides the mutant that the sign-off command sets aside (22): mutant 1, the
-read pin of steering macro 1 stuck at 1, and mutant 25, the port reset stuck
-at 1 in the enable of the output registers' clock gate. Neither changes a
-port. The first raises A_REN while A_MEN is low, where the macro ignores it,
-or during a write. The second leaves the output data registers unloaded
-during reset, while ``m_axis_tvalid`` is low. The locked bench stays as it
-is, so the unit benches catch both: ``stall_phases.sh`` fails when a steering
-macro's A_REN is high without A_MEN, and ``reset_pins.sh`` when the output
-clock gate is closed three edges into reset (Own checks). The sign-off
-command counts 28 of 30 over all modules (93.3%) and 20 of
-20 in control logic, and its mutants check passes.
+On the RTL of commit 3fac6cc the draw over all modules at four lanes keeps
+one survivor, mutant 25, the port reset stuck at 1 in the enable of the
+output registers' clock gate. It changes no port, because it leaves the
+output data registers unloaded during reset, while ``m_axis_tvalid`` is low.
+The locked bench stays as it is, so ``reset_pins.sh`` catches it: it fails
+when the output clock gate is closed three edges into reset (Own checks).
+The command sets aside mutants 1 and 22 (steering macro 1's read request
+stuck at 1, and the stall stuck at 0 in a corner-turn macro's enable). A
+steering macro's A_REN high without A_MEN, which mutant 1 causes, fails
+``stall_phases.sh``. The command counts 29 of 30 over all modules (96.7%) and
+20 of 20 in control logic, and its mutants check passes.
 
 On the RTL of commit 5481638 the draw at four lanes holds two kinds of
 mutant that no test at the ports reaches. The sign-off command sets them aside
@@ -349,6 +347,23 @@ seen to fail on the bad input named in the table.
        the fall of ``rst_n`` (28 errors in 12 trials at 4 lanes, 32 at 8),
        and with a copy of the present RTL whose output clock gate ignores
        the port reset (12 errors in 12 trials at 4 lanes)
+   * - ``scripts/own/reset_align.sh``
+     - A unit bench of ``dbf`` at 4 and 8 lanes, with the steering macros
+       loaded with known words. It drops ``rst_n`` for 0.5 to 6 ns between
+       two rising edges, after the first data beat of a steering packet, and
+       then sends a packet of three entries. It lets each flop that
+       ``rst_n`` reaches in the elaborated RTL keep its old value over the
+       first edge after a rise, while a packet of nine entries is offered
+       from the rise, and it drops ``rst_n`` while results leave on
+       ``m_axis``. Every steering entry must hold its expected word, each
+       beat that a port transfers must be taken exactly once by the logic
+       behind it and no other, neither port may be open while the internal
+       reset is asserted, the internal reset must assert by the second edge
+       after a fall, nothing that the reset dropped may leave on ``m_axis``,
+       and packet headers must transfer at the edges that the interface
+       manual gives.
+     - ``--rtl DIR`` with the RTL of release 1.5 (commit 2c2b298), whose
+       resets come from two synchronizers (47 errors at 4 lanes, 47 at 8)
    * - ``scripts/own/xcheck.sh``
      - A four-state Icarus run of the RTL with the kit's SRAM models. After
        reset has acted, no control output (``s_axis_tready``,

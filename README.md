@@ -10,58 +10,58 @@ block `dbf`, with four beam lanes (a cell in 128 cycles), and its derivative
 `dbf8`, with eight (a cell in 64 cycles, a 256 x 64 frame in 7.9 ms), a top
 module around `dbf` with its own outline and views.
 
-![routed dbf, release 1.5](runs/release-1.5.png)
+![routed dbf, release 1.6](runs/release-1.6.png)
 
-The routed block of release 1.5: corner-turn banks in the west column,
+The routed block of release 1.6: corner-turn banks in the west column,
 steering macros along the north edge, output FIFO in the south-east corner,
 input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.5 is signed off** (release run R9 of commit d123a9f: `SIGNOFF PASS dbf`, 30 passed, every own check passing). A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges (specification, Reset). The own check `scripts/own/steering_reset.sh`, a timing simulation of the routed netlist that drops `rst_n` every 20 ps through a steering packet, passes on this layout. Release 1.5 meets every target that release 1.4 stated, and the clock network under load draws 6.624 mW against the 6.8 mW target. Both blocks were laid out anew from RTL through every stage of the flow, its ECO stage included; no metal-only patch or separate ECO script was written for this release, so none is kept. The run record is runs/release-1.5.rst.
+**Release 1.6 is signed off** (record run 34 of commit 3fac6cc: `SIGNOFF PASS dbf`, 29 passed, every own check passing; release run: see below). Both resets come from one synchronizer in `dbf_reset_sync`. A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges. This holds for every fall, also for a low pulse that no clock edge samples, and both resets are released on the same edge, the second after `rst_n` rises or the fourth after it fell, whichever is later (specification, Reset). The own check `scripts/own/reset_align.sh`, a unit bench of the RTL that drops `rst_n` between two edges and takes a rise of `rst_n` one edge late in each flop that `rst_n` reaches, fails on release 1.5 and passes on 1.6. Release 1.6 was laid out anew from RTL through every stage of the flow, its ECO stage included. No metal-only patch or separate ECO script was written for it, so none is kept. The run record is runs/release-1.6.rst.
 
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 7237b65 (record run 33), whose build was run 33's: run 32's stages up to the routed database and its ECO stage run again with the tie step of 7237b65 in a worktree of the same build inputs, so make redid no stage, ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Commit d123a9f carries its record (runs/signoff.csv). signoff/pending holds nothing of `dbf`. Release run R9 built the block from RTL in a clean clone of 7237b65 (`make eco NUM_CORES=6`), fast-forwarded the clone to d123a9f, which changes documents and runs/signoff.csv only, and ran `make signoff SIGNOFF_ARGS=--release` there: `eco.v` equal byte for byte to the record run's (SHA-256 d258773023bc1804a6aeb58420922cf6b75936d0e5d93a25fdebbcbeae62d70f), `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults` (goals 6 of 6, record 20 of 20), every own check passing, and `make tie-report` passing. `.ci/run` with an empty HOME on a clean clone of d123a9f passed 14 of 14 steps in 499 s. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.4 from its record run.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 34), whose build was made there from RTL (`make eco NUM_CORES=6`), ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The commit of the records carries its figures (runs/signoff.csv). signoff/pending holds nothing of `dbf`. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.5 from its record run 33.
 
-| target | limit | release 1.5, record run | release 1.4 |
+| target | limit | release 1.6, record run | release 1.5 |
 |---|---|---|---|
-| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | 604 of 6,017 falls |
+| reset alignment | every fall of `rst_n` resets the whole block; both resets leave reset on one edge; no port open while the logic behind it is in reset (`reset_align.sh`) | met at 4 and 8 lanes | 47 errors at 4 lanes, 47 at 8 |
+| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | met: 0 of 6,017 |
 | output rounding, steering pins at reset | -32768 where rounding carries to it; A_MEN, A_WEN, A_REN change only just after a rising edge | met (`output_rounding`, `reset_pins.sh`) | met |
-| tie cells | at most 400 | 295, 2,141 um2, largest fanout 32, farthest load 73.9 um | 305, 72.3 um |
+| tie cells | at most 400 | 294, 2,134 um2, largest fanout 32, farthest load 69.9 um | 295, 73.9 um |
 | tie bounds | no net beyond 32 loads or 75 um, no class mixed, no input on a rail (`make tie-report`) | met | met |
-| spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.28% (55 clusters, 825 cells, 11,776 um2), worst point 179.2 um, met | 2.42% (58 clusters), 182.7 um |
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | setup +0.826 ns, hold +0.279 ns | +0.808 ns, +0.280 ns |
-| clock, typical corner | the same, hold at least +0.08 ns | setup +2.375 ns, hold +0.164 ns | +1.988 ns, +0.166 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.790 ns, hold +0.093 ns | +2.523 ns, +0.095 ns |
-| scan shift | 40 ns, hold at least +0.08 ns | setup +26.93 ns, hold +0.093 ns | +26.99 ns, +0.095 ns |
-| hold cells | reported | 358 (298 from hold repair) | 260 (201 from hold repair) |
-| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.518 ns, of which the useful skew is part | 0.512 ns |
-| clock pin slew at typical | 150 ps | 106.4 ps | 107.3 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.165 ns | 0.246 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.337 ns, 0.568 ns | 1.537 ns, 0.647 ns |
-| clock cells without loads | none (own check) | none of 1,117 | none of 1,144 |
-| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.328 mW | 38.449 mW |
-| clock network power, load window, typical corner | at most 6.8 mW | **6.624 mW, met** | 6.852 mW, missed |
-| idle power (own check) | at most 15% of load at each corner | worst 8.45% (typical) | 8.88% |
-| static 0.10% (1.15 mV) drop | 3% per rail | 0.10% (1.15 mV) | 0.11% |
-| standard-cell area without spares | at most 520,000 um2 | 516,571 um2, 528,542 with the spares | 513,814 um2 |
-| utilization | 53% at the start | 53.3% at floorplan, 54.9% routed | 53.3%, 54.8% |
+| spare cells | 1.5 to 2.5% of the standard-cell area, every point within 200 um of a cluster, no output driving a load but the flop's chain | 2.27% (55 clusters, 825 cells, 11,776 um2), worst point 179.8 um, met | 2.28% (55 clusters), 179.2 um |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.75 ns, hold at least +0.08 ns | setup +0.829 ns, hold +0.227 ns | +0.826 ns, +0.279 ns |
+| clock, typical corner | the same, hold at least +0.08 ns | setup +2.051 ns, hold +0.162 ns | +2.375 ns, +0.164 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.560 ns, hold +0.095 ns | +2.790 ns, +0.093 ns |
+| scan shift | 40 ns, hold at least +0.08 ns | setup +26.94 ns, hold +0.095 ns | +26.93 ns, +0.093 ns |
+| hold cells | reported | 279 (253 from hold repair) | 358 (298 from hold repair) |
+| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.720 ns, of which the useful skew is part | 0.518 ns |
+| clock pin slew at typical | 150 ps | 109.9 ps | 106.4 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.409 ns | 0.165 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.472 ns, 0.624 ns | 1.337 ns, 0.568 ns |
+| clock cells without loads | none (own check) | none of 1,115 | none of 1,117 |
+| workload power, sign-off (typical corner, SRAMs included) | at most 38.5 mW | 38.450 mW | 38.328 mW |
+| clock network power, load window, typical corner | at most 6.8 mW | 6.656 mW | 6.624 mW |
+| idle power (own check) | at most 15% of load at each corner | worst 8.42% (typical) | 8.45% |
+| static drop | 3% per rail | 0.10% (1.16 mV) | 0.10% (1.15 mV) |
+| standard-cell area without spares | at most 520,000 um2 | 517,955 um2, 529,964 with the spares | 516,571 um2 |
+| utilization | 53% at the start | 53.4% at floorplan, 55.0% routed | 53.3%, 54.9% |
 | outline, abstract | those of release 1.0.1 | 1,720.74 x 1,147.16 um, abstract equal (size, 111 pins, obstructions) | the same |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 198.7, 26 gates above 150 | worst 194.1 |
-| hand-off models | against flat timing at three corners | worst difference 0.037 ns, none optimistic | 0.045 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 436 to 438 flops, the 55 spare flops among them; none shared | 437 and 438 flops |
+| antennas | kit's rule, 200; stricter deck below 200 | no violation in the flow or sign-off; stricter deck: worst 194.8, 33 gates above 150 | worst 198.7 |
+| hand-off models | against flat timing at three corners | worst difference 0.036 ns, none optimistic | 0.037 ns |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 436 to 438 flops, the 55 spare flops among them; none shared | the same |
 | bench, coverage, mutants, equivalence, RTL | pass | pass | pass |
 | throughput | at most 162 cycles a cell (20 ms a frame) | 128 | 128 |
 
-Open items and known limits of `dbf` 1.5:
-- Setup at the slow corner (+0.826 ns) rests on the useful skew and on the ECO stage's setup repair. The worst path runs from the input stage's `head_valid` into the control unit's `shift_tag`.
-- Workload power is 38.328 mW against 38.5 mW, the smallest power margin.
-- The stricter antenna deck reads up to 198.7 against 200, which the kit's rule and sign-off pass.
-- The first flop of the internal reset's synchronizer samples `rst_n` and can go metastable; its failure rate was not computed. The steering check simulates the slow corner alone, in Icarus, which applies no timing check (verification manual, Own checks).
+Open items and known limits of `dbf` 1.6:
+- Workload power is 38.450 mW against 38.5 mW, the smallest power margin. Skew across registers is 0.720 ns against 0.73 ns.
+- Setup at the slow corner (+0.829 ns) rests on the useful skew and on the ECO stage's setup repair. The worst path runs from the corner turn's `order0` into the motion unit's `angle1`.
+- `release_stages[0]` takes the rise of `rst_n` and `assert_stages[0]` the fall of the port reset, and either can go metastable; the failure rate of the synchronizer was not computed. `reset_align.sh` runs on the RTL, where a flop takes a rise one edge late only where the bench makes it. The steering check simulates the slow corner alone, in Icarus, which applies no timing check (verification manual, Own checks).
 - The clusters' reach sets their number (55), so none follow the logic density. No noise analysis of the shared tie nets was run.
-- Sign-off sets aside mutants that add SRAM reads whose data nothing takes, and two survivors of its draw change no port; unit benches catch them (verification manual, Mutants). The hand-off models hold for the sg13g2_buf_4 `clk` edge and one SoC derate (8%); the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT capacitance limit in picofarads; SRAM timing rests on the kit's views, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
+- Sign-off sets aside mutants that add SRAM reads whose data nothing takes, and one survivor of its draw changes no port; a unit bench catches it (verification manual, Mutants). The hand-off models hold for the sg13g2_buf_4 `clk` edge and one SoC derate (8%); the flow and sign-off read a run-time copy of the SRAM Liberty with the DOUT capacitance limit in picofarads; SRAM timing rests on the kit's views, and the fast corner pairs the cells at -40 C with the SRAMs at -55 C.
 
-The figures of releases 1.0 to 1.4, from their own runs, stand in doc/release.rst, which also lists what each release contains and the commands that rebuild it. doc/integration.rst is written for the SoC team.
+The figures of releases 1.0 to 1.5, from their own runs, stand in doc/release.rst, which also lists what each release contains and the commands that rebuild it. doc/integration.rst is written for the SoC team.
 
 ## dbf8
 
