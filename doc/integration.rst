@@ -417,12 +417,12 @@ south   Metal2  ``clk``, ``rst_n``, test ports (20)          x = 628 to 1,056 um
 ======  ======  ===========================================  ==========================
 
 The supplies, the grid and its pins are those of ``dbf``, with the static
-drop inside the block at 0.11% (1.37 mV). ``clk`` drives the block's own
-tree of 1,294 cells, and sign-off reads 0.546 ns of skew across the
+drop inside the block at 0.11% (1.36 mV). ``clk`` drives the block's own
+tree of 1,286 cells, and sign-off reads 0.453 ns of skew across the
 registers at the slow corner, of which the useful skew is part. The seven
-SRAMs are clocked at least 1.536 ns (slow) and 0.658 ns (fast) ahead of the
-registers (release 1.2, record run 8-13). The table below holds figures of
-``dbf8`` 1.0 that were not measured again for 1.1 or 1.2. The hand-off
+SRAMs are clocked at least 1.428 ns (slow) and 0.618 ns (fast) ahead of the
+registers (release 1.3, record run 8-14). The table below holds figures of
+``dbf8`` 1.0 that were not measured again for 1.1 to 1.3. The hand-off
 models agree with flat timing within 0.030 ns at three corners, and no hold
 check against them is optimistic.
 
@@ -437,8 +437,8 @@ idle-to-load ratio, slow / typ / fast          5.79% / 5.85% / 5.73%
 energy of the workload run                     13,918 nJ in 347.8 us
 =============================================  ==========================
 
-Release 1.2 of ``dbf8`` is signed off (README). The stricter antenna deck
-passes, with its worst gate at 196.4 and 50 gates from 150. Setup at the
-slow corner is +0.855 ns, and hold at the fast corner and in scan shift
-+0.060 ns, the smallest margin of either block. The limits of
+Release 1.3 of ``dbf8`` is signed off (README). The stricter antenna deck
+passes, with its worst gate at 181.7 and 47 gates from 150. Setup at the
+slow corner is +0.528 ns against +0.5 ns, the smallest margin of either
+block, and hold at the fast corner and in scan shift +0.077 ns. The limits of
 what was checked for ``dbf`` hold for ``dbf8`` too.

@@ -9,7 +9,11 @@ Both blocks carry one fix of the RTL and are laid out anew. ``dbf`` 1.6 and
 signoff SIGNOFF_ARGS=--record`` and ``make DESIGN=dbf8 signoff
 SIGNOFF_ARGS=--record`` wrote the records (runs/signoff.csv) of record runs
 34 and 8-14. Both ended ``SIGNOFF PASS`` (29 passed each) with every own
-check passing. runs/release-1.6.rst is the run record.
+check passing. ``make signoff SIGNOFF_ARGS=--release`` on a clone built from
+RTL at 3fac6cc and checked out at 0edec79, the commit of the records
+(release run R10), rebuilt ``dbf`` with ``eco.v`` equal byte for byte to its
+record and ended ``SIGNOFF PASS dbf: 30 passed``, with every own check
+passing. runs/release-1.6.rst is the run record.
 
 What changed
 ~~~~~~~~~~~~

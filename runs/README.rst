@@ -87,9 +87,12 @@ R8f    release, dbf8 1.1       +0.754     0        +0.074   0         0         
 32     record, ties FAIL       +0.826     0        +0.093   0         0         0          528,527 (54.9%)        `release-1.5.rst`_
 33     record, 1.5             +0.826     0        +0.093   0         0         0          528,542 (54.9%)        `release-1.5.rst`_
 R9     release 1.5             +0.826     0        +0.093   0         0         0          528,542 (54.9%)        `release-1.5.rst`_
+34     record, 1.6             +0.829     0        +0.095   0         0         0          529,964 (55.0%)        `release-1.6.rst`_
+R10    release 1.6             +0.829     0        +0.095   0         0         0          529,964 (55.0%)        `release-1.6.rst`_
 8-11   stopped in the ECO      +0.85                                                                              `release-1.5.rst`_
 8-12   GDS, sign-off, dbf8     +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
 8-13   record, dbf8 1.2        +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
+8-14   record, dbf8 1.3        +0.528     0        +0.077   0         0         0          737,486 (55.5%)        `release-1.6.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst
@@ -116,3 +119,4 @@ R9     release 1.5             +0.826     0        +0.093   0         0         
 .. _release-1.3.rst: release-1.3.rst
 .. _release-1.4.rst: release-1.4.rst
 .. _release-1.5.rst: release-1.5.rst
+.. _release-1.6.rst: release-1.6.rst

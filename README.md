@@ -18,9 +18,9 @@ input pins on the west edge and output pins on the east edge.
 
 ## dbf
 
-**Release 1.6 is signed off** (record run 34 of commit 3fac6cc: `SIGNOFF PASS dbf`, 29 passed, every own check passing; release run: see below). Both resets come from one synchronizer in `dbf_reset_sync`. A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges. This holds for every fall, also for a low pulse that no clock edge samples, and both resets are released on the same edge, the second after `rst_n` rises or the fourth after it fell, whichever is later (specification, Reset). The own check `scripts/own/reset_align.sh`, a unit bench of the RTL that drops `rst_n` between two edges and takes a rise of `rst_n` one edge late in each flop that `rst_n` reaches, fails on release 1.5 and passes on 1.6. Release 1.6 was laid out anew from RTL through every stage of the flow, its ECO stage included. No metal-only patch or separate ECO script was written for it, so none is kept. The run record is runs/release-1.6.rst.
+**Release 1.6 is signed off** (record run 34 of commit 3fac6cc: `SIGNOFF PASS dbf`, 29 passed, every own check passing; release run R10 of commit 0edec79: `SIGNOFF PASS dbf`, 30 passed). Both resets come from one synchronizer in `dbf_reset_sync`. A fall of `rst_n` clears the four stream port flops at once and resets every other register on the second rising edge of `clk` after it, so no register that feeds an SRAM pin changes between clock edges. This holds for every fall, also for a low pulse that no clock edge samples, and both resets are released on the same edge, the second after `rst_n` rises or the fourth after it fell, whichever is later (specification, Reset). The own check `scripts/own/reset_align.sh`, a unit bench of the RTL that drops `rst_n` between two edges and takes a rise of `rst_n` one edge late in each flop that `rst_n` reaches, fails on release 1.5 and passes on 1.6. Release 1.6 was laid out anew from RTL through every stage of the flow, its ECO stage included. No metal-only patch or separate ECO script was written for it, so none is kept. The run record is runs/release-1.6.rst.
 
-`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 34), whose build was made there from RTL (`make eco NUM_CORES=6`), ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The commit of the records carries its figures (runs/signoff.csv). signoff/pending holds nothing of `dbf`. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.5 from its record run 33.
+`make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 34), whose build was made there from RTL (`make eco NUM_CORES=6`), ended `SIGNOFF PASS dbf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Commit 0edec79 carries its record (runs/signoff.csv). signoff/pending holds nothing of `dbf`. Release run R10 built the block from RTL in a clean clone of 3fac6cc (`make eco NUM_CORES=6`), checked out 0edec79 there, which changes documents and runs/signoff.csv only, and ran `make signoff SIGNOFF_ARGS=--release`: `eco.v` equal byte for byte to the record run's (SHA-256 7f11d8c63b7baadd1665de4fd8db4121d0e67973f225de837333fc07042ef76d), `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, levels, faults` (goals 6 of 6, record 20 of 20), every own check passing, and `make tie-report` passing. The figures below come from the record run and its own checks, and from `make tie-report` and `make power-report` with the hand-off parasitics on its database; those of 1.5 from its record run 33.
 
 | target | limit | release 1.6, record run | release 1.5 |
 |---|---|---|---|
@@ -65,42 +65,43 @@ The figures of releases 1.0 to 1.5, from their own runs, stand in doc/release.rs
 
 ## dbf8
 
-**dbf8 1.2 is signed off** (record run 8-13 of commit 20ba9a9: `SIGNOFF PASS dbf8`, 29 passed, every own check passing). It is the RTL of `dbf` release 1.5 with eight beam lanes behind the top module `dbf8`, laid out on its own outline of 1,872 x 1,248 um, and its flow differs from that of 1.1 by the clock lead's `sg13g2_buf_1` pad buffers, which both flows share. `steering_reset.sh` passes on this layout as well. Nothing of `dbf8` stands in signoff/pending.
+**dbf8 1.3 is signed off** (record run 8-14 of commit 3fac6cc: `SIGNOFF PASS dbf8`, 29 passed, every own check passing; release run: see below). It is the RTL of `dbf` release 1.6 with eight beam lanes behind the top module `dbf8`, laid out on its own outline of 1,872 x 1,248 um with the flow of 1.2. `reset_align.sh` and `steering_reset.sh` pass on this block as well. Nothing of `dbf8` stands in signoff/pending.
 
-`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 20ba9a9 (record run 8-13), whose build came from run 8-12 (the same build inputs, from RTL at seven threads), ended `SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Commit 7237b65 adds a step to the ECO script that runs only where `DBF_TIE_REACH` is set, which `dbf8` does not set; `make DESIGN=dbf8 eco` run again with that step gave an `eco.v` equal byte for byte to the record run's (SHA-256 cf423f25b155aecc26373f70dd29e789e93fbe773ae069c5881330c2aeea1775). The figures come from the record run and its own checks; those of 1.1 from its record run 8-10.
+`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 8-14), whose build was made there from RTL at seven threads, ended `SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The figures come from the record run and its own checks; those of 1.2 from its record run 8-13.
 
-| target | limit | dbf8 1.2, record run | dbf8 1.1 |
+| target | limit | dbf8 1.3, record run | dbf8 1.2 |
 |---|---|---|---|
-| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | 369 of 6,017 falls |
-| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.855 ns, hold +0.223 ns | +0.754 ns, +0.272 ns |
-| clock, typical corner | the same, hold at least +0.05 ns | setup +2.095 ns, hold +0.123 ns | +2.365 ns, +0.158 ns |
-| clock, fast corner (1.32 V, -40 C) | the same | setup +2.578 ns, hold +0.060 ns | +2.774 ns, +0.074 ns |
-| scan shift | 40 ns, hold at least +0.05 ns | setup +27.38 ns, hold +0.060 ns | +27.11 ns, +0.074 ns |
+| reset alignment | as for `dbf` (`reset_align.sh`, 8 lanes) | met | 47 errors |
+| steering store at reset | a reset during a steering packet changes no entry outside its beat (`steering_reset.sh`) | met: 0 of 6,017 falls | met: 0 of 6,017 |
+| clock, slow corner (1.08 V, 125 C) | 7.52 ns, 0.23 ns setup and 0.05 ns hold uncertainty, 5% OCV; setup at least +0.5 ns, hold at least +0.05 ns | setup +0.528 ns, hold +0.253 ns | +0.855 ns, +0.223 ns |
+| clock, typical corner | the same, hold at least +0.05 ns | setup +2.082 ns, hold +0.147 ns | +2.095 ns, +0.123 ns |
+| clock, fast corner (1.32 V, -40 C) | the same | setup +2.573 ns, hold +0.077 ns | +2.578 ns, +0.060 ns |
+| scan shift | 40 ns, hold at least +0.05 ns | setup +27.14 ns, hold +0.077 ns | +27.38 ns, +0.060 ns |
 | input and output stream budgets | 3.0 ns west, 3.8 ns east | met | met |
-| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.546 ns | 0.566 ns |
-| clock pin slew at typical | 150 ps | 102.7 ps | 106.6 ps |
-| port register skew | 3% of the period or 500 ps (with macros) | 0.149 ns | 0.153 ns |
-| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.536 ns, 0.658 ns | 1.414 ns, 0.609 ns |
-| clock cells without loads | none (own check) | none of 1,294 | none of 1,251 |
-| workload power, sign-off | reported | 40.216 mW | 40.058 mW |
-| idle power | at most 15% of load at each corner | worst 5.68% (typical) | 5.82% |
-| static IR drop | 3% per rail | 0.11% (1.37 mV) | 0.11% (1.37 mV) |
+| skew across registers, slow corner (sign-off) | at most 0.73 ns | 0.453 ns | 0.546 ns |
+| clock pin slew at typical | 150 ps | 108.0 ps | 102.7 ps |
+| port register skew | 3% of the period or 500 ps (with macros) | 0.214 ns | 0.149 ns |
+| macro clock lead | at least 0.8 ns slow and 0.45 ns fast | 1.428 ns, 0.618 ns | 1.536 ns, 0.658 ns |
+| clock cells without loads | none (own check) | none of 1,286 | none of 1,294 |
+| workload power, sign-off | reported | 40.077 mW | 40.216 mW |
+| idle power | at most 15% of load at each corner | worst 5.79% (typical) | 5.68% |
+| static IR drop | 3% per rail | 0.11% (1.36 mV) | 0.11% (1.37 mV) |
 | outline | aspect 1.45 to 1.55, die area 2,313,000 to 2,360,000 um2 | 1,872 x 1,248 um, aspect 1.500, 2,336,256 um2 | the same |
-| utilization | 53% at the start | 55.6% routed | 55.6% |
+| utilization | 53% at the start | 55.5% routed | 55.6% |
 | DRC, LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: worst 196.4, 50 gates above 150 | worst 173.6 |
+| antennas | kit's rule, 200 | no violation in the flow or sign-off; stricter deck: worst 181.7, 47 gates above 150 | worst 196.4 |
 | hand-off models | against flat timing at three corners | worst difference 0.030 ns, none optimistic | 0.030 ns |
-| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 to 565 flops; 216 hold cells, none shared | 563 to 565 flops, 236 |
-| cells | size check of the locked limits | 44,738 synthesized (42,888 logic) | 44,719 |
+| scan | eight chains, no hold cell shared with functional inputs | 8 chains of 563 to 565 flops; 259 hold cells, none shared | 563 to 565 flops, 216 |
+| cells | size check of the locked limits | 44,492 synthesized (42,610 logic) | 44,738 |
 | bench, coverage, mutants, equivalence | pass | pass | pass |
 | throughput | at most 64 cycles a cell | 64 | 64 |
 
 Known limits of `dbf8`:
+- Setup at the slow corner is +0.528 ns against +0.5 ns (1.2: +0.855 ns), the smallest margin. The worst path runs inside a beam lane from `ai_aq` into `product_c`.
 - Those of `dbf` that apply to its RTL and views: the reset synchronizer's metastability, the steering check at the slow corner alone, the SRAM Liberty copy, hand-off models for the sg13g2_buf_4 clock edge, -40 C cells with -55 C SRAMs, and equivalence resting on random simulation for 52 compare points.
 - Two mutants of the eight-lane draw are caught by the extra testbench alone, which sign-off does not count at a release (doc/verification.rst).
-- Hold at the fast corner and in scan shift is +0.060 ns against 0.05 (1.1: +0.074 ns), the smallest margin.
 - The useful skew was judged on one placement of `dbf8`.
-- `make power-report` and `make clock-tree-report` were not run on `dbf8` 1.1 or 1.2; their figures for 1.0 stand in doc/release.rst.
+- `make power-report` and `make clock-tree-report` were not run on `dbf8` 1.1 to 1.3; their figures for 1.0 stand in doc/release.rst.
 
 ## Layout of the repository
 
