@@ -13,7 +13,8 @@ check passing. ``make signoff SIGNOFF_ARGS=--release`` on a clone built from
 RTL at 3fac6cc and checked out at 0edec79, the commit of the records
 (release run R10), rebuilt ``dbf`` with ``eco.v`` equal byte for byte to its
 record and ended ``SIGNOFF PASS dbf: 30 passed``, with every own check
-passing. runs/release-1.6.rst is the run record.
+passing. Release run R8g did the same for ``dbf8`` and ended ``SIGNOFF PASS
+dbf8: 30 passed``. runs/release-1.6.rst is the run record.
 
 What changed
 ~~~~~~~~~~~~

@@ -93,6 +93,7 @@ R10    release 1.6             +0.829     0        +0.095   0         0         
 8-12   GDS, sign-off, dbf8     +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
 8-13   record, dbf8 1.2        +0.855     0        +0.060   0         0         0          740,809 (55.6%)        `release-1.5.rst`_
 8-14   record, dbf8 1.3        +0.528     0        +0.077   0         0         0          737,486 (55.5%)        `release-1.6.rst`_
+R8g    release, dbf8 1.3       +0.528     0        +0.077   0         0         0          737,486 (55.5%)        `release-1.6.rst`_
 =====  ======================  =========  =======  =======  ========  ========  =========  =====================  ==================================
 
 .. _trial-synthesis.rst: trial-synthesis.rst

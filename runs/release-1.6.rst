@@ -165,9 +165,20 @@ own check passed, and ``make tie-report`` on its database too:
 Release run R8g built ``dbf8`` from RTL in another clean clone of 3fac6cc
 (``make DESIGN=dbf8 eco NUM_CORES=7``), whose ``eco.v`` equals record run
 8-14's byte for byte (SHA-256
-2d8cab53f410cec5f066e36a41c708f7df6760d437449a7e2c36880429dde8fb), and runs
-``make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`` at 0edec79; its result is
-not yet in this record.
+2d8cab53f410cec5f066e36a41c708f7df6760d437449a7e2c36880429dde8fb), checked
+the clone out at 0edec79 and ran ``make DESIGN=dbf8 signoff
+SIGNOFF_ARGS=--release`` there. Every own check passed:
+
+::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    reset_align.sh: PASS reset alignment: lanes 8 (5 pulse trials, 3 release trials, 1 output trial)
+    steering_reset.sh: PASS steering reset: none of 6017 reset falls, 20 ps apart, changed a steering entry outside the rule (1127 s)
+
+``.ci/run`` with an empty HOME on a clean clone of f4aeb7c passed 15 of 15
+steps in 516 s, beside R8g.
 
 Figures
 -------

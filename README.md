@@ -65,9 +65,9 @@ The figures of releases 1.0 to 1.5, from their own runs, stand in doc/release.rs
 
 ## dbf8
 
-**dbf8 1.3 is signed off** (record run 8-14 of commit 3fac6cc: `SIGNOFF PASS dbf8`, 29 passed, every own check passing; release run: see below). It is the RTL of `dbf` release 1.6 with eight beam lanes behind the top module `dbf8`, laid out on its own outline of 1,872 x 1,248 um with the flow of 1.2. `reset_align.sh` and `steering_reset.sh` pass on this block as well. Nothing of `dbf8` stands in signoff/pending.
+**dbf8 1.3 is signed off** (record run 8-14 of commit 3fac6cc: `SIGNOFF PASS dbf8`, 29 passed, every own check passing; release run R8g of commit 0edec79: `SIGNOFF PASS dbf8`, 30 passed). It is the RTL of `dbf` release 1.6 with eight beam lanes behind the top module `dbf8`, laid out on its own outline of 1,872 x 1,248 um with the flow of 1.2. `reset_align.sh` and `steering_reset.sh` pass on this block as well. Nothing of `dbf8` stands in signoff/pending.
 
-`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 8-14), whose build was made there from RTL at seven threads, ended `SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. The figures come from the record run and its own checks; those of 1.2 from its record run 8-13.
+`make DESIGN=dbf8 signoff SIGNOFF_ARGS=--record` on a clean checkout of commit 3fac6cc (record run 8-14), whose build was made there from RTL at seven threads, ended `SIGNOFF PASS dbf8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with every own check passing. Release run R8g built the block from RTL in a clean clone of 3fac6cc (`make DESIGN=dbf8 eco NUM_CORES=7`), checked out 0edec79 there and ran `make DESIGN=dbf8 signoff SIGNOFF_ARGS=--release`: `eco.v` equal byte for byte to the record run's (SHA-256 2d8cab53f410cec5f066e36a41c708f7df6760d437449a7e2c36880429dde8fb), `SIGNOFF PASS dbf8: 30 passed; not applicable: frozen, rebuilt, levels, faults` (goals 8 of 8, record 21 of 21), every own check passing. `.ci/run` with an empty HOME on a clean clone of f4aeb7c passed 15 of 15 steps in 516 s. The figures come from the record run and its own checks; those of 1.2 from its record run 8-13.
 
 | target | limit | dbf8 1.3, record run | dbf8 1.2 |
 |---|---|---|---|
